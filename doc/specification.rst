@@ -1,0 +1,493 @@
+NLF block specification
+=======================
+
+The NLF block is the neural in-loop restoration filter of the video decoder.
+It takes reconstructed 64 x 64 luma blocks, filters each with a three-layer
+convolutional network and returns them in the same order, where they become
+the reference for the next inter-predicted frame. Each of the four instances
+in the decoder filters one 1080p50 stream. The block is built in ASAP7 as one
+flat hard macro, level ``nlf``, top module ``nlf``, and is timed at 709 ps
+(1.41 GHz) at the slow corner.
+
+The size is set by the parameter ``P``, the number of pixel lanes of the MAC
+array. The architecture accepts P from 4 to 10; the built design uses the
+value given in `Sizing`_. The port and register behaviour seen from outside is
+given in the interface document, and the findings of the design review and
+their tests are in the design review table.
+
+Function
+--------
+
+Network
+~~~~~~~
+
+Each block is filtered as a 70 x 70 tile, the block with a 3-pixel border on
+every side. Three 3 x 3 convolutions without padding reduce the tile to 68 x 68,
+66 x 66 and 64 x 64:
+
+=======  ===============  ================  ==============  ==============
+Layer    Input            Output            Channels        Activation
+=======  ===============  ================  ==============  ==============
+1        tile, 70 x 70    68 x 68           1 to 8          ReLU
+2        68 x 68          66 x 66           8 to 8          ReLU
+3        66 x 66          64 x 64           8 to 1          residual
+=======  ===============  ================  ==============  ==============
+
+Output position (y, x) of a layer reads input positions (y + dy, x + dx) for
+the nine taps t = 3 dy + dx, dy and dx in 0 to 2. Block pixel (r, c) is tile
+position (r + 3, c + 3), so output pixel (y, x) of layer 3 is the filtered
+version of block pixel (y, x).
+
+Arithmetic
+~~~~~~~~~~
+
+Every value below is an integer and the model and the RTL agree bit for bit.
+
+* Layer 1 takes a = (pixel - 512) >> 2, an arithmetic shift, which maps 0 to
+  1023 onto -128 to 127.
+* Weights and activations are INT8 (-128 to 127) with no zero point.
+* An accumulator is 24-bit two's complement. It starts at the channel's
+  INT24 bias, adds every product and wraps on overflow, so the result is the
+  exact sum taken modulo 2^24 and read as signed.
+* Requantization of an accumulator ``acc`` with multiplier M (unsigned 16 bits)
+  and shift S (0 to 31) is v = acc x M, then v = (v + 2^(S-1)) >> S for S > 0
+  (arithmetic shift) or v unchanged for S = 0, then saturation. Layers 1 and 2
+  saturate to -128..127 and then apply ReLU, so a stored activation lies in
+  0..127. Layer 3 saturates to -1024..1023.
+* The output pixel is clip(pixel + r, 0, 1023), where r is the requantized
+  layer-3 result and pixel is the unfiltered block pixel.
+
+The sums are:
+
+* layer 1, channel o: bias1[o] + sum over t of a(t) w1[t][o]
+* layer 2, channel o: bias2[o] + sum over t and c of h1(t, c) w2[t][c][o]
+* layer 3: bias3 + sum over t and c of h2(t, c) w3[t][c]
+
+Weight sets
+~~~~~~~~~~~
+
+The block holds four weight sets. Each has its weights, biases, multipliers
+and shifts. A block uses set k, the number of thresholds T0, T1, T2 that its QP
+is greater than or equal to (unsigned 8-bit compares). The set is fixed when
+the block's header is accepted.
+
+Block format
+~~~~~~~~~~~~
+
+A block travels on a valid/ready stream of 160-bit beats. It has 257 beats:
+one header beat, then 256 pixel beats in raster order, four beats a 64-pixel
+row. Pixel j of a pixel beat lies in bits 10 j + 9 to 10 j, so pixel 0 is the
+leftmost. The header beat holds:
+
+======  ============  ===========================================
+Bits    Field         Meaning
+======  ============  ===========================================
+7:0     column        block column, 0 for the picture's left edge
+15:8    row           block row, 0 for the picture's top edge
+23:16   qp            block QP, selects the weight set
+24      enable        1 filters the block, 0 passes it unchanged
+159:25  (zero)        ignored on input, zero on output
+======  ============  ===========================================
+
+The output block has the same format. Its header carries bits 24:0 of the
+input header and zeros above. Blocks leave in the order in which they
+arrived, and ``out_last`` marks the 257th output beat.
+
+Framing
+~~~~~~~
+
+A block ends at the beat that carries ``in_last`` or at its 257th beat,
+whichever comes first.
+
+* A short block, which ends with ``in_last`` before its 257th beat, is
+  completed by repeating its last pixel beat. A block that ends on its header
+  beat is completed with pixel beats of zero.
+* After a 257th beat without ``in_last`` the block is complete, and every
+  further beat is dropped up to and including the next beat that carries
+  ``in_last``.
+
+Either case sets STATUS.framing_error. The block is then processed as
+completed, and framing recovers at the next header.
+
+Tile borders
+~~~~~~~~~~~~
+
+The block fills tile rows and columns 3 to 66. The border is filled in this
+order:
+
+1. Top border, rows 0 to 2, columns 3 to 66: the bottom three rows (61 to
+   63) of the block above, if the above neighbour is valid. Otherwise each of
+   these rows copies tile row 3.
+2. Left border, columns 0 to 2, rows 0 to 66: the left-column store, which
+   holds tile columns 64 to 66, rows 0 to 66, of the previous block, if the
+   left neighbour is valid. Otherwise each of these columns copies tile
+   column 3 of its row, top border rows included.
+3. Right border, columns 67 to 69, rows 0 to 66: copies of tile column 66.
+4. Bottom border, rows 67 to 69, every column: copies of tile row 66.
+
+The above neighbour of a block at column ``col`` and row ``row`` is valid when
+``row`` > 0, ``col`` < 30 and the halo row store last stored column ``col``
+from a block at row ``row`` - 1. The left neighbour is valid when ``col`` > 0,
+``col`` < 30 and the left-column store was last written by the block at
+(``col`` - 1, ``row``).
+
+After its header, every block with ``col`` < 30 stores its rows 61 to 63 into
+the halo row store at its column, sets that column's row tag to ``row`` and
+writes the left-column store with its position. This holds for enable-0
+blocks too. A block with ``col`` of 30 or more uses neither neighbour, writes
+neither store and sets STATUS.column_error.
+
+A core reset clears every row tag and the left store's position, so the first
+blocks after it use replicated borders. The stored pixels themselves are kept.
+
+Enable 0
+~~~~~~~~
+
+A block with enable 0 leaves unchanged: its output pixels equal its input
+pixels. It still updates both halo stores, keeps its place in the output
+order, and is not computed, so it takes about one cycle an output pixel beat
+more than its load time.
+
+Architecture
+------------
+
+Units and data flow
+~~~~~~~~~~~~~~~~~~~
+
+======================  =====================================================
+Unit                    Job
+======================  =====================================================
+Halo loader             accepts the input stream, builds the tile in a tile
+                        buffer, reads and writes the halo row store, keeps
+                        the left-column store
+Sequencer               issues groups of P output pixels of one layer, tracks
+                        ring pointers, tile buffers, output credits and the
+                        block's weight set, and drives the clock-gate enables
+Window former           fetches each layer's windows from the tile buffer and
+                        the two line-buffer rings into the layer's window
+                        store, and gives each lane its operand
+MAC array               P lanes of 8 MACs, a weight word broadcast to every
+                        lane, and the layer-3 sum of the 8 MACs of a lane
+Requant and residual    one per lane; requantizes the 8 results of a group in
+                        8 cycles, applies ReLU and packs a line-buffer word,
+                        or forms the residual and the output pixel
+Output packer           turns P pixels a group into 16-pixel beats, emits the
+                        header, returns output credits
+Register port           four-phase handshake on ``cfg_clk``, synchronized into
+                        ``core_clk``, where every register lives
+======================  =====================================================
+
+Groups
+~~~~~~
+
+The MAC array works on one group at a time. A group is P consecutive output
+pixels of one layer in raster order; it may cross the end of a row, and the
+last group of a layer in a block holds the remainder (its lane count). In
+every cycle each lane multiplies one operand by the eight bytes of one weight
+word.
+
+=====  ======  ========================================  ====================
+Layer  Cycles  Operand of a lane in a cycle              Weight word
+=====  ======  ========================================  ====================
+1      9       a at tap t                                byte o = w1[t][o]
+2      72      channel c of h1 at tap t (t outer, c      byte o = w2[t][c][o]
+               inner)
+3      9       all 8 channels of h2 at tap t, one a MAC  byte c = w3[t][c]
+=====  ======  ========================================  ====================
+
+At P = 8 a block has 578 layer-1, 545 layer-2 and 512 layer-3 groups, or
+578 x 9 + 545 x 72 + 512 x 9 = 49,050 MAC cycles. A block with enable 0 has
+only copy groups, which pass P tile pixels to the packer with a residual of
+zero and use no MAC.
+
+Schedule
+~~~~~~~~
+
+Each layer issues its groups in raster order, block after block. The
+sequencer issues a group in the cycle after the previous group ends when the
+group is ready:
+
+* layer 1: its block's tile buffer is full, its window is in the layer-1
+  window store, and ring 1 has room for its results,
+* layer 2: its window is in the layer-2 window store and ring 2 has room,
+* layer 3 or copy: its window (layer 3) and its unfiltered pixels are fetched,
+  and the packer has credits for P pixels.
+
+When more than one is ready, layer 3 goes first, then layer 2, then layer 1.
+Each window store is double-buffered, so the window of the next group of a
+layer is fetched while the current one runs. Each line-buffer ring is one
+single-port macro, which gives one 64-bit word a cycle; a layer-2 or layer-3
+window is 3 (P + 2) words, or 3 (P + 4) where the group crosses a row end, and
+is fetched while a layer-2 group runs (72 cycles). Writes into a ring go first
+and window reads take the other cycles. At P = 10 the layer-1 results of one
+group (10 words) exceed a 9-cycle group, so consecutive layer-1 groups are
+issued at least P cycles apart.
+
+The next block's layer 1 starts while the current block's layers 2 and 3
+finish, and ring positions continue across blocks, so the sustained rate is
+the MAC count plus a small overhead. A layer never waits on the next block:
+window fetches and readiness cover only the valid lanes of a last group.
+
+Pipeline
+~~~~~~~~
+
+After uncertainty (21 ps), 5% OCV, skew, clock-to-output, setup and the scan
+multiplexer, a stage has about 485 ps of logic with RVT scan flip-flops.
+
+* Every SRAM output is registered next to its macro with no logic before the
+  register.
+* The weight word goes from its output register to one register a lane, then
+  to the MACs. Window words reach each lane through a per-lane operand
+  register.
+* The 8 x 8 product is registered in carry-save form, and its final addition
+  is merged into the accumulate as one 3:2 row ahead of the 24-bit adder. The
+  accumulate is a single-cycle loop.
+* At the end of a group the accumulators are copied to a result bank, so the
+  next group starts at once.
+* Requantization takes four stages (partial products, compression, final add
+  with rounding, shift and saturation). The residual add and clip take one
+  more.
+* Back-pressure stops issue at the sequencer only. The packer holds credits
+  for every pixel in flight, so no stall signal reaches the pipeline.
+
+Memories
+--------
+
+All twelve macros are single-port and stand behind one wrapper each. The
+wrapper gates the macro's clock with its chip enable, because the macro's
+Liberty charges clock energy on every edge whether it is enabled or not, and
+registers its read data. A read issued in cycle n gives its data on the
+wrapper's output from cycle n + 2 until the next read.
+
+================  =====  ====================================================
+Macro             Count  Use
+================  =====  ====================================================
+fakeram_256x128   4      tile buffer: two buffers of two macros
+fakeram_256x64    4      halo row store
+fakeram_256x64    2      line-buffer rings after layer 1 and layer 2
+fakeram_256x64    2      weights: sets 0 and 1, sets 2 and 3
+================  =====  ====================================================
+
+Tile buffer
+~~~~~~~~~~~
+
+A word holds 12 pixels, pixel j in bits 10 j + 9 to 10 j, bits 127:120 zero.
+Tile row y has six words k = 0 to 5 covering columns 12 k to 12 k + 11;
+columns 70 and 71 are zero. Even words lie in macro 0 of the buffer and odd
+words in macro 1, at address 3 y + k / 2 (0 to 209), so the two words of a
+window row are read in one cycle. The loader fills the buffers alternately,
+and the sequencer releases a buffer when its block's last layer-1 window and
+last unfiltered pixels have been read.
+
+Halo row store
+~~~~~~~~~~~~~~
+
+The store holds three rows (block rows 61 to 63) of 1,920 pixels, 6 pixels a
+word in bits 10 j + 9 to 10 j. Each block column owns 11 whole words of each
+row, because the macros have no write mask. Pixel p of row k of column c is in
+word 330 k + 11 c + p / 6, slot p mod 6; slots for pixels 64 and 65 hold
+zero. Word A lies in macro A / 256 at address A mod 256 (990 of 1,024 words
+used). Thirty row tags of 9 bits (valid and row) are registers.
+
+Left-column store
+~~~~~~~~~~~~~~~~~
+
+A register array of 67 rows of 3 pixels (tile columns 64 to 66, rows 0 to 66
+of the last stored block) with its block position and a valid bit.
+
+Line-buffer rings
+~~~~~~~~~~~~~~~~~
+
+Ring 1 holds layer-1 results and ring 2 layer-2 results, one 64-bit word a
+pixel with channel c in bits 8 c + 7 to 8 c. The n-th pixel that a layer has
+produced since reset is at address n mod 256, across blocks. A layer-2
+window spans at most 140 + P words of ring 1, and a layer-3 window 136 + P
+words of ring 2, so the ring leaves room for the producer to run ahead.
+
+Weights
+~~~~~~~
+
+A weight word holds 8 weights, byte k in bits 8 k + 7 to 8 k. The 90 words of
+a set are:
+
+=======  ==================  ===================
+Index    Layer and order     Byte k
+=======  ==================  ===================
+0-8      layer 1, tap t      w1[t][k]
+9-80     layer 2, 9 + 8 t    w2[t][c][k]
+         + c
+81-89    layer 3, 81 + t     w3[t][k]
+=======  ==================  ===================
+
+Set s lies in macro s / 2 at address 128 (s mod 2) + index.
+
+Parameters
+~~~~~~~~~~
+
+Biases, multipliers and shifts of all four sets are registers (765 bits a
+set, 3,060 in all), so blocks of different sets can overlap without extra
+reads.
+
+Registers and control
+---------------------
+
+Every register lives in ``core_clk``. The register map, access rules and
+reset values are given in the interface document.
+
+* CTRL.run enables the input. With run clear, the loader finishes the block
+  that it has started and then holds ``in_ready`` low.
+* STATUS.idle is run clear with no block in flight. Thresholds, parameters and
+  the weight window can be written, and weights read, only while idle; any
+  other such access is dropped and sets STATUS.busy_error.
+* A 64-bit weight word is written as two halves. A write of WEIGHT_LO stages
+  the lower half; a write of WEIGHT_HI writes the word and advances
+  WEIGHT_ADDR.
+
+Clocks, resets and crossings
+----------------------------
+
+==========  =======  ===========================================
+Clock       Period   Domain
+==========  =======  ===========================================
+core_clk    709 ps   everything but the register-port interface
+cfg_clk     5 ns     register-port interface, asynchronous
+==========  =======  ===========================================
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain, followed by one ordinary flip-flop whose
+output is the only reset that the logic, the clock gates and the port
+qualification see. Reset therefore asserts and releases on a clock edge, and
+a reset that falls at any phase of the clock cannot catch SRAM controls or
+gate enables half-way. The four synchronizer flip-flops are the only
+asynchronous-reset flip-flops and stay out of the scan chains; every other
+flip-flop resets synchronously. A reset must last at least three cycles of its
+clock after it is released at the pin to take effect everywhere.
+
+* While the core is in reset ``in_ready`` and ``out_valid`` are low, and
+  while the register port is in reset ``csr_ack`` is low. The qualification
+  uses the synchronizer's output, which falls at once.
+* A core reset alone loses the blocks in flight, clears every register to its
+  reset value (CTRL.run included), clears the halo tags and the staged lower
+  half of a weight word, and keeps the contents of every SRAM. Software must
+  write the thresholds and parameters again and then set CTRL.run. Until then
+  ``in_ready`` stays low, which gives both stream neighbours time to abandon
+  their current block and restart at a header.
+* The core's request synchronizer has no reset, and a core reset clears the
+  core's acknowledge only while the synchronized request is low. A request
+  served before a core reset therefore completes its handshake once, and one
+  that arrives during it is served after it.
+* A register-port reset alone leaves the core running. A request already
+  passed to the core completes there without an acknowledge.
+
+The register port is the only crossing. The request level is synchronized
+into ``core_clk`` and the acknowledge level back into ``cfg_clk``. Address,
+write data and read data are held stable by the four-phase protocol and are
+taken as qualified data.
+
+Clock gating and idle power
+---------------------------
+
+Every unit sits behind one instantiated clock gate at the top of its clock
+subtree, and synthesis infers enable gates below it. The domain's distributed
+reset is ORed into every instantiated gate's enable, so that gated units see
+their synchronous reset. In idle (clocks running, no block pending, port
+quiet) only the sequencer's state, the synchronizers, the register port's
+handshake and the gate enables are clocked. Idle standard-cell power must be
+at most 15% of full load, both from the workload's activity at the typical
+corner.
+
+Test
+----
+
+Full scan, 16 chains balanced within one flip-flop, with ``scan_en`` as the
+shift enable and the clock gates' test enable. In ``shift`` both clocks are
+driven at 10 ns in phase. Chains are ordered by placement; a chain that passes
+from ``core_clk`` to ``cfg_clk`` flip-flops does so once, behind a lockup
+latch, and no chain ends on a synchronizer's first stage. The scan ports stand
+in the RTL with ``scan_out`` tied low, and the chains are stitched after
+global placement.
+
+Sizing
+------
+
+P = 8 is the planned size. It is revised from the first cell count.
+
+RTL structure
+-------------
+
+The RTL is in ``rtl/``, one module a file, with shared constants in
+``nlf_pkg``. Buses between units are flat packed vectors; where a bus has one
+slice for each macro, slice ``i`` of width ``w`` is bits ``w i + w - 1`` to
+``w i``, and tile-buffer macro ``i`` is buffer ``i / 2``, word parity
+``i mod 2``.
+
+=================  ==========================================================
+Module             Contents
+=================  ==========================================================
+nlf                top: reset synchronizers, unit clock gates, port
+                   qualification, unit instances
+nlf_pkg            shared constants
+nlf_reset_sync     two asynchronous-reset stages and one ordinary flip-flop
+nlf_sync           two-stage level synchronizer without reset
+nlf_clock_gate     one ICGx1 cell; enable ORed with the distributed reset,
+                   test enable from ``scan_en``
+nlf_sram_256x64,   one macro, its clock gated by chip enable, and its read
+nlf_sram_256x128   register
+nlf_csr_port       ``cfg_clk`` side of the register port
+nlf_regs           ``core_clk`` side: handshake, register file, weight window
+nlf_weight_store   the two weight macros, shared by the register port (only
+                   while idle) and the core
+nlf_tile_buffer    the four tile macros, written by the loader and read by
+                   the core
+nlf_loader         halo loader, halo row store, left-column store
+nlf_core           sequencer, window formers, MAC array, requant lanes, rings
+nlf_packer         output packer and output registers
+=================  ==========================================================
+
+The core and the packer exchange pixels and credits. The packer holds
+``PACK_SLOTS`` pixels (64); the sequencer starts with that many credits,
+takes P (or a last group's lane count) for each layer-3 or copy group that it
+issues, and gets 16 back for each pixel beat that leaves the packer.
+
+Tile buffers pass between the loader and the core by two flags held in the
+core: ``tile_done[b]`` from the loader sets ``tile_full[b]``, and the core
+clears it when it releases buffer b. Both sides take the buffers in the order
+0, 1, 0, 1.
+
+Interfaces between units (all in ``core_clk``, reset ``rst`` active high and
+synchronous):
+
+=====================  =====  =========  ===================================================
+Signal                 Dir    Width      Meaning
+=====================  =====  =========  ===================================================
+*loader to core*
+tile_done              out    2          one-cycle pulse: buffer b is full
+tile_set               out    2          weight set of that block, with tile_done
+tile_enable            out    1          header enable of that block, with tile_done
+tile_full              in     2          buffer b is full or in use
+tile_wr_ce             out    4          write strobe, one bit a tile macro
+tile_wr_addr           out    16         address for word parity 0 and 1
+tile_wr_data           out    256        data for word parity 0 and 1
+*loader to packer*
+hdr_push               out    1          header accepted, push its low 25 bits
+hdr_data               out    25         header bits 24:0
+hdr_room               in     1          the packer's header queue has room
+*core to tile buffer*
+tile_rd_ce             out    4          read strobe, one bit a tile macro
+tile_rd_addr           out    32         8 bits a tile macro
+tile_rd_data           in     512        128 bits a tile macro, read latency 2
+*core to weight store*
+wt_rd_ce               out    2          read strobe, one bit a weight macro
+wt_rd_addr             out    8          address
+wt_rd_data             in     128        64 bits a weight macro, read latency 2
+*registers to core*
+l1_bias, l2_bias       in     768        24 bits for set s, channel o at 8 s + o
+l1_scale, l2_scale     in     672        21 bits {S, M} at 8 s + o
+l3_bias                in     96         24 bits for set s
+l3_scale               in     84         21 bits {S, M} for set s
+*core to packer*
+px_valid               out    1          px_data holds a group's pixels
+px_count               out    4          number of valid pixels, lane 0 first
+px_data                out    10 P       pixel of lane l at bits 10 l + 9 to 10 l
+px_credit              in     5          pixel slots freed this cycle (0 or 16)
+=====================  =====  =========  ===================================================
