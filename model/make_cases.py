@@ -410,8 +410,9 @@ def resets_case(designs):
     case = Case("resets", "two blocks cut by a core reset, then weights kept across it", """
         p0 sends (0,0) with set 0 and (1,0) with set 3, and is meant to be cut by a core reset, so
         its out.hex need not be checked. p1 follows the core reset. Its setup writes the thresholds
-        and the parameters of sets 0 and 3 again but no weight, then it sends (0,0) filtered with
-        set 3 and (1,0) with enable 0.""")
+        and the parameters of sets 0 and 3 again but no weight, then it sends (0,1) filtered with
+        set 3 and (1,1) with enable 0. Once (0,0) has been accepted before the reset, the stores hold
+        it, so (0,1) shows whether the reset cleared the row tags.""")
     picture = natural_picture(np.random.RandomState(5001), 64, 128)
     thresholds = (30, 30, 30)
 
@@ -425,8 +426,8 @@ def resets_case(designs):
     second.setup = threshold_writes(thresholds)
     for weight_set in (0, 3):
         second.setup += designs[weight_set].parameter_writes(weight_set)
-    second.blocks.append(Block(0, 0, 40, 1, picture_block(picture, 1, 0)))
-    second.blocks.append(Block(1, 0, 20, 0, picture_block(picture, 0, 0)))
+    second.blocks.append(Block(0, 1, 40, 1, picture_block(picture, 1, 0)))
+    second.blocks.append(Block(1, 1, 20, 0, picture_block(picture, 0, 0)))
     return case
 
 
