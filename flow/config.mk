@@ -1,0 +1,48 @@
+# NLF flow settings
+
+flow_dir := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+project_dir := $(abspath $(flow_dir)/..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = nlf
+export DESIGN_NICKNAME = nlf
+
+# Synthesis
+# The netlist comes from the project's own synthesis step, named by the Makefile.
+export SYNTH_NETLIST_FILES ?= $(WORK_HOME)/synth/nlf.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(project_dir)/constraints/nlf_func.sdc
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+
+# Libraries and views
+macro_names = fakeram_256x64 fakeram_256x128
+export ADDITIONAL_LEFS = $(foreach name,$(macro_names),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(macro_names),$(LIB_DIR)/$(name).lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# DFFHQx4 has no scan twin, so it stays barred in every repair. The platform sets this list with a plain
+# assignment after this file is read, so it is overridden here.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(flow_dir)/outline.tcl
+export FOOTPRINT_TCL = $(flow_dir)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(flow_dir)/scan_swap.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Taps and keep-outs
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+
+# Power grid
+export PDN_TCL = $(flow_dir)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
