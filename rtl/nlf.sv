@@ -1,7 +1,7 @@
 // NLF top level
 
 module nlf #(
-  parameter int P = 8
+  parameter int P = 5
 ) (
   input  logic          core_clk,
   input  logic          cfg_clk,
