@@ -145,8 +145,8 @@ Enable 0
 
 A block with enable 0 leaves unchanged: its output pixels equal its input
 pixels. It still updates both halo stores, keeps its place in the output
-order, and is not computed, so it takes about one cycle an output pixel beat
-more than its load time.
+order, and is not computed, so it takes about 2 x 4096 / P cycles after its
+tile is built.
 
 Architecture
 ------------
@@ -210,8 +210,8 @@ group is ready:
 * layer 1: its block's tile buffer is full, its window is in the layer-1
   window store, and ring 1 has room for its results,
 * layer 2: its window is in the layer-2 window store and ring 2 has room,
-* layer 3 or copy: its window (layer 3) and its unfiltered pixels are fetched,
-  and the packer has credits for P pixels.
+* layer 3 or copy: its window (layer 3) is fetched and the packer has credits
+  for its pixels.
 
 When more than one is ready, layer 3 goes first, then layer 2, then layer 1.
 Each window store is double-buffered, so the window of the next group of a
@@ -410,84 +410,83 @@ global placement.
 Sizing
 ------
 
-P = 8 is the planned size. It is revised from the first cell count.
+P was set from the first synthesis of the whole RTL with the project's
+script, to come nearest 80,000 placed cells (runs r01 and r02):
 
-RTL structure
--------------
+=====  =================  =========  =============
+P      Synthesized cells  Registers  Placed cells
+=====  =================  =========  =============
+4      66,943             23,209     -
+5      75,722             25,534     81,733
+6      84,572             27,731     -
+8      101,537            32,203     109,955
+=====  =================  =========  =============
 
-The RTL is in ``rtl/``, one module a file, with shared constants in
-``nlf_pkg``. Buses between units are flat packed vectors; where a bus has one
-slice for each macro, slice ``i`` of width ``w`` is bits ``w i + w - 1`` to
-``w i``, and tile-buffer macro ``i`` is buffer ``i / 2``, word parity
-``i mod 2``.
+The built design uses P = 5. A sustained stream then takes 78,489 cycles a
+block (limit 394,960 / P = 78,992) and one block from idle 78,839 cycles
+(limit 392,000 / P + 5,000 = 83,400). The MAC count alone is 925 x 9 +
+872 x 72 + 820 x 9 = 78,489 cycles, so the schedule has no bubble in the
+steady state. At P = 5 the block no longer keeps up with 1080p50 (55,294
+cycles a block); the throughput limit scales with P as the architecture
+accepts.
 
-=================  ==========================================================
-Module             Contents
-=================  ==========================================================
-nlf                top: reset synchronizers, unit clock gates, port
-                   qualification, unit instances
-nlf_pkg            shared constants
-nlf_reset_sync     two asynchronous-reset stages and one ordinary flip-flop
-nlf_sync           two-stage level synchronizer without reset
-nlf_clock_gate     one ICGx1 cell; enable ORed with the distributed reset,
-                   test enable from ``scan_en``
-nlf_sram_256x64,   one macro, its clock gated by chip enable, and its read
-nlf_sram_256x128   register
-nlf_csr_port       ``cfg_clk`` side of the register port
-nlf_regs           ``core_clk`` side: handshake, register file, weight window
-nlf_weight_store   the two weight macros, shared by the register port (only
-                   while idle) and the core
-nlf_tile_buffer    the four tile macros, written by the loader and read by
-                   the core
-nlf_loader         halo loader, halo row store, left-column store
-nlf_core           sequencer, window formers, MAC array, requant lanes, rings
-nlf_packer         output packer and output registers
-=================  ==========================================================
+Floorplan
+---------
 
-The core and the packer exchange pixels and credits. The packer holds
-``PACK_SLOTS`` pixels (64); the sequencer starts with that many credits,
-takes P (or a last group's lane count) for each layer-3 or copy group that it
-issues, and gets 16 back for each pixel beat that leaves the packer.
+The outline is sized from the synthesized area at 62% utilization and a
+1.5:1 core, with every flip-flop counted at the area of its scan twin. At
+P = 5 the first placement has a core of 254.34 x 169.56 um inside a die of
+256.50 x 171.72 um (1.08 um margin), with 16,195 um2 of cells and taps and
+11,236 um2 of macros (63.6%). The outline is fixed at RTL freeze.
 
-Tile buffers pass between the loader and the core by two flags held in the
-core: ``tile_done[b]`` from the loader sets ``tile_full[b]``, and the core
-clears it when it releases buffer b. Both sides take the buffers in the order
-0, 1, 0, 1.
+Macros are never rotated. They stand in face-to-face pairs, MY on the left
+and R0 on the right, around a shared pin channel, since every fakeram pin lies
+on the macro's left edge on M4:
 
-Interfaces between units (all in ``core_clk``, reset ``rst`` active high and
-synchronous):
+* the four tile macros in a row along the south edge, 10.8 um off the west
+  edge, with 10.8 um channels,
+* along the north edge, 10.8 um off the west edge, the four halo-row macros,
+  then the two line-buffer rings, then the two weight macros above the centre
+  of the MAC array, with 7.02 um channels.
 
-=====================  =====  =========  ===================================================
-Signal                 Dir    Width      Meaning
-=====================  =====  =========  ===================================================
-*loader to core*
-tile_done              out    2          one-cycle pulse: buffer b is full
-tile_set               out    2          weight set of that block, with tile_done
-tile_enable            out    1          header enable of that block, with tile_done
-tile_full              in     2          buffer b is full or in use
-tile_wr_ce             out    4          write strobe, one bit a tile macro
-tile_wr_addr           out    16         address for word parity 0 and 1
-tile_wr_data           out    256        data for word parity 0 and 1
-*loader to packer*
-hdr_push               out    1          header accepted, push its low 25 bits
-hdr_data               out    25         header bits 24:0
-hdr_room               in     1          the packer's header queue has room
-*core to tile buffer*
-tile_rd_ce             out    4          read strobe, one bit a tile macro
-tile_rd_addr           out    32         8 bits a tile macro
-tile_rd_data           in     512        128 bits a tile macro, read latency 2
-*core to weight store*
-wt_rd_ce               out    2          read strobe, one bit a weight macro
-wt_rd_addr             out    8          address
-wt_rd_data             in     128        64 bits a weight macro, read latency 2
-*registers to core*
-l1_bias, l2_bias       in     768        24 bits for set s, channel o at 8 s + o
-l1_scale, l2_scale     in     672        21 bits {S, M} at 8 s + o
-l3_bias                in     96         24 bits for set s
-l3_scale               in     84         21 bits {S, M} for set s
-*core to packer*
-px_valid               out    1          px_data holds a group's pixels
-px_count               out    4          number of valid pixels, lane 0 first
-px_data                out    10 P       pixel of lane l at bits 10 l + 9 to 10 l
-px_credit              in     5          pixel slots freed this cycle (0 or 16)
-=====================  =====  =========  ===================================================
+The plan had the rings east of the weights. They follow the halo-row macros
+instead, over the window former that reads them every cycle, because in the
+planned order the north macro row ended about 23 um from the east edge, too
+little for the 120 north pins. Each macro stands on a row edge where its pins
+fall on M4 tracks. Rows are cut 2.16 um beside and 1.08 um above and below
+every macro.
+
+The logic runs west to east: input registers and halo loader, window former,
+the P lanes with their requant units, and the output packer against the east
+edge. Pins are spread in bus order: ``in_`` on the west edge (M4), ``out_`` on
+the east edge (M4), and clocks, resets, ``csr_`` and ``scan_`` on the north
+edge east of the macro row (M5).
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, 0.12 um M5 straps and
+0.288 um M6 straps every 10.8 um, 0.544 um M7 straps every 10.8 um, and 1.6 um
+M8 and M9 straps every 25 um and 14.4 um, so that every 16 um bump pad on the
+50 um bump grid covers a whole M9 strap of each rail. M7 to M9 are doubled over
+the MAC array and the tile macros. The macros' M4 supply pins are reached by
+M5 straps every 2.16 um over each macro.
+
+Revisions to the architecture
+-----------------------------
+
+The RTL departs from the plan in these points, each for the reason given:
+
+* Every window store is double-buffered (the layer-1 store holds three
+  windows) rather than streaming a layer-2 window while its group runs. A
+  ring word is fetched as soon as the producing layer has written it, in
+  window order, in cycles without a ring write. Waiting for a whole window
+  left the fetch starved by layer-1 writes and gave bubbles of 20 to 30
+  cycles before most layer-2 groups. The cost is about 2,300 flip-flops a
+  store at P = 5.
+* A layer-3 group reads its unfiltered pixels from the tile buffer 15 cycles
+  after issue, in step with its residual, rather than before issue. A copy
+  group reads them at issue, and is issued only when no layer-3 group was
+  issued in the last 18 cycles, so that the two never meet on the tile port.
+* A copy group takes 2 cycles, so an enable-0 block takes about 2 x 4096 / P
+  cycles of issue (1,640 at P = 5) after its tile is built.
+* Consecutive layer-1 groups stay at least P cycles apart at P = 10 (DR7).
+  At P = 10 the ring-1 port is then full of layer-1 writes and the sustained
+  rate misses the limit by about 1.4%; P = 4 to 9 meet it.

@@ -1,0 +1,52 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was later found by
+reading the plan against the requirements. Each finding below has a failing
+case, a severity, the fix taken, and the test or run that covers it. Test
+names are runs of the top-level testbench (``+test=NAME``) unless stated
+otherwise; run records are in ``runs/``.
+
+======  ========  =====================================================  ============================================  ================================================
+ID      Severity  Failing case                                           Fix                                           Covered by
+======  ========  =====================================================  ============================================  ================================================
+DR1     high      A line-buffer window (30 or 36 words from a            Every window store is double-buffered; a       ``workload``: ``FIGURE block_cycles`` and
+                  single-port ring) cannot be fetched inside a 9-cycle   layer-2 or layer-3 window is fetched while a   ``latency_cycles`` against the goals
+                  group, so layer-3 groups wait and a block takes about  layer-2 group runs; layer 1 reads the tile     ``lane_cycles_per_block`` and
+                  56,700 cycles                                          buffer and goes anywhere                       ``latency_over_compute_cycles``
+DR2     high      A core reset clears the acknowledge of a served        The core's request synchronizer has no        ``handshake``: a core reset at each phase of a
+                  access before the port sees it, so the held request    reset; a core reset clears the acknowledge    handshake, every later access checked
+                  is served again                                        only while the synchronized request is low
+DR3     medium    Gated units get no clock edge during reset, so a       The distributed reset is ORed into every      ``resets``: core reset while a beat is held
+                  packer holding a refused beat emits it after reset     instantiated gate's enable                    under back-pressure; the four-state reset check
+DR4     medium    One dropped beat shifts the framing of every later     A block ends at ``in_last`` or its 257th      ``framing``: short, long and header-only
+                  block                                                  beat; short blocks are padded, extra beats    blocks followed by good blocks, against the
+                                                                         dropped, a sticky bit set                     model
+DR5     medium    Halo row-store words straddle block columns, so        Each block column owns 11 whole words of      ``edges``: two block rows across all 30 columns,
+                  writing column 1 destroys column 2's border            each stored row                               filtered blocks at columns 1, 2 and 29
+DR6     medium    A block's last partial layer-2 group waits for the     A last group carries its lane count;          ``workload`` (latency of one block from idle)
+                  next block's layer-1 rows                              readiness and fetches cover valid lanes       and every run draining to idle
+DR7     medium    At P = 10 a layer-1 group writes 10 ring words in 9    Consecutive layer-1 groups are issued at      ``tests/run_lanes.sh``: the testbench built at
+                  cycles                                                 least P cycles apart                          P = 4 and P = 10
+DR8     medium    A one-stage 8 x 8 multiply needs more SLVT than the    Carry-save product register, final add        placed timing at the slow corner with the Vt
+                  Vt mix allows                                          merged into the accumulate, four-stage        mix of the same database (``runs/``)
+                                                                         requantization
+DR9     medium    A registered ``out_ready`` cannot run a valid/ready    ``out_ready`` drives the hold select of the   ``backpressure`` (two seeds): no beat lost or
+                  output                                                 output registers                              repeated
+DR10    medium    Static drop does not close at 3% with point feeds      SRAM clocks gated by chip enable; feed points  sign-off ``ir`` check and the early drop run
+                                                                         along the M9 straps under each bump; denser    on the placed database
+                                                                         straps over the MAC array and tile macros
+DR11    high      After a core reset in mid-block the upstream stage     Both stream neighbours abandon their block    ``resets``: ``in_ready`` stays low after a core
+                  still offers pixel beat 101, which the loader takes    on a core reset and restart at a header;      reset, with pixel beats offered, until
+                  as a header                                            ``in_ready`` stays low until CTRL.run is set  CTRL.run is set; then the model's blocks pass
+DR12    high      A reset that falls just before a clock edge reaches    An ordinary flip-flop follows each reset      the reset structure in the RTL
+                  SRAM controls and clock-gate enables in mid-cycle      synchronizer and only its output is           (``nlf_reset_sync``); sign-off ``crossings``
+                                                                         distributed                                   (reset scheme)
+DR13    medium    It is open whether a core reset keeps thresholds and   Every register's reset value is stated;       ``registers`` and ``resets``: reset values read
+                  parameters; cleared parameters give unfiltered         thresholds and parameters reset to 0 and      back after a core reset; the model's phase
+                  output without an error                                must be written again before CTRL.run         after a reset reloads them and keeps weights
+======  ========  =====================================================  ============================================  ================================================
+
+Noted, not a fault: the throughput ceiling 394,960 / P keeps the stated 12%
+real-time margin at P = 8 (49,370 cycles); the ideal schedule is 49,050.

@@ -1,0 +1,14 @@
+Runs
+====
+
+One row per run that decided something. Timing is setup at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and 21 ps uncertainty; before the clock tree
+the clocks are ideal. Area is the core outline. A dash means the stage did
+not produce the figure.
+
+=====  ========  ==========  =========  ========  ====  ========  ===  ==================  ======================================
+Run    Commit    Stage       WNS (ps)   TNS (ps)  Hold  Overflow  DRC  Core (um)           Record
+=====  ========  ==========  =========  ========  ====  ========  ===  ==================  ======================================
+r01    c2fc73f   placement   -152.0     -5,048    -     -         -    276.21 x 184.14     ``r01_first_placement.rst`` (P = 8)
+r02    51f9f7e   placement   -42.5      -361      -     -         -    254.34 x 169.56     ``r02_lane_count.rst`` (P = 5)
+=====  ========  ==========  =========  ========  ====  ========  ===  ==================  ======================================
