@@ -2,7 +2,7 @@
 
 include tools/tools.mk
 
-build := $(abspath build/flow)
+build := $(abspath $(or $(FLOW_BUILD),build/flow))
 results := $(build)/results/asap7/nlf/base
 rtl_files := rtl/nlf_pkg.sv $(filter-out rtl/nlf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 func_sdc := constraints/nlf_func.sdc
@@ -10,7 +10,7 @@ flow := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
 	WORK_HOME=$(build) NUM_CORES=$(NUM_CORES) SYNTH_NETLIST_FILES=$(build)/synth/nlf.v $(FLOW_TOOLS)
 picture = LAYOUT_DEF=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl
 
-.PHONY: synth floorplan place check_floorplan clean
+.PHONY: synth floorplan place check_floorplan picture bench lanes test clean
 
 synth: $(results)/1_synth.odb
 floorplan: $(build)/nlf_floorplan.def
@@ -57,6 +57,20 @@ $(build)/nlf_placed.png: $(build)/nlf_placed.def flow/picture.tcl
 # Floorplan and scan check on the placed design
 check_floorplan: $(build)/nlf_placed.def
 	PLACED_DEF=$< openroad -no_init -exit flow/check_floorplan.tcl
+
+# Small copy of the layout picture for the documents
+picture: $(build)/nlf_placed.def
+	convert $(build)/nlf_placed.png -resize 640x -colors 16 doc/nlf_placed.png
+
+# Tests
+bench:
+	bash tests/run_bench.sh
+
+lanes:
+	bash tests/run_lanes.sh
+
+test:
+	bash tests/ci.sh
 
 clean:
 	rm -rf $(build)
