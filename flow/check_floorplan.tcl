@@ -222,6 +222,36 @@ if {$misplaced == 0} {
     pass "pins by prefix: [dict get $sides west] west, [dict get $sides east] east, [dict get $sides north] north"
 }
 
+# Check the supplies: every power and ground pin of every instance is on a supply net of its kind
+set floating 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set kind [[$iterm getMTerm] getSigType]
+        if {$kind ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || $net eq "" || [$net getSigType] ne $kind} {
+            if {$floating < 10} { fail "[$inst getName]/[[$iterm getMTerm] getName] is not on a $kind net" }
+            incr floating
+        }
+    }
+}
+if {$floating == 0} {
+    pass "every supply pin is on a supply net"
+} else {
+    fail "$floating supply pins are not on a supply net"
+}
+
+# Check that every macro lies inside the core
+set outside 0
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fail "[$inst getName] lies outside the core"
+        incr outside
+    }
+}
+if {$outside == 0} { pass "every macro lies inside the core" }
+
 # Check the scan flops: every flop is a scan flop but the four reset synchronizer flops
 set synchronizers [llength [lsearch -all $other_flops *DFFASRHQN*]]
 if {$flops == 0} {
