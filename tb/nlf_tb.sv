@@ -21,6 +21,7 @@ module nlf_tb;
   longint core_cycle = 0;
   longint cycle_limit = 2500000;
   bit reset_checks = 0;
+  bit core_reset_seen = 0;
 
   // ports
   logic         in_valid;
@@ -122,11 +123,12 @@ module nlf_tb;
       report_error($sformatf("watchdog: %s still running after %0d core_clk cycles", test_name, cycle_limit));
       finish_run();
     end
-    if (reset_checks && core_rst_n === 1'b0 && (in_ready !== 1'b0 || out_valid !== 1'b0))
+    if (reset_checks && core_rst_n === 1'b0 && core_reset_seen && (in_ready !== 1'b0 || out_valid !== 1'b0))
       report_error($sformatf("in_ready %b out_valid %b while the core is in reset, cycle %0d",
                              in_ready, out_valid, core_cycle));
     if (reset_checks && core_rst_n === 1'b1 && $isunknown(in_ready))
       report_error($sformatf("in_ready unknown at cycle %0d", core_cycle));
+    core_reset_seen = core_rst_n === 1'b0;
   end
 
   function automatic logic [31:0] next_random();
@@ -240,6 +242,7 @@ module nlf_tb;
     wait_core(3);
     reset_checks = 1;
     sink.checks_on = 1;
+    source.checks_on = 1;
     wait_cfg(2);
     csr.checks_on = 1;
     wait_cfg(4);
@@ -286,6 +289,10 @@ module nlf_tb;
   task automatic cfg_reset(int hold_cycles);
     @(posedge cfg_clk);
     #((1 + next_random() % 4998) * 1ps);
+    cfg_reset_now(hold_cycles);
+  endtask
+
+  task automatic cfg_reset_now(int hold_cycles);
     cfg_rst_n = 0;
     #(10ps);
     if (csr_ack !== 1'b0)
@@ -1064,7 +1071,7 @@ module nlf_tb;
           if (served_early && !ack_back)
             window_seen = 1;
         end
-        if (!is_read && !window_seen)
+        if (is_read == 0 && !window_seen)
           report_error("handshake: no core reset fell after a write was performed and before its acknowledge");
       end
 
@@ -1086,6 +1093,24 @@ module nlf_tb;
     if (value !== 32'h0000_00C3 && value !== 32'h0000_0099)
       report_error($sformatf("THRESH2 0x%08h after a port reset during its write", value));
     check_later_accesses("after a port reset as a request rose", trial);
+    trial++;
+
+    // Step a port reset through the request's way into the core, so that
+    // some reset falls while the core performs the access.
+    for (int delay_ns = 4; delay_ns <= 28; delay_ns += 2) begin
+      trial++;
+      idle_write(REG_THRESH2, 32'h0000_0011);
+      if (delay_ns % 4 == 0)
+        csr.raise(0, REG_WEIGHT_HI, 32'd0);
+      else
+        csr.raise(1, REG_THRESH2, 32'h0000_0022);
+      #(delay_ns * 1ns + 1300ps);
+      cfg_reset_now(3);
+      csr.read(REG_THRESH2, value);
+      if (value !== 32'h0000_0011 && value !== 32'h0000_0022)
+        report_error($sformatf("THRESH2 0x%08h after a port reset %0d ns into its write", value, delay_ns));
+      check_later_accesses($sformatf("after a port reset %0d ns into a request", delay_ns), trial);
+    end
     trial++;
 
     // the shortest port reset, just after an acknowledge

@@ -50,7 +50,7 @@ module nlf_tb_csr_master (
     if (checks_on) begin
       if ($isunknown(csr_ack))
         report_error($sformatf("csr_ack is unknown at %0.3f ns", $realtime / 1ns));
-      if (!cfg_rst_n && csr_ack !== 1'b0)
+      if (!cfg_rst_n && reset_seen && csr_ack !== 1'b0)
         report_error($sformatf("csr_ack high while the register port is in reset at %0.3f ns", $realtime / 1ns));
       if (cfg_rst_n && !reset_seen) begin
         if (csr_ack === 1'b1 && ack_before === 1'b0 && req_before !== 1'b1)

@@ -18,7 +18,6 @@ module nlf_tb_sink (
   string label = "";
 
   bit checks_on = 0;
-  longint last_take_cycle = -1;
   longint block_end_cycle [MAX_BLOCKS];
   real block_end_ns [MAX_BLOCKS];
 
@@ -30,6 +29,10 @@ module nlf_tb_sink (
   int hold_at = -1;
   bit hold = 0;
   logic [31:0] random_state = 32'h8765_4321;
+  logic         drive_ready = 0;
+  logic         valid_applied = 0;
+  logic [160:0] beat_applied = '0;
+  logic         reset_applied = 0;
 
   logic         valid_before = 0;
   logic         ready_before = 0;
@@ -115,6 +118,9 @@ module nlf_tb_sink (
 
   // check and take beats
   always @(posedge clk) begin
+    if (checks_on && core_rst_n === 1'b1 && reset_applied === 1'b1 &&
+        (out_valid !== valid_applied || (valid_applied === 1'b1 && {out_last, out_data} !== beat_applied)))
+      report_error($sformatf("%s out_valid or out_data followed out_ready within cycle %0d", label, cycle));
     if (checks_on && core_rst_n === 1'b1) begin
       if ($isunknown(out_valid))
         report_error($sformatf("%s out_valid unknown at cycle %0d", label, cycle));
@@ -141,7 +147,6 @@ module nlf_tb_sink (
           block_end_ns[next / BLOCK_BEATS] = $realtime / 1ns;
         end
         next++;
-        last_take_cycle = cycle;
       end
     end
 
@@ -153,17 +158,26 @@ module nlf_tb_sink (
     // choose out_ready for the next cycle
     random_state = scramble(random_state);
     if (hold || (hold_at >= 0 && next == hold_at))
-      out_ready <= 0;
+      drive_ready = 0;
     else if (stall_left > 0) begin
       stall_left--;
-      out_ready <= 0;
+      drive_ready = 0;
     end
     else if (out_valid === 1'b1 && stall_permille > 0 && random_state[31:22] < 10'(stall_permille)) begin
       stall_left = 1 + int'(random_state[21:0]) % stall_max;
-      out_ready <= 0;
+      drive_ready = 0;
     end
     else
-      out_ready <= (random_state % 100 < ready_percent);
+      drive_ready = (random_state % 100 < ready_percent);
+  end
+
+  // Apply out_ready in mid-cycle. The output registers must not follow it
+  // within a cycle, so they must still hold their values at the next edge.
+  always @(negedge clk) begin
+    valid_applied = out_valid;
+    beat_applied = {out_last, out_data};
+    reset_applied = core_rst_n;
+    out_ready = drive_ready;
   end
 
 endmodule

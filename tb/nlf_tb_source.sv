@@ -17,15 +17,21 @@ module nlf_tb_source (
   int next = 0;
   int accepted = 0;
   longint first_accept_cycle = -1;
-  longint last_accept_cycle = -1;
   string label = "";
 
+  bit checks_on = 0;
   bit running = 0;
   int stop_at = -1;
   bit offer_junk = 0;
   bit scramble_idle = 0;
   int gap_percent = 0;
   logic [31:0] random_state = 32'h1234_5678;
+
+  logic         drive_valid = 0;
+  logic [159:0] drive_data = '0;
+  logic         drive_last = 0;
+  logic         ready_applied = 0;
+  logic         reset_applied = 0;
 
   initial begin
     in_valid = 0;
@@ -75,6 +81,8 @@ module nlf_tb_source (
   // drive the stream
   always @(posedge clk) begin
     bit taken;
+    if (checks_on && reset_applied === 1'b1 && core_rst_n === 1'b1 && in_ready !== ready_applied)
+      report_error($sformatf("in_ready followed in_valid within cycle %0d", cycle));
     taken = (in_valid === 1'b1 && in_ready === 1'b1);
 
     if (taken && offer_junk)
@@ -82,7 +90,6 @@ module nlf_tb_source (
     else if (taken && running && next < count) begin
       if (first_accept_cycle < 0)
         first_accept_cycle = cycle;
-      last_accept_cycle = cycle;
       accepted++;
       next++;
     end
@@ -91,31 +98,41 @@ module nlf_tb_source (
 
     random_state = scramble(random_state);
     if (offer_junk) begin
-      in_valid <= 1;
-      in_data <= {5{random_state}};
-      in_last <= random_state[0];
+      drive_valid = 1;
+      drive_data = {5{random_state}};
+      drive_last = random_state[0];
     end
     else if (running && next < count && next != stop_at) begin
       if ((in_valid === 1'b1 && !taken) || random_state % 100 >= gap_percent) begin
-        in_valid <= 1;
-        in_data <= beats[next][159:0];
-        in_last <= beats[next][160];
+        drive_valid = 1;
+        drive_data = beats[next][159:0];
+        drive_last = beats[next][160];
       end
       else begin
-        in_valid <= 0;
+        drive_valid = 0;
         if (scramble_idle) begin
-          in_data <= {5{random_state}};
-          in_last <= random_state[1];
+          drive_data = {5{random_state}};
+          drive_last = random_state[1];
         end
       end
     end
     else begin
-      in_valid <= 0;
+      drive_valid = 0;
       if (scramble_idle) begin
-        in_data <= {5{random_state}};
-        in_last <= random_state[1];
+        drive_data = {5{random_state}};
+        drive_last = random_state[1];
       end
     end
+  end
+
+  // Apply the next beat in mid-cycle. in_ready must not follow in_valid
+  // within a cycle, so it must still hold its value at the next edge.
+  always @(negedge clk) begin
+    ready_applied = in_ready;
+    reset_applied = core_rst_n;
+    in_valid = drive_valid;
+    in_data = drive_data;
+    in_last = drive_last;
   end
 
 endmodule
