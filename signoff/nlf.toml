@@ -1,6 +1,6 @@
 # NLF sign-off configuration, following the implementation
 
-include = "signoff/nlf.limits.toml"
+include = ["signoff/nlf.limits.toml", "signoff/nlf.sources.toml"]
 design = "design.json"
 
 [files]
