@@ -354,9 +354,10 @@ cfg_clk     5 ns     register-port interface, asynchronous
 ==========  =======  ===========================================
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain, followed by one ordinary flip-flop whose
-output is the only reset that the logic, the clock gates and the port
-qualification see. Reset therefore asserts and releases on a clock edge, and
+synchronizer in its own domain, followed by ordinary flip-flops, one for each
+branch of the reset tree, whose outputs are the only resets that the logic,
+the clock gates and the port qualification see (the loader has its own copy,
+because the reset reaches ``in_ready`` there). Reset therefore asserts and releases on a clock edge, and
 a reset that falls at any phase of the clock cannot catch SRAM controls or
 gate enables half-way. The four synchronizer flip-flops are the only
 asynchronous-reset flip-flops and stay out of the scan chains; every other

@@ -37,6 +37,7 @@ module nlf #(
   // resets
   logic core_released;
   logic core_rst;
+  logic loader_rst;
   logic cfg_released;
   logic cfg_rst;
 
@@ -110,11 +111,14 @@ module nlf #(
   logic [63:0] reg_wt_rdata;
 
   // synchronize the resets
-  nlf_reset_sync u_core_reset (
+  // The loader has its own copy of the core reset, because the reset reaches in_ready there.
+  nlf_reset_sync #(
+    .COPIES(2)
+  ) u_core_reset (
     .clk(core_clk),
     .rst_n(core_rst_n),
     .released(core_released),
-    .rst(core_rst)
+    .rst({loader_rst, core_rst})
   );
 
   nlf_reset_sync u_cfg_reset (
@@ -221,7 +225,7 @@ module nlf #(
 
   nlf_clock_gate u_loader_gate (
     .clk(core_clk),
-    .rst(core_rst),
+    .rst(loader_rst),
     .enable(loader_clock_enable),
     .test_en(scan_en),
     .gclk(loader_clk)
@@ -229,7 +233,7 @@ module nlf #(
 
   nlf_loader u_loader (
     .clk(loader_clk),
-    .rst(core_rst),
+    .rst(loader_rst),
     .test_en(scan_en),
     .run(run),
     .thresh0(thresh0),

@@ -124,6 +124,7 @@ module nlf_core #(
   logic        queue_ring2;
   logic [3:0]  queue_count;
   logic [20:0] scale_next;
+  logic [20:0] scale_q;
   logic [4:0]  shift2_q;
   logic [41:0] round_q;
   logic [4:0]  shift3_q;
@@ -406,14 +407,20 @@ module nlf_core #(
   );
 
   // bias of each MAC, layer 3 only in MAC 0
+  // The bias row is held with the operands and is zero after the first step, so that the
+  // product tree adds it once and the accumulate loop needs no start select.
   always_ff @(posedge mac_clk) begin
-    if (bias_load) begin
+    if (operand_load) begin
       for (int m = 0; m < 8; m++) begin
-        case (bias_layer)
-          2'd1: bias_q[24 * m +: 24] <= l1_bias[24 * (8 * 32'(bias_set) + m) +: 24];
-          2'd2: bias_q[24 * m +: 24] <= l2_bias[24 * (8 * 32'(bias_set) + m) +: 24];
-          default: bias_q[24 * m +: 24] <= (m == 0) ? l3_bias[24 * 32'(bias_set) +: 24] : 24'd0;
-        endcase
+        if (!bias_load) begin
+          bias_q[24 * m +: 24] <= 24'd0;
+        end else begin
+          case (bias_layer)
+            2'd1: bias_q[24 * m +: 24] <= l1_bias[24 * (8 * 32'(bias_set) + m) +: 24];
+            2'd2: bias_q[24 * m +: 24] <= l2_bias[24 * (8 * 32'(bias_set) + m) +: 24];
+            default: bias_q[24 * m +: 24] <= (m == 0) ? l3_bias[24 * 32'(bias_set) +: 24] : 24'd0;
+          endcase
+        end
       end
     end
   end
@@ -439,7 +446,7 @@ module nlf_core #(
     );
   end
 
-  // requantization parameters of the entry, M to each lane and S along the stages
+  // requantization parameters of the entry, picked a stage ahead, M to each lane and S along the stages
   nlf_clock_gate u_requant_gate (
     .clk(clk),
     .rst(rst),
@@ -457,8 +464,11 @@ module nlf_core #(
   end
 
   always_ff @(posedge requant_clk) begin
+    if (sum_load) begin
+      scale_q <= scale_next;
+    end
     if (add_load) begin
-      shift2_q <= scale_next[20:16];
+      shift2_q <= scale_q[20:16];
     end
     if (partial_load) begin
       round_q <= (shift2_q == 5'd0) ? 42'd0 : (42'd1 << (shift2_q - 5'd1));
@@ -481,7 +491,7 @@ module nlf_core #(
       .sum_all(sum_all),
       .sum_channel(sum_channel),
       .add_load(add_load),
-      .multiplier(scale_next[15:0]),
+      .multiplier(scale_q[15:0]),
       .product_load(partial_load),
       .compress_load(compress_load),
       .round_row(round_q),

@@ -56,6 +56,9 @@ module nlf_loader (
 
   // block control
   logic [2:0]    phase;
+  logic [2:0]    phase_next;
+  logic          phase_idle;
+  logic          phase_body;
   logic [24:0]   header;
   logic [7:0]    block_column;
   logic [7:0]    block_row;
@@ -194,47 +197,58 @@ module nlf_loader (
   );
 
   // Sequence one block
-  assign header_take = (phase == PHASE_IDLE) & head_valid & head_header;
+  // The idle and body phases also have flags of their own, because they decide the pop
+  // that the framer needs early in the cycle.
+  assign header_take = phase_idle & head_valid & head_header;
   assign flush_done = (phase == PHASE_FLUSH) & ~beat_valid & ~(|tile_ce) & ~(|store_ce);
+
+  always_comb begin
+    phase_next = phase;
+    case (phase)
+      PHASE_IDLE: begin
+        if (header_take) begin
+          phase_next = PHASE_DECODE;
+        end
+      end
+      PHASE_DECODE: begin
+        phase_next = PHASE_LOOKUP;
+      end
+      PHASE_LOOKUP: begin
+        phase_next = PHASE_COMPARE;
+      end
+      PHASE_COMPARE: begin
+        phase_next = PHASE_START;
+      end
+      PHASE_START: begin
+        phase_next = above_ok ? PHASE_TOP : PHASE_BODY;
+      end
+      PHASE_TOP: begin
+        if (take_top && top_final) begin
+          phase_next = PHASE_BODY;
+        end
+      end
+      PHASE_BODY: begin
+        if (take_body && body_final) begin
+          phase_next = PHASE_FLUSH;
+        end
+      end
+      PHASE_FLUSH: begin
+        if (flush_done) begin
+          phase_next = PHASE_IDLE;
+        end
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       phase <= PHASE_IDLE;
+      phase_idle <= 1'b1;
+      phase_body <= 1'b0;
     end else begin
-      case (phase)
-        PHASE_IDLE: begin
-          if (header_take) begin
-            phase <= PHASE_DECODE;
-          end
-        end
-        PHASE_DECODE: begin
-          phase <= PHASE_LOOKUP;
-        end
-        PHASE_LOOKUP: begin
-          phase <= PHASE_COMPARE;
-        end
-        PHASE_COMPARE: begin
-          phase <= PHASE_START;
-        end
-        PHASE_START: begin
-          phase <= above_ok ? PHASE_TOP : PHASE_BODY;
-        end
-        PHASE_TOP: begin
-          if (take_top && top_final) begin
-            phase <= PHASE_BODY;
-          end
-        end
-        PHASE_BODY: begin
-          if (take_body && body_final) begin
-            phase <= PHASE_FLUSH;
-          end
-        end
-        PHASE_FLUSH: begin
-          if (flush_done) begin
-            phase <= PHASE_IDLE;
-          end
-        end
-      endcase
+      phase <= phase_next;
+      phase_idle <= phase_next == PHASE_IDLE;
+      phase_body <= phase_next == PHASE_BODY;
     end
   end
 
@@ -485,9 +499,9 @@ module nlf_loader (
 
   // Pick the next beat: a row-store beat, a block beat or a padding beat
   assign take_top = (phase == PHASE_TOP) & emit_valid;
-  assign take_body = (phase == PHASE_BODY) & beat_free & (pad_mode | (head_valid & ~head_header));
+  assign take_body = phase_body & beat_free & (pad_mode | (head_valid & ~head_header));
   assign take = take_top | take_body;
-  assign pop = header_take | (take_body & ~pad_mode);
+  assign pop = head_valid & ((phase_idle & head_header) | (phase_body & beat_free & ~pad_mode & ~head_header));
 
   always_comb begin
     if (phase == PHASE_TOP) begin

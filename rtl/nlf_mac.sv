@@ -33,17 +33,20 @@ module nlf_mac (
     return {carry, sum};
   endfunction
 
-  // partial products, modulo 2^24
-  // The sign row of the weight is added as the complement of the operand plus 128,
-  // so that no row needs a carry chain before the tree.
+  // partial products and the bias, modulo 2^24
+  // The sign row of the weight is added as the complement of the operand plus 128, so
+  // that no row needs a carry chain before the tree. The 128 goes in as 127 in the free
+  // low bits of row 7 and 1 in the free bit 0 of row 1, which leaves row 8 for the bias.
+  // The bias is zero on every step but the first of a group.
   assign operand_wide = 24'(signed'(operand));
 
   always_comb begin
     for (int i = 0; i < 7; i++) begin
       rows[i] = weight[i] ? (operand_wide << i) : 24'd0;
     end
-    rows[7] = weight[7] ? ((~operand_wide) << 7) : 24'd0;
-    rows[8] = weight[7] ? 24'd128 : 24'd0;
+    rows[1][0] = weight[7];
+    rows[7] = weight[7] ? (((~operand_wide) << 7) | 24'd127) : 24'd0;
+    rows[8] = bias;
   end
 
   // carry-save tree, 9 rows to 2
@@ -60,8 +63,8 @@ module nlf_mac (
   end
 
   // product register, carry-save
-  // Each MAC keeps its own first-step flag, because the flag selects the start value of the
-  // accumulator inside the single-cycle loop and a shared copy would need a buffer tree there.
+  // Each MAC keeps its own first-step flag, because the flag clears the accumulator
+  // inside the single-cycle loop and a shared copy would need a buffer tree there.
   always_ff @(posedge clk) begin
     if (product_load) begin
       product_sum_q <= product_sum;
@@ -71,7 +74,7 @@ module nlf_mac (
   end
 
   // accumulate, one 3:2 row and the final adder
-  assign acc_start = acc_first ? bias : acc;
+  assign acc_start = acc & {24{~acc_first}};
 
   always_comb begin
     {acc_carry, acc_sum} = compress(acc_start, product_sum_q, product_carry_q);

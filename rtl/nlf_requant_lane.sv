@@ -38,8 +38,12 @@ module nlf_requant_lane (
   logic [23:0] sum_level3 [3];
   logic [23:0] sum_next;
   logic [23:0] carry_next;
+  logic [23:0] third_next;
   logic [23:0] sum_q;
   logic [23:0] carry_q;
+  logic [23:0] third_q;
+  logic [23:0] add_sum;
+  logic [23:0] add_carry;
   logic [23:0] acc_q;
   logic [15:0] multiplier_q;
 
@@ -81,7 +85,7 @@ module nlf_requant_lane (
     return {carry, sum};
   endfunction
 
-  // reduce the bank, all eight MACs for layer 3 or one channel otherwise
+  // reduce the bank to three rows, all eight MACs for layer 3 or one channel otherwise
   always_comb begin
     for (int m = 0; m < 8; m++) begin
       bank_word[m] = bank[24 * m +: 24];
@@ -97,10 +101,13 @@ module nlf_requant_lane (
     {sum_level3[1], sum_level3[0]} = compress24(sum_level2[0], sum_level2[1], sum_level2[2]);
     sum_level3[2] = sum_level2[3];
     if (sum_all) begin
-      {carry_next, sum_next} = compress24(sum_level3[0], sum_level3[1], sum_level3[2]);
+      sum_next = sum_level3[0];
+      carry_next = sum_level3[1];
+      third_next = sum_level3[2];
     end else begin
       sum_next = bank_word[sum_channel];
       carry_next = 24'd0;
+      third_next = 24'd0;
     end
   end
 
@@ -108,13 +115,19 @@ module nlf_requant_lane (
     if (sum_load) begin
       sum_q <= sum_next;
       carry_q <= carry_next;
+      third_q <= third_next;
     end
   end
 
   // accumulator value, modulo 2^24, and the lane's own copy of M
+  // The last 3:2 row of the reduction sits here, ahead of the adder, to balance the two stages.
+  always_comb begin
+    {add_carry, add_sum} = compress24(sum_q, carry_q, third_q);
+  end
+
   always_ff @(posedge clk) begin
     if (add_load) begin
-      acc_q <= sum_q + carry_q;
+      acc_q <= add_sum + add_carry;
       multiplier_q <= multiplier;
     end
   end

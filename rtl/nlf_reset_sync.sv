@@ -1,10 +1,12 @@
 // Reset synchronizer
 
-module nlf_reset_sync (
-  input  logic clk,
-  input  logic rst_n,
-  output logic released,
-  output logic rst
+module nlf_reset_sync #(
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  output logic              released,
+  output logic [COPIES-1:0] rst
 );
 
   logic meta;
@@ -20,9 +22,9 @@ module nlf_reset_sync (
     end
   end
 
-  // distribute from an ordinary flop
+  // distribute from ordinary flops, one for each branch of the reset tree
   always_ff @(posedge clk) begin
-    rst <= ~released;
+    rst <= {COPIES{~released}};
   end
 
 endmodule

@@ -173,6 +173,7 @@ module nlf_sequencer #(
   logic [3:0]  step_split;
   logic [3:0]  step_count;
   logic [1:0]  step_set;
+  logic [6:0]  step_weight;
 
   // MAC stages S1 to S5, each with the fields that it or a later stage uses
   logic        stage_mac [1:5];
@@ -201,12 +202,15 @@ module nlf_sequencer #(
   logic [3:0]  s0_count;
   logic [1:0]  s0_set;
   logic [6:0]  weight_index;
+  logic [6:0]  weight_base;
+  logic [6:0]  credits_kept;
+  logic [6:0]  credits_taken;
 
   // requantization stages
   logic        entry_valid [REQUANT_STAGES];
   logic [1:0]  entry_layer [REQUANT_STAGES];
   logic [2:0]  entry_channel [REQUANT_STAGES];
-  logic [1:0]  entry_set [2];
+  logic [1:0]  entry_set;
   logic [3:0]  entry_count [REQUANT_STAGES];
   logic        entry_start;
   logic        entry_any;
@@ -353,7 +357,10 @@ module nlf_sequencer #(
     end
   end
 
-  // issue counters and credits
+  // issue counters and credits, with the issue select after both sums
+  assign credits_kept = credits + 7'(px_credit);
+  assign credits_taken = credits + 7'(px_credit) - 7'(out_count);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       issued1 <= 13'd0;
@@ -367,7 +374,7 @@ module nlf_sequencer #(
       if (pick2) begin
         issued2 <= issued2 + 13'(l2_head_count);
       end
-      credits <= credits + 7'(px_credit) - (out_issue ? 7'(out_count) : 7'd0);
+      credits <= out_issue ? credits_taken : credits_kept;
       if (pick3) begin
         since_l3 <= 5'd0;
       end else if (since_l3 != 5'd31) begin
@@ -443,12 +450,20 @@ module nlf_sequencer #(
   end
 
   // weight word of the step: layer 1 at t, layer 2 at 9 + 8 t + c, layer 3 at 81 + t
+  // Every layer steps through its words in order, so the index counts up from the layer's base.
   always_comb begin
-    case (s0_layer)
-      2'd1: weight_index = 7'(s0_tap);
-      2'd2: weight_index = 7'd9 + {s0_tap[3:0], 3'd0} + 7'(s0_channel);
-      default: weight_index = 7'd81 + 7'(s0_tap);
+    case (next_layer)
+      2'd1: weight_base = 7'd0;
+      2'd2: weight_base = 7'd9;
+      default: weight_base = 7'd81;
     endcase
+    if (load) begin
+      weight_index = weight_base;
+    end else if (step_valid && !step_last) begin
+      weight_index = step_weight + 7'd1;
+    end else begin
+      weight_index = step_weight;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -475,6 +490,7 @@ module nlf_sequencer #(
       step_split <= 4'd0;
       step_count <= 4'd0;
       step_set <= 2'd0;
+      step_weight <= 7'd81;
     end else begin
       step_valid <= s0_valid;
       step_layer <= s0_layer;
@@ -487,6 +503,7 @@ module nlf_sequencer #(
       step_split <= s0_split;
       step_count <= s0_count;
       step_set <= s0_set;
+      step_weight <= weight_index;
     end
   end
 
@@ -554,11 +571,11 @@ module nlf_sequencer #(
   assign l3_release = stage_mac[2] & stage_last[2] & (stage_layer[2] == 2'd3);
   assign l3_release_buf = stage_buf[2][0];
 
-  // S3 to S5: product, accumulate, result bank
+  // S2 bias row, S3 to S5 product, accumulate, result bank
+  assign bias_load = stage_first[2];
+  assign bias_layer = stage_layer[2];
+  assign bias_set = stage_set[2];
   assign product_load = stage_mac[3];
-  assign bias_load = stage_mac[3] & stage_first[3];
-  assign bias_layer = stage_layer[3];
-  assign bias_set = stage_set[3];
   assign product_first = stage_first[3];
   assign acc_load = stage_mac[4];
   assign bank_load = stage_mac[5] & stage_last[5];
@@ -568,8 +585,7 @@ module nlf_sequencer #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      entry_set[0] <= 2'd0;
-      entry_set[1] <= 2'd0;
+      entry_set <= 2'd0;
       for (int i = 0; i < REQUANT_STAGES; i++) begin
         entry_valid[i] <= 1'b0;
         entry_layer[i] <= COPY;
@@ -581,14 +597,13 @@ module nlf_sequencer #(
         entry_valid[0] <= 1'b1;
         entry_layer[0] <= stage_layer[5];
         entry_channel[0] <= 3'd0;
-        entry_set[0] <= stage_set[5];
+        entry_set <= stage_set[5];
         entry_count[0] <= stage_count[5];
       end else if (entry_valid[0] && (entry_layer[0] != 2'd3) && (entry_channel[0] != 3'd7)) begin
         entry_channel[0] <= entry_channel[0] + 3'd1;
       end else begin
         entry_valid[0] <= 1'b0;
       end
-      entry_set[1] <= entry_set[0];
       for (int i = 1; i < REQUANT_STAGES; i++) begin
         entry_valid[i] <= entry_valid[i - 1];
         entry_layer[i] <= entry_layer[i - 1];
@@ -602,9 +617,9 @@ module nlf_sequencer #(
   assign sum_all = entry_layer[0] == 2'd3;
   assign sum_channel = entry_channel[0];
   assign add_load = entry_valid[1];
-  assign scale_layer = entry_layer[1];
-  assign scale_set = entry_set[1];
-  assign scale_channel = entry_channel[1];
+  assign scale_layer = entry_layer[0];
+  assign scale_set = entry_set;
+  assign scale_channel = entry_channel[0];
   assign partial_load = entry_valid[2];
   assign compress_load = entry_valid[3];
   assign final_load = entry_valid[4];

@@ -96,10 +96,13 @@ module nlf_tile_window #(
   logic [1:0]  return_buf [3];
   logic [1:0]  return_row [3];
   logic        return_block [3];
-  logic        return_parity [3];
-  logic [3:0]  return_o [3];
-  logic [3:0]  return_split [3];
+  logic        return_parity [2];
+  logic [3:0]  return_o [2];
+  logic [3:0]  return_split [2];
   logic        return_done [3];
+  logic [3:0]  pick_low;
+  logic [3:0]  pick_high;
+  logic [17:0] slot_pick [SLOTS];
   logic [127:0] chunk_low;
   logic [127:0] chunk_high;
   logic [9:0]  chunk [24];
@@ -299,10 +302,12 @@ module nlf_tile_window #(
         return_buf[i] <= 2'd0;
         return_row[i] <= 2'd0;
         return_block[i] <= 1'b0;
+        return_done[i] <= 1'b0;
+      end
+      for (int i = 0; i < 2; i++) begin
         return_parity[i] <= 1'b0;
         return_o[i] <= 4'd0;
         return_split[i] <= 4'd0;
-        return_done[i] <= 1'b0;
       end
     end else begin
       return_valid[0] <= l1_go;
@@ -318,11 +323,11 @@ module nlf_tile_window #(
         return_buf[i] <= return_buf[i - 1];
         return_row[i] <= return_row[i - 1];
         return_block[i] <= return_block[i - 1];
-        return_parity[i] <= return_parity[i - 1];
-        return_o[i] <= return_o[i - 1];
-        return_split[i] <= return_split[i - 1];
         return_done[i] <= return_done[i - 1];
       end
+      return_parity[1] <= return_parity[0];
+      return_o[1] <= return_o[0];
+      return_split[1] <= return_split[0];
     end
   end
 
@@ -337,34 +342,43 @@ module nlf_tile_window #(
     end
   end
 
+  // Decode the selects of the data a cycle ahead, one-hot, so that the tile data passes
+  // only AND-OR gates. Slot s takes the pixel at position s + d, with d = o, or o + 2
+  // past the first segment, where tile columns 70 and 71 hold no pixels.
+  always_ff @(posedge clk) begin
+    if (return_valid[1]) begin
+      for (int i = 0; i < 4; i++) begin
+        pick_low[i] <= 2'(i) == {return_block[1], return_parity[1]};
+        pick_high[i] <= 2'(i) == {return_block[1], !return_parity[1]};
+      end
+      for (int s = 0; s < SLOTS; s++) begin
+        if (6'(s) >= 6'(return_split[1]) + 6'd2) begin
+          slot_pick[s] <= 18'(1) << (5'(return_o[1]) + 5'd2);
+        end else begin
+          slot_pick[s] <= 18'(1) << return_o[1];
+        end
+      end
+    end
+  end
+
   // align the 24 pixels of words k and k + 1 to the window slots
-  // Slots past the first segment skip tile columns 70 and 71, which hold no pixels.
   always_comb begin
     chunk_low = 128'd0;
     chunk_high = 128'd0;
     for (int i = 0; i < 4; i++) begin
-      if (2'(i) == {return_block[2], return_parity[2]}) begin
-        chunk_low = tile_rd_data[128 * i +: 128];
-      end
-      if (2'(i) == {return_block[2], !return_parity[2]}) begin
-        chunk_high = tile_rd_data[128 * i +: 128];
-      end
+      chunk_low = chunk_low | ({128{pick_low[i]}} & tile_rd_data[128 * i +: 128]);
+      chunk_high = chunk_high | ({128{pick_high[i]}} & tile_rd_data[128 * i +: 128]);
     end
     for (int j = 0; j < 12; j++) begin
       chunk[j] = chunk_low[10 * j +: 10];
       chunk[j + 12] = chunk_high[10 * j +: 10];
     end
     for (int s = 0; s < SLOTS; s++) begin
-      logic [5:0] position;
       logic [7:0] pixel;
-      position = 6'(return_o[2]) + 6'(s);
-      if (6'(s) >= 6'(return_split[2]) + 6'd2) begin
-        position = position + 6'd2;
-      end
       pixel = 8'd0;
-      for (int j = 0; j < 24; j++) begin
-        if (position == 6'(j)) begin
-          pixel = chunk[j][9:2];
+      for (int d = 0; d < 18; d++) begin
+        if (s + d < 24) begin
+          pixel = pixel | ({8{slot_pick[s][d]}} & chunk[s + d][9:2]);
         end
       end
       slot_value[s] = {~pixel[7], pixel[6:0]};
