@@ -68,6 +68,7 @@ set cell_area 0.0
 set macros {}
 set flops 0
 set scan_flops 0
+set lockups 0
 set other_flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -76,6 +77,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
     if {[$master isBlock]} {
         lappend macros $inst
+    } elseif {[string match DLL* $name]} {
+        incr lockups
     } elseif {[$master isSequential] && ![string match ICG* $name]} {
         incr flops
         if {[string match SDFH* $name]} {
@@ -261,6 +264,53 @@ if {$flops == 0} {
 } else {
     fail "[llength $other_flops] of $flops flops are not scan flops: [lrange $other_flops 0 9]"
 }
+
+# Check the chains: each scan_in reaches a scan input and each scan_out comes from a scan flop or lockup
+# latch, through port buffers only
+proc through_buffers {net direction} {
+    set seen {}
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            set buffer [expr {[regexp {^(BUF|HB)} [$master getName]]}]
+            if {$direction eq "load" && [$iterm isInputSignal]} {
+                if {!$buffer} { lappend seen [[$iterm getMTerm] getName] ; continue }
+                foreach out [[$iterm getInst] getITerms] {
+                    if {[$out isOutputSignal]} { set next [$out getNet] }
+                }
+            } elseif {$direction eq "driver" && [$iterm isOutputSignal]} {
+                if {!$buffer} { return [$master getName] }
+                foreach in [[$iterm getInst] getITerms] {
+                    if {[$in isInputSignal]} { set next [$in getNet] }
+                }
+            }
+        }
+        if {$next eq "" || $next eq "NULL"} break
+        set net $next
+    }
+    return $seen
+}
+set bad_chains 0
+for {set chain 0} {$chain < 16} {incr chain} {
+    set in_term [$block findBTerm "scan_in\[$chain\]"]
+    set out_term [$block findBTerm "scan_out\[$chain\]"]
+    if {$in_term eq "NULL" || $out_term eq "NULL"} {
+        fail "chain $chain has no scan_in or scan_out port"
+        incr bad_chains
+        continue
+    }
+    if {"SI" ni [through_buffers [$in_term getNet] load]} {
+        fail "scan_in\[$chain\] reaches no scan input"
+        incr bad_chains
+    }
+    set driver [through_buffers [$out_term getNet] driver]
+    if {![string match {SDFH*} $driver] && ![string match {DLL*} $driver]} {
+        fail "scan_out\[$chain\] is driven by {$driver}, not by a scan flop or lockup latch"
+        incr bad_chains
+    }
+}
+if {$bad_chains == 0} { pass "16 chains from scan_in to scan_out, $lockups lockup latches" }
 
 if {$failures > 0} {
     puts "check_floorplan: $failures failures"
