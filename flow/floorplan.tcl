@@ -81,7 +81,10 @@ proc place_pair {left right x y channel} {
     foreach name [list $left $right] {
         [$block findInst $name] setPlacementStatus FIRM
     }
-    expr {$right_x + ceil($width / $site_width - 1e-6) * $site_width}
+    # Leave a gap before the next pair, because macros that abut break the M4 spacing rule between their
+    # obstructions.
+    set pair_gap 0.54
+    expr {$right_x + ceil(($width + $pair_gap) / $site_width - 1e-6) * $site_width}
 }
 
 # Plan the macro rows
