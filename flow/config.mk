@@ -46,3 +46,22 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(flow_dir)/scan_stitch.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(flow_dir)/cts_setup.tcl
+export POST_CTS_TCL = $(flow_dir)/cts.tcl
+export FUNC_SDC_FILE = $(project_dir)/constraints/nlf_func.sdc
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# Final database and GDS
+export POST_FINAL_REPORT_TCL = $(flow_dir)/report_port_clocks.tcl
+# The flow's own drop analysis is left out, because the platform gives M8 and M9 no resistance and it stops on
+# the mesh there. Sign-off computes the drop with the kit's resistances.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+# The SRAM models have a LEF view and no layout.
+export GDS_ALLOW_EMPTY = fakeram_.*
