@@ -14,7 +14,7 @@ import nlf_model as nlf
 
 REPOSITORY = Path(__file__).resolve().parents[1]
 COMMAND = "python3 model/make_cases.py"
-ENABLED_LIMIT = 18
+ENABLED_LIMIT = 20
 
 
 # Picture content
@@ -184,7 +184,9 @@ def arith_designs(rng, tiles):
     zero_shift.bias1 = [int(v) for v in rng.randint(-40, 41, 8)]
     zero_shift.bias2 = [int(v) for v in rng.randint(-60, 61, 8)]
     zero_shift.scale1 = [(int(m), 0) for m in rng.randint(0, 3, 8)]
-    zero_shift.scale2 = [(1, 0)] * 8
+    # M = 3 on half of the layer-2 channels adds carries to the low columns of the product
+    # tree, which M = 1 leaves empty
+    zero_shift.scale2 = [(1, 0), (3, 0)] * 4
     sums = layer_sums(zero_shift, tiles, 3)
     low, high = np.percentile(sums, 3), np.percentile(sums, 97)
     zero_shift.bias3 = -int((low + high) / 2)
@@ -342,17 +344,17 @@ def base_designs():
 
 def workload_case(designs):
     case = Case("workload", "four filtered blocks of a 128 x 128 picture, one per weight set", """
-        Blocks (0,0), (1,0), (0,1) and (1,1) of a picture of gradients, edges and noise, with QP 22, 25,
-        30 and 37 against thresholds 25, 30 and 35, so that they use sets 0 to 3 in turn (two QPs
-        equal a threshold). The
-        weights and parameters of all four sets are calibrated so that hidden activations fill
-        INT8 and rarely saturate.""")
+        A picture of gradients, edges and noise is sent as blocks (22,0), (23,0), (22,1) and
+        (23,1), with QP 22, 25, 30 and 37 against thresholds 25, 30 and 35, so that they use sets
+        0 to 3 in turn (two QPs equal a threshold). The weights and parameters of all four sets are
+        calibrated so that hidden activations fill INT8 and rarely saturate. Block (23,1) follows
+        (22,1), so its top border shows whether the row tag of column 23 kept row 0.""")
     picture = natural_picture(np.random.RandomState(2001), 128, 128, edges=4)
     phase = case.phase()
     thresholds = (25, 30, 35)
     phase.setup = threshold_writes(thresholds) + load_writes(designs, range(4))
     for (column, row), qp in zip(((0, 0), (1, 0), (0, 1), (1, 1)), (22, 25, 30, 37)):
-        phase.blocks.append(Block(column, row, qp, 1, picture_block(picture, column, row)))
+        phase.blocks.append(Block(22 + column, row, qp, 1, picture_block(picture, column, row)))
     return case
 
 
@@ -433,18 +435,20 @@ def resets_case(designs):
 
 def edges_case(designs):
     case = Case("edges", "a picture two block rows deep across all 30 columns, and blocks off the store", """
-        Row 0 is sent in raster order with enable 0, then row 1 with (1,1), (2,1) and (29,1)
-        filtered (sets 0, 1 and 2). Block (30,1) with enable 0 is sent between (1,1) and (2,1), so
-        (2,1) still has (1,1) as its left neighbour and takes its top border from its own words of
-        the row store. Block (28,0) with new content is sent again between (28,1) and (29,1), so
-        (29,1) replicates its left border because the left store holds the wrong row. Block (31,1)
-        with enable 0 ends the case.""")
+        Row 0 is sent in raster order with enable 0, then row 1 with (1,1), (2,1), (12,1), (26,1)
+        and (29,1) filtered (sets 0, 1, 0, 1 and 2). Block (30,1) with enable 0 is sent between
+        (1,1) and (2,1), so (2,1) still has (1,1) as its left neighbour and takes its top border
+        from its own words of the row store. Blocks (1,1), (12,1) and (26,1) each follow the block
+        of row 1 to their left, so their top borders show whether the row tag of their own column
+        kept row 0 while other columns were written. Block (28,0) with new content is sent again between (28,1) and (29,1), so (29,1)
+        replicates its left border because the left store holds the wrong row. Block (31,1) with
+        enable 0 ends the case.""")
     rng = np.random.RandomState(6001)
     picture = natural_picture(rng, 128, 30 * nlf.BLOCK, edges=12)
     other = natural_picture(rng, 64, 3 * nlf.BLOCK, edges=2)
     phase = case.phase()
     phase.setup = threshold_writes((100, 150, 200)) + load_writes(designs, (0, 1, 2))
-    filtered = {(1, 1): 90, (2, 1): 120, (29, 1): 170}
+    filtered = {(1, 1): 90, (2, 1): 120, (12, 1): 95, (26, 1): 130, (29, 1): 170}
     qp = lambda: int(rng.randint(0, 256))
 
     # Send row 0, all enable 0
@@ -507,7 +511,8 @@ def arith_case():
     case = Case("arith", "one block per set: S = 0, S = 31, M = 0, and wrapping, saturating sums", """
         Blocks (0,0), (1,0), (2,0) and (0,2) with QP 5, 10, 25 and 30 against thresholds 10, 20 and
         30 use sets 0 to 3 (two QPs equal a threshold). Block (0,2) replicates its top border, because the row tag of column 0
-        holds row 0. Set 0 has S = 0 on every channel and a layer-3 result that saturates both ways. Set
+        holds row 0. Set 0 has S = 0 on every channel, M = 3 on half of the layer-2 channels and a
+        layer-3 result that saturates both ways. Set
         1 has S = 31 and large biases on half of the layer-1 and layer-2 channels and on layer 3.
         Set 2 has M = 0 on five hidden channels and one wrapping channel in layers 1 and 2. Set 3
         has full-range weights, biases that wrap the accumulators of two channels upward and two

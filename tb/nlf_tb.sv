@@ -233,7 +233,7 @@ module nlf_tb;
 
   // resets
 
-  task automatic power_up();
+  task automatic power_up(bit write_first = 0);
     logic [31:0] value;
     bit ok;
     #(1ns);
@@ -251,13 +251,28 @@ module nlf_tb;
 
     // Raise a read in the first cycle after the port reset ends, while the
     // core is still in reset. It must be performed once the core is out.
-    csr.raise(0, REG_ID, 32'd0);
-    wait_core(12);
+    // A threshold write instead is held 100 cycles, past the port's own reset
+    // synchronizer and the request synchronizer, so that it is decoded in the
+    // first cycles after the core reset ends. It must not be refused, because
+    // nothing can be in flight then.
+    if (write_first) begin
+      csr.raise(1, REG_THRESH1, 32'h0000_00A7);
+      wait_core(100);
+    end
+    else begin
+      csr.raise(0, REG_ID, 32'd0);
+      wait_core(12);
+    end
     #((1 + next_random() % (period_ps - 2)) * 1ps);
     core_rst_n = 1;
     csr.wait_ack(value, ok);
     csr.lower();
     csr.wait_release(ok);
+    if (write_first) begin
+      read_check(REG_STATUS, 32'd1, 32'hFFFF_FFFF, "STATUS after a write raised in the power-up reset");
+      read_check(REG_THRESH1, 32'h0000_00A7, 32'hFFFF_FFFF, "THRESH1 written in the power-up reset");
+      csr.read(REG_ID, value);
+    end
     if (value[31:8] !== ID_UPPER[31:8] || value[7:0] < 8'd4 || value[7:0] > 8'd10)
       report_error($sformatf("ID read 0x%08h, expected 0x4E4C01pp with P from 4 to 10", value));
     lanes = int'(value[7:0]);
@@ -284,6 +299,23 @@ module nlf_tb;
     blocks_since_reset = 0;
     expect_busy_error = 0;
     shadow.delete();
+  endtask
+
+  // Raise a threshold write while a core reset is held. It is decoded in the
+  // first cycles after the reset and must be taken, with no busy_error.
+  task automatic core_reset_with_write(logic [31:0] data);
+    logic [31:0] value;
+    bit ok;
+    fork
+      core_reset(40);
+      begin
+        wait (core_rst_n === 1'b0);
+        csr.raise(1, REG_THRESH1, data);
+      end
+    join
+    csr.wait_ack(value, ok);
+    csr.lower();
+    csr.wait_release(ok);
   endtask
 
   task automatic cfg_reset(int hold_cycles);
@@ -839,7 +871,7 @@ module nlf_tb;
   task automatic test_resets();
     int waited;
 
-    power_up();
+    power_up(1);
     load_phase("resets", 0);
     apply_setup();
     idle_write(REG_WEIGHT_LO, 32'hA5A5_5A5A);
@@ -863,10 +895,11 @@ module nlf_tb;
       $display("resets: note, in_ready was low at the core reset");
     $display("resets: core reset with output beat %0d held, input beat %0d of %0d accepted",
              sink.next, source.accepted, source.count);
-    core_reset(20);
+    core_reset_with_write(32'h0000_005C);
     sink.hold = 0;
     source.offer_junk = 1;
     check_after_core_reset("after the core reset in traffic");
+    read_check(REG_THRESH1, 32'h0000_005C, 32'hFFFF_FFFF, "THRESH1 written during the core reset in traffic");
 
     // in_ready stays low with run clear, and nothing stale leaves
     wait_core(500);
@@ -895,6 +928,19 @@ module nlf_tb;
     read_check(REG_CTRL, 32'd1, 32'hFFFF_FFFF, "CTRL after the port reset");
     wait_phase();
     finish_phase();
+
+    // Cut layer 1 of block (0,0) at two cycles in a row. Layer-1 groups leave
+    // one requantization cycle in nine empty, so at least one of the two
+    // resets falls while the last stages hold an entry.
+    for (int offset = 0; offset < 2; offset++) begin
+      load_phase("resets", 0);
+      start_stream();
+      wait_until_accepted(BLOCK_BEATS);
+      wait_core(150 + offset);
+      core_reset_with_write(32'h0000_0033 + 32'(offset));
+      check_after_core_reset($sformatf("after a core reset in layer 1, cycle %0d", 150 + offset));
+      read_check(REG_THRESH1, 32'h0000_0033 + 32'(offset), 32'hFFFF_FFFF, "THRESH1 written during a core reset in layer 1");
+    end
   endtask
 
   // Check every access after a handshake that a reset interrupted. Each read
