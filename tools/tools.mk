@@ -14,3 +14,11 @@ FLOW_TOOLS = OPENROAD_EXE=$(PNR)
 # Simulation and equivalence
 SIM := poppy sim
 EQUIV := eqcheck --config
+
+# Project checks: a simulation that takes the top module, then sources and plusargs, and the equivalence run
+# Specify blocks are off, because the cell models are used without timing.
+SIM_RUN = $(SIM) --threads $(NUM_CORES) -nospecify --top
+EQUIV_RUN = NUM_CORES=$(NUM_CORES) python3 tools/equiv.py
+
+# Gate-level workload runs, whole or over one activity window
+GATE_SIM = env SIM_THREADS=2 bash tools/gate_sim.sh
