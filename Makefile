@@ -10,7 +10,7 @@ flow := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
 	WORK_HOME=$(build) NUM_CORES=$(NUM_CORES) SYNTH_NETLIST_FILES=$(build)/synth/nlf.v $(FLOW_TOOLS)
 picture = LAYOUT_DEF=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl
 
-.PHONY: synth floorplan place check_floorplan picture bench lanes test clean
+.PHONY: synth floorplan place check_floorplan picture congestion_picture bench lanes test clean
 
 synth: $(results)/1_synth.odb
 floorplan: $(build)/nlf_floorplan.def
@@ -39,7 +39,7 @@ $(build)/nlf_floorplan.def: $(results)/2_floorplan.odb
 	ODB_FILE=$< DEF_FILE=$@ $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl
 
 # Placement
-$(results)/3_place.odb: $(results)/2_floorplan.odb
+$(results)/3_place.odb: $(results)/2_floorplan.odb flow/scan_stitch.tcl
 	$(flow) clean_place
 	$(flow) do-place
 
@@ -54,6 +54,37 @@ $(build)/nlf_placed.rpt: $(results)/3_place.odb flow/report_placed.tcl
 $(build)/nlf_placed.png: $(build)/nlf_placed.def flow/picture.tcl
 	$(picture)
 
+.PHONY: cts route final
+
+# Clock tree and its timing repair
+cts: $(results)/4_cts.odb
+
+$(results)/4_cts.odb: $(results)/3_place.odb flow/cts_setup.tcl flow/shift_timing.tcl flow/cts.tcl \
+		flow/report_port_clocks.tcl
+	$(flow) clean_cts
+	$(flow) do-cts
+
+# Global routing, then detailed routing and fill
+route: $(results)/5_route.odb
+
+$(results)/5_1_grt.odb: $(results)/4_cts.odb
+	$(flow) clean_route
+	$(flow) do-5_1_grt
+
+$(results)/5_route.odb: $(results)/5_1_grt.odb
+	$(flow) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, GDS and netlist
+final: $(build)/nlf_final.def $(build)/nlf_final.gds $(build)/nlf_final.v
+
+$(results)/6_final.gds: $(results)/5_route.odb flow/report_port_clocks.tcl
+	$(flow) clean_finish
+	$(flow) do-finish
+	$(flow) do-gds
+
+$(build)/nlf_final.%: $(results)/6_final.gds
+	cp $(results)/6_final.$* $@
+
 # Floorplan and scan check on the placed design
 check_floorplan: $(build)/nlf_placed.def
 	PLACED_DEF=$< openroad -no_init -exit flow/check_floorplan.tcl
@@ -61,6 +92,71 @@ check_floorplan: $(build)/nlf_placed.def
 # Small copy of the layout picture for the documents
 picture: $(build)/nlf_placed.def
 	convert $(build)/nlf_placed.png -resize 640x -colors 16 doc/nlf_placed.png
+
+# Bump feed points and early static drop
+# Both read the placed DEF as it stands and never rebuild it, so that a changed RTL does not start a
+# new synthesis.
+.PHONY: sources ir_early
+
+sources:
+	python3 flow/bumps.py $(build)/nlf_placed.def --toml signoff/nlf.sources.toml --vsrc $(build)/nlf_bumps
+
+ir_early:
+	python3 flow/bumps.py $(build)/nlf_placed.def --vsrc $(build)/nlf_bumps
+	PROJECT_DIR=$(CURDIR) PLACED_DEF=$(build)/nlf_placed.def IR_VSRC=$(build)/nlf_bumps IR_REPORT=$(build)/ir_early.rpt \
+		openroad -no_init -exit -threads $(NUM_CORES) flow/ir_early.tcl > $(build)/ir_early.log 2>&1 \
+		|| { tail -20 $(build)/ir_early.log; exit 1; }
+	@cat $(build)/ir_early.rpt
+
+# Project checks: scan shift of the final netlist, four-state reset, equivalence
+# None of them rebuilds its netlist, so that a check never starts the flow.
+.PHONY: scan_shift reset_check equiv
+
+checks := $(abspath build/checks)
+
+scan_shift:
+	SIM_RUN="$(SIM_RUN)" NUM_CORES=$(NUM_CORES) python3 tests/scan_shift/run_scan_shift.py \
+		--netlist $(build)/nlf_final.v --chains $(build)/nlf_scan_chains.txt --build $(checks)/scan_shift
+
+reset_check:
+	SIM_RUN="$(SIM_RUN)" NUM_CORES=$(NUM_CORES) python3 tests/reset_check/run_reset_check.py \
+		--netlist $(build)/synth/nlf.v --build $(checks)/reset_check
+
+equiv:
+	$(EQUIV_RUN) --final $(build)/nlf_final.v --synth $(build)/synth/nlf.v --hints $(build)/synth/hints \
+		--build $(checks)/equiv $(rtl_files)
+
+# Vt mix and idle power of the final database
+# Both read the final files as they stand and never rebuild them, so that a report never starts the flow.
+.PHONY: vt_mix idle_ratio
+
+power := $(abspath build/power)
+platform := $(FLOW_HOME)/platforms/asap7
+cell_lefs := $(foreach vt,R L SL,$(platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+macro_lefs := $(foreach name,fakeram_256x64 fakeram_256x128,$(platform)/lef/$(name).lef)
+typical_libs := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+	$(wildcard $(platform)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))) \
+	$(foreach name,fakeram_256x64 fakeram_256x128,$(platform)/lib/NLDM/$(name).lib)
+FINAL_DEF ?= $(build)/nlf_final.def
+FINAL_NETLIST ?= $(build)/nlf_final.v
+FINAL_SPEF ?= $(wildcard $(results)/6_final.spef)
+
+vt_mix:
+	mkdir -p $(power)
+	python3 flow/vt_mix.py $(FINAL_DEF) $(addprefix --lef ,$(cell_lefs) $(macro_lefs)) --report $(power)/vt_mix.rpt
+
+idle_ratio:
+	mkdir -p $(power)
+	python3 flow/idle_ratio.py --netlist $(FINAL_NETLIST) --spef "$(FINAL_SPEF)" --def $(FINAL_DEF) \
+		--rc $(platform)/setRC.tcl --sdc $(func_sdc) $(addprefix --lib ,$(typical_libs)) \
+		$(addprefix --lef ,$(platform)/lef/asap7_tech_1x_201209.lef $(cell_lefs) $(macro_lefs)) \
+		--cell-models $(platform)/verilog/stdcell --sim "$(GATE_SIM)" --build $(power) $(IDLE_RATIO_FLAGS)
+
+# Picture of the global router's overflow on the final layout
+congestion_picture:
+	python3 flow/congestion_picture.py $(build)/nlf_final.def $(build)/reports/asap7/nlf/base/congestion.rpt \
+		doc/nlf_congestion.png $(addprefix --lef ,$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+		$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef)
 
 # Tests
 bench:

@@ -27,14 +27,11 @@ step() {
   fi
 }
 
-# Accept a sign-off run only with its verdict line
+# Run sign-off into its own folder; its exit status is the verdict
 signoff_step() {
   local out=$1
   shift
   signoff run signoff/nlf.toml --out "$out" "$@"
-  local status=$?
-  tail -n 1 "$out/report.txt" 2>/dev/null
-  return $status
 }
 
 # Model and vectors
@@ -46,16 +43,23 @@ vectors() {
 }
 step vectors vectors
 
-# Function: lock, design, bench and mutants
-step function signoff_step build/signoff/ci-function --only lock,design,bench,mutants
+# Function: lock, design, bench, coverage and mutants
+step function signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants
 
 # Lane range ends (DR7)
 step lanes bash tests/run_lanes.sh
 
 # Flow through placement, then its checks
-step place make place
+step place make place NUM_CORES=8
 step floorplan make check_floorplan
 step early signoff_step build/signoff/ci-early --early build/flow/nlf_placed.def
+
+# Flow through detailed routing to the final views, then slack and routing
+step final make final NUM_CORES=8
+step layout signoff_step build/signoff/ci-layout --only slack,routing
+
+# Equivalence of the final netlist with the RTL
+step equiv make equiv NUM_CORES=8
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
