@@ -24,7 +24,7 @@ DR4     medium    One dropped beat shifts the framing of every later     A block
                   block                                                  beat; short blocks are padded, extra beats    blocks followed by good blocks, against the
                                                                          dropped, a sticky bit set                     model
 DR5     medium    Halo row-store words straddle block columns, so        Each block column owns 11 whole words of      ``edges``: two block rows across all 30 columns,
-                  writing column 1 destroys column 2's border            each stored row                               filtered blocks at columns 1, 2 and 29
+                  writing column 1 destroys column 2's border            each stored row                               filtered blocks at columns 1, 2, 12, 26, 29
 DR6     medium    A block's last partial layer-2 group waits for the     A last group carries its lane count;          ``workload`` (latency of one block from idle)
                   next block's layer-1 rows                              readiness and fetches cover valid lanes       and every run draining to idle
 DR7     medium    At P = 10 a layer-1 group writes 10 ring words in 9    Consecutive layer-1 groups are issued at      ``tests/run_lanes.sh``: the testbench built at
