@@ -408,6 +408,14 @@ latch, and no chain ends on a synchronizer's first stage. The scan ports stand
 in the RTL with ``scan_out`` tied low, and the chains are stitched after
 global placement.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 7ebfa76, after the placement runs r01 to r03 and
+the first routed run r04 had called for their changes. A later change to
+``rtl/`` needs a reason from a report, a review finding or a failing test,
+recorded in ``runs/``. The outline in `Floorplan`_ is fixed with it.
+
 Sizing
 ------
 
@@ -434,11 +442,20 @@ accepts.
 Floorplan
 ---------
 
-The outline is sized from the synthesized area at 62% utilization and a
-1.5:1 core, with every flip-flop counted at the area of its scan twin. At
-P = 5 the first placement has a core of 254.34 x 169.56 um inside a die of
-256.50 x 171.72 um (1.08 um margin), with 16,195 um2 of cells and taps and
-11,236 um2 of macros (63.6%). The outline is fixed at RTL freeze.
+The outline was sized from the synthesized area at 62% utilization and a
+1.5:1 core, with every flip-flop counted at the area of its scan twin, and is
+fixed since RTL freeze:
+
+===================  =======================================  ==============
+Item                 Size                                     Area
+===================  =======================================  ==============
+Die                  258.93 x 173.34 um                       44,883 um2
+Core                 256.77 x 171.18 um (634 rows of 4,755    43,954 um2
+                     sites), 1.08 um (four rows) inside the
+                     die
+Synthesized cells    15,973 um2 with scan flops               61.9% with the
+and macros           11,236 um2 for the 12 macros             macros
+===================  =======================================  ==============
 
 Macros are never rotated. They stand in face-to-face pairs, MY on the left
 and R0 on the right, around a shared pin channel, since every fakeram pin lies

@@ -33,6 +33,11 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set height [expr {sqrt($core_area / $width_over_height)}]
 set rows [expr {2 * round($height / $row_height / 2)}]
 set sites [expr {round($width_over_height * $rows * $row_height / $site_width)}]
+puts [format "outline: 62%% of the synthesized area gives %d rows of %d sites" $rows $sites]
+
+# Keep the outline that was fixed at RTL freeze
+set rows 634
+set sites 4755
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 
@@ -43,5 +48,6 @@ set die_height [expr {$core_height + 2 * $margin}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
     [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%d rows of %d sites)" \
-    $cell_area $macro_area $core_width $core_height $rows $sites]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%d rows of %d sites), %.1f%% used" \
+    $cell_area $macro_area $core_width $core_height $rows $sites \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
