@@ -10,7 +10,7 @@ flow := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
 	WORK_HOME=$(build) NUM_CORES=$(NUM_CORES) SYNTH_NETLIST_FILES=$(build)/synth/nlf.v $(FLOW_TOOLS)
 picture = LAYOUT_DEF=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl
 
-.PHONY: synth floorplan place check_floorplan picture congestion_picture bench lanes test clean
+.PHONY: synth floorplan place check_floorplan picture congestion_picture signoff bench lanes test clean
 
 synth: $(results)/1_synth.odb
 floorplan: $(build)/nlf_floorplan.def
@@ -157,6 +157,14 @@ congestion_picture:
 	python3 flow/congestion_picture.py $(build)/nlf_final.def $(build)/reports/asap7/nlf/base/congestion.rpt \
 		doc/nlf_congestion.png $(addprefix --lef ,$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
 		$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef)
+
+# Whole sign-off of the final layout, then the project's own checks
+# Every check runs, so that one report shows all that is open.
+signoff: final
+	status=0; \
+	signoff run signoff/nlf.toml || status=1; \
+	for check in vt_mix idle_ratio scan_shift reset_check equiv; do $(MAKE) $$check || status=1; done; \
+	exit $$status
 
 # Tests
 bench:
