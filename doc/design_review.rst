@@ -30,13 +30,14 @@ DR6     medium    A block's last partial layer-2 group waits for the     A last 
 DR7     medium    At P = 10 a layer-1 group writes 10 ring words in 9    Consecutive layer-1 groups are issued at      ``tests/run_lanes.sh``: the testbench built at
                   cycles                                                 least P cycles apart                          P = 4 and P = 10
 DR8     medium    A one-stage 8 x 8 multiply needs more SLVT than the    Carry-save product register, final add        placed timing at the slow corner with the Vt
-                  Vt mix allows                                          merged into the accumulate, four-stage        mix of the same database (``runs/``)
+                  Vt mix allows                                          merged into the accumulate, four-stage        mix of the same database (runs r02, r03)
                                                                          requantization
 DR9     medium    A registered ``out_ready`` cannot run a valid/ready    ``out_ready`` drives the hold select of the   ``backpressure`` (two seeds): no beat lost or
                   output                                                 output registers                              repeated
-DR10    medium    Static drop does not close at 3% with point feeds      SRAM clocks gated by chip enable; feed points  sign-off ``ir`` check and the early drop run
-                                                                         along the M9 straps under each bump; denser    on the placed database
-                                                                         straps over the MAC array and tile macros
+DR10    medium    Static drop does not close at 3% with point feeds      SRAM clocks gated by chip enable; each bump   ``make ir_early`` on the placed database
+                                                                         fed along the M9 straps under its pad;        (2.59%) and sign-off ``ir`` (1.71%, run r06)
+                                                                         denser straps over the MAC array and the
+                                                                         tile macros
 DR11    high      After a core reset in mid-block the upstream stage     Both stream neighbours abandon their block    ``resets``: ``in_ready`` stays low after a core
                   still offers pixel beat 101, which the loader takes    on a core reset and restart at a header;      reset, with pixel beats offered, until
                   as a header                                            ``in_ready`` stays low until CTRL.run is set  CTRL.run is set; then the model's blocks pass

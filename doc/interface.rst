@@ -88,7 +88,7 @@ Address        Name             Access  Fields                                 R
 0x0004         THRESH0          RW*     7:0 T0                                 0
 0x0005         THRESH1          RW*     7:0 T1                                 0
 0x0006         THRESH2          RW*     7:0 T2                                 0
-0x0008         WEIGHT_ADDR      RW*     8:0 word address: 8:7 set, 6:0 index  0
+0x0008         WEIGHT_ADDR      RW*     8:0 address (8:7 set, 6:0 index)       0
 0x0009         WEIGHT_LO        RW*     write: stage bits 31:0 of the word;    0
                                         read: bits 31:0 of the stored word
 0x000A         WEIGHT_HI        RW*     write: bits 63:32, writes the word     0

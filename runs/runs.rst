@@ -12,5 +12,6 @@ Run    Commit    Stage       WNS (ps)   TNS (ps)  Hold  Overflow  DRC  Core (um)
 r01    c2fc73f   placement   -152.0     -5,048    -     -         -    276.21 x 184.14     ``r01_first_placement.rst`` (P = 8)
 r02    51f9f7e   placement   -42.5      -361      -     -         -    254.34 x 169.56     ``r02_lane_count.rst`` (P = 5)
 r03    7ebfa76   placement   -7.8       -30       -     -         -    256.77 x 171.18     ``r03_rtl_timing.rst``
-r04    3e10d21   final       +18.6      0         +7.8  222 edges 0    -                   ``r04_first_route.rst`` (b5)
+r04    3e10d21   final       +18.6      0         +7.8  222       0    -                   ``r04_first_route.rst`` (b5)
+r06    d932ecb   sign-off    +22.9      0         +8.8  -         0    256.77 x 171.18     ``r06_signoff.rst`` (SIGNOFF PASS)
 =====  ========  ==========  =========  ========  ====  ========  ===  ==================  ======================================
