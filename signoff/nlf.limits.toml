@@ -92,3 +92,8 @@ max = 394960
 figure = "latency_over_compute_cycles"
 value = "bench_latency_cycles - 392000 / bench_lanes"
 max = 5000
+
+# outline fixed at RTL freeze: die 258.93 x 173.34 um, a 1.5:1 core at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 44883
