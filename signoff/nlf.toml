@@ -3,10 +3,14 @@
 include = ["signoff/nlf.limits.toml", "signoff/nlf.sources.toml"]
 design = "design.json"
 
+# Flow build folder, moved with -D flow=DIR for a trial layout
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/nlf.v"
-def = "build/flow/nlf_final.def"
-gds = "build/flow/nlf_final.gds"
+synth = "$flow/synth/nlf.v"
+def = "$flow/nlf_final.def"
+gds = "$flow/nlf_final.gds"
 
 # Modes
 [[mode]]
