@@ -124,39 +124,31 @@ foreach inst $macros {
 }
 if {$bad_macros == 0} { pass "[llength $macros] macros R0 or MY, fixed, on the grid, 10 um off the west edge" }
 
-# Check the face-to-face pairs: each MY macro has an R0 twin to its right across the pin channel
+# Check the pin channels: each macro's pin edge (east for MY, west for R0) faces open core for the channel width
 set channel [dict create fakeram_256x128 10.0 fakeram_256x64 7.0]
-set bad_pairs 0
-set paired {}
-foreach left $macros {
-    if {[$left getOrient] ne "MY"} continue
-    set master [[$left getMaster] getName]
-    set partner ""
-    foreach right $macros {
-        if {[$right getOrient] eq "R0" && [[$right getMaster] getName] eq $master
-            && [[$right getBBox] yMin] == [[$left getBBox] yMin] && [[$right getBBox] xMin] > [[$left getBBox] xMax]} {
-            if {$partner eq "" || [[$right getBBox] xMin] < [[$partner getBBox] xMin]} { set partner $right }
+set bad_channels 0
+foreach inst $macros {
+    set box [$inst getBBox]
+    set master [[$inst getMaster] getName]
+    set facing_east [expr {[$inst getOrient] eq "MY"}]
+    set open [expr {$facing_east ? [$core xMax] - [$box xMax] : [$box xMin] - [$core xMin]}]
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
+        if {$facing_east && [$other_box xMin] >= [$box xMax]} {
+            set open [expr {min($open, [$other_box xMin] - [$box xMax])}]
+        } elseif {!$facing_east && [$other_box xMax] <= [$box xMin]} {
+            set open [expr {min($open, [$box xMin] - [$other_box xMax])}]
         }
     }
-    if {$partner eq ""} {
-        fail "[$left getName] has no R0 partner"
-        incr bad_pairs
-        continue
-    }
-    lappend paired $partner
-    set gap [expr {double([[$partner getBBox] xMin] - [[$left getBBox] xMax]) / $dbu}]
-    if {$gap < [dict get $channel $master] - 1e-6} {
-        fail [format "channel of %.2f um between [$left getName] and [$partner getName], under %.0f um" $gap [dict get $channel $master]]
-        incr bad_pairs
+    if {$open < [dict get $channel $master] * $dbu - 1} {
+        fail [format "[$inst getName] has %.2f um in front of its pins, under %.0f um" [expr {double($open) / $dbu}] \
+            [dict get $channel $master]]
+        incr bad_channels
     }
 }
-foreach inst $macros {
-    if {[$inst getOrient] eq "R0" && $inst ni $paired} {
-        fail "[$inst getName] has no MY partner"
-        incr bad_pairs
-    }
-}
-if {$bad_pairs == 0} { pass "[llength $paired] face-to-face pairs, each MY macro facing an R0 twin across its pin channel" }
+if {$bad_channels == 0} { pass "every macro's pin edge faces a channel of at least 10 um (tile) or 7 um (256x64)" }
 
 # Check that no macro overlaps another and no cell enters a macro keep-out
 set intruders 0

@@ -71,37 +71,44 @@ foreach {role list count} [list tile $tile 4 halo $halo 4 weights $weights 2 rin
     puts "floorplan: $role macros [lsort -dictionary $list]"
 }
 
+# Place one macro, fixed, and return the first site east of it
+proc place_one {name x y orientation gap} {
+    upvar block block dbu dbu site_width site_width
+    set width [expr {double([[[$block findInst $name] getMaster] getWidth]) / $dbu}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    [$block findInst $name] setPlacementStatus FIRM
+    expr {$x + ceil(($width + $gap) / $site_width - 1e-6) * $site_width}
+}
+
 # Place a face-to-face pair, mirrored on the left, with the shared pin channel between them
+# Leave a gap before the next pair, because macros that abut break the M4 spacing rule between their
+# obstructions.
 proc place_pair {left right x y channel} {
     upvar block block dbu dbu site_width site_width
-    set width [expr {double([[[$block findInst $left] getMaster] getWidth]) / $dbu}]
-    set right_x [expr {$x + ceil(($width + $channel) / $site_width - 1e-6) * $site_width}]
-    place_macro -macro_name $left -location [list $x $y] -orientation MY -exact
-    place_macro -macro_name $right -location [list $right_x $y] -orientation R0 -exact
-    foreach name [list $left $right] {
-        [$block findInst $name] setPlacementStatus FIRM
-    }
-    # Leave a gap before the next pair, because macros that abut break the M4 spacing rule between their
-    # obstructions.
-    set pair_gap 0.54
-    expr {$right_x + ceil(($width + $pair_gap) / $site_width - 1e-6) * $site_width}
+    set x [place_one $left $x $y MY $channel]
+    place_one $right $x $y R0 0.54
 }
 
 # Plan the macro rows
 # Input pins spread along the west edge, so both rows keep 10 um clear of it. The pin channels are 10 um
-# between tile macros and 7 um between the narrower 256x64 macros.
+# next to tile macros and 7 um between the narrower 256x64 macros.
 set west_clearance 10.8
 set tile_channel 10.8
 set small_channel 7.02
 set small_height 42.0
 
-# Place the tile buffers along the south edge, one pair for each buffer
+# Place the tile buffers along the south edge, around the band of the tile window
+# The tile window reads all 512 data outputs of the four macros. Buffer 0's macros face east and buffer
+# 1's face west, so that two macros open onto the band and the other two onto their own channels, and no
+# read bus crosses more than one macro on M6, the only horizontal layer free over them.
+set tile_band 21.6
+set tile [lsort -dictionary $tile]
 set x [grid_x $west_clearance]
 set tile_y [pin_row_y fakeram_256x128 $core_y0]
-foreach {left right} [lsort -dictionary $tile] {
-    set x [place_pair $left $right $x $tile_y $tile_channel]
-}
-set tile_east $x
+set x [place_one [lindex $tile 0] $x $tile_y MY $tile_channel]
+set x [place_one [lindex $tile 1] $x $tile_y MY $tile_band]
+set x [place_one [lindex $tile 2] $x $tile_y R0 $tile_channel]
+set tile_east [place_one [lindex $tile 3] $x $tile_y R0 0.54]
 
 # Place the halo row store along the north edge, then the line-buffer rings
 # The rings follow the halo store, above the window former that reads them every cycle, rather than east of the
@@ -115,12 +122,11 @@ foreach {left right} [lsort -dictionary $halo] {
 set x [place_pair {*}[lsort -dictionary $rings] $x $north_y $small_channel]
 set rings_east $x
 
-# Place the weights above the centre of the MAC array, which lies between the window former and the
+# Place the weights above the centre of the MAC array, which lies between the tile row and the
 # output packer
-set window_band 21.6
 set packer_band 21.6
 set weight_width [expr {2 * 16.72 + $small_channel}]
-set mac_centre [expr {($tile_east + $window_band + $core_x1 - $packer_band) / 2}]
+set mac_centre [expr {($tile_east + $core_x1 - $packer_band) / 2}]
 set x [grid_x [expr {max($mac_centre - $weight_width / 2, $rings_east + 4.32) - $core_x0}]]
 set weights_east [place_pair {*}[lsort -dictionary $weights] $x $north_y $small_channel]
 
