@@ -152,11 +152,12 @@ idle_ratio:
 		$(addprefix --lef ,$(platform)/lef/asap7_tech_1x_201209.lef $(cell_lefs) $(macro_lefs)) \
 		--cell-models $(platform)/verilog/stdcell --sim "$(GATE_SIM)" --build $(power) $(IDLE_RATIO_FLAGS)
 
-# Picture of the global router's overflow on the final layout
-congestion_picture:
-	python3 flow/congestion_picture.py $(build)/nlf_final.def $(build)/reports/asap7/nlf/base/congestion.rpt \
-		doc/nlf_congestion.png $(addprefix --lef ,$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
-		$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef)
+# Picture of the global route's horizontal demand over the tracks, on the final layout
+congestion_picture: $(build)/nlf_final.def
+	GRT_ODB=$(results)/5_1_grt.odb SEGMENTS_FILE=$(build)/route_segments.txt $(PNR_RUN) flow/route_segments.tcl \
+		> $(build)/route_segments.log 2>&1 || { tail -20 $(build)/route_segments.log; exit 1; }
+	python3 flow/congestion_picture.py $< $(build)/route_segments.txt doc/nlf_congestion.png \
+		$(addprefix --lef ,$(macro_lefs))
 
 # Whole sign-off of the final layout, then the project's own checks
 # Every check runs, so that one report shows all that is open.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Congestion picture of a routed run"""
+"""Horizontal routing demand of a global route"""
 
 import argparse
 import re
@@ -9,13 +9,23 @@ import zlib
 from pathlib import Path
 
 SCALE = 2.5
+BIN = 2.16
 COLOURS = {
-    "background": (16, 16, 16),
-    "core": (60, 60, 60),
-    "macro": (120, 170, 90),
-    "horizontal": (230, 60, 40),
-    "vertical": (250, 200, 40),
+    "core": (40, 40, 40),
+    "macro": (150, 220, 110),
 }
+RAMP = [
+    (0.5, (60, 60, 90)),
+    (0.7, (70, 110, 170)),
+    (0.85, (240, 200, 50)),
+    (1.0, (240, 130, 40)),
+    (99.0, (230, 40, 40)),
+]
+
+# Horizontal layers of the signal route, their pitches, and the router's layer adjustment
+PITCHES = {"M2": 0.036, "M4": 0.048, "M6": 0.064}
+MACRO_LAYERS = {"M2", "M4"}
+ADJUSTMENT = 0.25
 
 
 def fail(text):
@@ -47,21 +57,6 @@ def read_macros(def_path, lef_paths):
     return die, macros
 
 
-def read_congestion(report_path):
-    boxes = []
-    kind = None
-    for line in Path(report_path).read_text().splitlines():
-        line = line.strip()
-        if line.startswith("violation type:"):
-            kind = "vertical" if "Vertical" in line else "horizontal"
-        elif line.startswith("bbox"):
-            found = re.match(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
-            if not found or kind is None:
-                fail(f"unreadable line in {report_path}: {line}")
-            boxes.append((kind, *map(float, found.groups())))
-    return boxes
-
-
 def write_png(path, width, height, pixels):
     rows = b"".join(b"\x00" + bytes(value for pixel in row for value in pixel) for row in pixels)
 
@@ -74,20 +69,69 @@ def write_png(path, width, height, pixels):
                            + chunk(b"IEND", b""))
 
 
+def read_segments(path, scale):
+    # Sum each horizontal layer's wire length in every bin
+    demand = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 6:
+            continue
+        x0, y0, layer, x1, y1, layer_end = fields
+        if layer != layer_end or layer not in PITCHES or y0 != y1:
+            continue
+        row = int(int(y0) / scale / BIN)
+        left, right = sorted((int(x0) / scale, int(x1) / scale))
+        column = int(left / BIN)
+        while column * BIN < right:
+            overlap = min(right, (column + 1) * BIN) - max(left, column * BIN)
+            key = (column, row)
+            demand[key] = demand.get(key, 0.0) + overlap
+            column += 1
+    return demand
+
+
+def capacity(column, row, macros):
+    # Count the horizontal tracks a bin keeps after the router's layer adjustment
+    x = (column + 0.5) * BIN
+    y = (row + 0.5) * BIN
+    over_macro = any(mx <= x <= mx + mw and my <= y <= my + mh for mx, my, mw, mh in macros)
+    tracks = 0.0
+    for layer, pitch in PITCHES.items():
+        if over_macro and layer in MACRO_LAYERS:
+            continue
+        tracks += BIN / pitch * (1 - ADJUSTMENT)
+    return tracks * BIN
+
+
+def shade(ratio):
+    for limit, colour in RAMP:
+        if ratio < limit:
+            return colour
+    return RAMP[-1][1]
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Draw the macros and the overflowing gcells of a routed run.")
+    parser = argparse.ArgumentParser(description="Draw the macros and the horizontal routing demand of a global route.")
     parser.add_argument("def_path")
-    parser.add_argument("report")
+    parser.add_argument("segments")
     parser.add_argument("png")
     parser.add_argument("--lef", action="append", default=[])
     arguments = parser.parse_args()
 
-    # Read the layout and the global router's congestion report
+    # Read the layout and the global route
     die, macros = read_macros(arguments.def_path, arguments.lef)
-    boxes = read_congestion(arguments.report)
-    print(f"congestion_picture: {len(macros)} macros, {len(boxes)} overflowing gcell edges")
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", Path(arguments.def_path).read_text())
+    demand = read_segments(arguments.segments, float(units.group(1)))
+    if not demand:
+        fail(f"no horizontal segment in {arguments.segments}")
+    ratios = {key: length / capacity(*key, macros) for key, length in demand.items()}
+    worst = max(ratios, key=ratios.get)
+    over = sum(1 for ratio in ratios.values() if ratio >= 1.0)
+    print(f"congestion_picture: {len(macros)} macros, {len(ratios)} bins of {BIN} um with horizontal wire")
+    print(f"congestion_picture: worst bin at {worst[0] * BIN:.1f} {worst[1] * BIN:.1f} um, {100 * ratios[worst]:.0f}% "
+          f"of its horizontal tracks; {over} bins at 100% or more")
 
-    # Paint the die, the macros and the overflow
+    # Paint the die, the demand and the macro outlines
     width = int((die[2] - die[0]) * SCALE) + 1
     height = int((die[3] - die[1]) * SCALE) + 1
     pixels = [[COLOURS["core"]] * width for _ in range(height)]
@@ -98,10 +142,13 @@ def main():
             for column in range(max(0, int(x0 * SCALE)), min(width, int(x1 * SCALE) + 1)):
                 line[column] = colour
 
+    for (column, row), ratio in ratios.items():
+        paint(column * BIN, row * BIN, (column + 1) * BIN, (row + 1) * BIN, shade(ratio))
     for x, y, w, h in macros:
-        paint(x, y, x + w, y + h, COLOURS["macro"])
-    for kind, x0, y0, x1, y1 in boxes:
-        paint(x0, y0, x1, y1, COLOURS[kind])
+        paint(x, y, x + w, y, COLOURS["macro"])
+        paint(x, y + h, x + w, y + h, COLOURS["macro"])
+        paint(x, y, x, y + h, COLOURS["macro"])
+        paint(x + w, y, x + w, y + h, COLOURS["macro"])
     write_png(arguments.png, width, height, pixels)
     print(f"congestion_picture: wrote {arguments.png}")
 

@@ -1,0 +1,4 @@
+# Global route segments
+
+read_db $::env(GRT_ODB)
+write_global_route_segments $::env(SEGMENTS_FILE)
