@@ -457,25 +457,39 @@ Synthesized cells    15,973 um2 with scan flops               61.9% with the
 and macros           11,236 um2 for the 12 macros             macros
 ===================  =======================================  ==============
 
-Macros are never rotated. They stand in face-to-face pairs, MY on the left
-and R0 on the right, around a shared pin channel, since every fakeram pin lies
-on the macro's left edge on M4:
+Macros are never rotated. Every fakeram pin lies on the macro's left edge on
+M4, so a macro faces its pins east as MY or west as R0, and every pin edge
+looks onto at least 10 um (tile) or 7 um (256x64) of open core:
 
 * the four tile macros in a row along the south edge, 10.8 um off the west
-  edge, with 10.8 um channels,
+  edge. Buffer 0 (macros 0 and 1) faces east and buffer 1 (macros 2 and 3)
+  faces west, around a 21.6 um band where the tile window stands. Macros 1
+  and 2 open onto the band, and macros 0 and 3 onto 10.8 um channels of their
+  own.
 * along the north edge, 10.8 um off the west edge, the four halo-row macros,
   then the two line-buffer rings, then the two weight macros above the centre
-  of the MAC array, with 7.02 um channels.
+  of the MAC array, in face-to-face pairs (MY on the left, R0 on the right)
+  around 7.02 um pin channels.
+
+The window former's tile part is called the tile window here (module
+``nlf_tile_window``). It reads all 512 data outputs of the tile macros every
+cycle,
+and the only horizontal layer over a macro is M6. In the first layout the
+tile macros stood in two face-to-face pairs with the window east of the row,
+so every read bus left its channel eastward over one to three macros, and
+global routing was left with 222 gcell edges over capacity over the east
+macro (run r04). With the window between the buffers, no read bus crosses
+more than one macro and global routing ends without overflow (run r07).
 
 The plan had the rings east of the weights. They follow the halo-row macros
-instead, over the window former that reads them every cycle, because in the
+instead, over the ring windows that read them every cycle, because in the
 planned order the north macro row ended about 23 um from the east edge, too
 little for the 120 north pins. Each macro stands on a row edge where its pins
 fall on M4 tracks. Rows are cut 2.16 um beside and 1.08 um above and below
 every macro.
 
-The logic runs west to east: input registers and halo loader, window former,
-the P lanes with their requant units, and the output packer against the east
+The logic runs west to east: input registers and halo loader, the tile
+window between the tile buffers, the ring windows under the rings, the P lanes with their requant units, and the output packer against the east
 edge. Pins are spread in bus order: ``in_`` on the west edge (M4), ``out_`` on
 the east edge (M4), and clocks, resets, ``csr_`` and ``scan_`` on the north
 edge east of the macro row (M5).
@@ -490,7 +504,8 @@ M5 straps every 2.16 um over each macro.
 Revisions to the architecture
 -----------------------------
 
-The RTL departs from the plan in these points, each for the reason given:
+The RTL and the floorplan depart from the plan in these points, each for the
+reason given:
 
 * Every window store is double-buffered (the layer-1 store holds three
   windows) rather than streaming a layer-2 window while its group runs. A
@@ -508,3 +523,6 @@ The RTL departs from the plan in these points, each for the reason given:
 * Consecutive layer-1 groups stay at least P cycles apart at P = 10 (DR7).
   At P = 10 the ring-1 port is then full of layer-1 writes and the sustained
   rate misses the limit by about 1.4%; P = 4 to 9 meet it.
+* The tile macros do not stand in face-to-face pairs. Buffer 0 faces east
+  and buffer 1 west, around the band of the tile window, so that the 512
+  read outputs reach the window over at most one macro (see `Floorplan`_).
