@@ -1,66 +1,181 @@
 #!/usr/bin/env bash
 # NLF continuous integration
+#
+# The function lane and the flow lane run side by side, and the flow lane runs its checks side by
+# side where they read the same stage. The flow takes 8 threads and the function lane's simulations
+# the rest of a 15-core machine. Set CI_FLOW_CORES and CI_CHECK_CORES lower on a shared machine.
+#
+# Failure class                     Step          Check that fails
+# unconstrained endpoint            early         signoff constrained
+# constraint that matches nothing   early         signoff exceptions
+# illegal macro                     floorplan     check_floorplan macros
+#                                   layout        signoff macros
+# unconnected supply                floorplan     check_floorplan supplies
+#                                   layout        signoff grid
+# unrouted net                      layout        signoff routing
+# router DRC violation              route_drc     router report not empty
+# negative slack not pending        layout        signoff slack
+#
+# tests/ci.sh STEP... runs only the named steps, on the build that is already there.
+# tests/ci.sh --plant CASE [--build DIR] copies the project with one bad input from
+# tests/cases/ci_bad/plant.py and passes only when the step that must catch it fails.
 
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=${TMPDIR:-/tmp}
-passed=0
-failed=0
-failures=()
-mkdir -p build/ci
+flow_cores=${CI_FLOW_CORES:-8}
+check_cores=${CI_CHECK_CORES:-4}
+results=build/flow/results/asap7/nlf/base
+logs=build/ci
+mkdir -p "$logs"
 
-# Run one step, log it and count it
+# Plant one bad input and run its step in the copy
+if [ "${1:-}" = "--plant" ]; then
+  case=${2:?usage: tests/ci.sh --plant CASE [--build DIR]}
+  shift 2
+  copy=build/ci_bad/$case
+  python3 tests/cases/ci_bad/plant.py "$case" --copy "$copy" "$@" || exit 1
+  step=$(python3 tests/cases/ci_bad/plant.py "$case" --step)
+  echo "ci: plant $case: running step $step in $copy"
+  if bash "$copy/tests/ci.sh" "$step"; then
+    echo "ci: plant $case: step $step passed, so it misses the planted input"
+    exit 1
+  fi
+  echo "ci: plant $case: step $step failed, as it must"
+  exit 0
+fi
+
+# Run one step into its own log and record its outcome
 step() {
   local name=$1
   shift
-  local log=build/ci/$name.log
-  echo "ci: $name: $*"
+  local log=$logs/$name.log
   local start=$SECONDS
+  echo "ci: $name: started"
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
+    echo passed > "$logs/$name.status"
     echo "ci: $name: passed in $((SECONDS - start)) s"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo failed > "$logs/$name.status"
     echo "ci: $name: FAILED in $((SECONDS - start)) s, last lines of $log:"
-    tail -n 30 "$log" | sed 's/^/    /'
+    tail -n 20 "$log" | sed 's/^/    /'
   fi
 }
 
-# Run sign-off into its own folder; its exit status is the verdict
-signoff_step() {
+# Mark a step that could not run because an earlier one failed
+blocked() {
+  local name=$1 cause=$2
+  echo "failed" > "$logs/$name.status"
+  echo "not run: $cause failed" > "$logs/$name.log"
+  echo "ci: $name: FAILED, not run because $cause failed"
+}
+
+ok() {
+  [ "$(cat "$logs/$1.status" 2>/dev/null)" = passed ]
+}
+
+# Sign-off into its own folder; its exit status is the verdict
+signoff_run() {
   local out=$1
   shift
   signoff run signoff/nlf.toml --out "$out" "$@"
 }
 
-# Model and vectors
-step model python3 -m pytest -q tests/test_model.py
 # Regenerate the vectors and compare them with the committed ones
 vectors() {
-  rm -rf build/ci/cases
-  python3 model/make_cases.py --output build/ci/cases && diff -r build/ci/cases tests/cases
+  rm -rf "$logs/cases"
+  python3 model/make_cases.py --output "$logs/cases" && diff -r "$logs/cases" tests/cases --exclude ci_bad
 }
-step vectors vectors
 
-# Function: lock, design, bench, coverage and mutants
-step function signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants
+# Check that the router left an empty violation report
+route_drc() {
+  local report=build/flow/reports/asap7/nlf/base/5_route_drc.rpt
+  if [ ! -f "$report" ]; then
+    echo "route_drc: no router report $report"
+    return 1
+  fi
+  local count
+  count=$(grep -c 'violation type' "$report")
+  if grep -q '[^[:space:]]' "$report"; then
+    echo "route_drc: $report holds $count violations:"
+    head -n 30 "$report"
+    return 1
+  fi
+  echo "route_drc: $report is empty"
+}
 
-# Lane range ends (DR7)
-step lanes bash tests/run_lanes.sh
+run_step() {
+  case $1 in
+    model) step model python3 -m pytest -q tests/test_model.py ;;
+    vectors) step vectors vectors ;;
+    function) step function signoff_run build/signoff/ci-function --only lock,design,bench,coverage,mutants ;;
+    lanes) step lanes env NUM_CORES="$check_cores" bash tests/run_lanes.sh ;;
+    place) step place make place NUM_CORES="$flow_cores" ;;
+    floorplan) step floorplan env PLACED_DEF=build/flow/nlf_placed.def openroad -no_init -exit flow/check_floorplan.tcl ;;
+    early) step early signoff_run build/signoff/ci-early --early build/flow/nlf_placed.def ;;
+    final) step final make final NUM_CORES="$flow_cores" ;;
+    layout) step layout signoff_run build/signoff/ci-layout --only slack,routing,macros,grid ;;
+    route_drc) step route_drc route_drc ;;
+    equiv) step equiv make equiv NUM_CORES="$check_cores" ;;
+    *) echo "ci: unknown step $1"; return 1 ;;
+  esac
+}
 
-# Flow through placement, then its checks
-step place make place NUM_CORES=8
-step floorplan make check_floorplan
-step early signoff_step build/signoff/ci-early --early build/flow/nlf_placed.def
+function_lane() {
+  run_step model
+  run_step vectors
+  run_step function
+  run_step lanes
+}
 
-# Flow through detailed routing to the final views, then slack and routing
-step final make final NUM_CORES=8
-step layout signoff_step build/signoff/ci-layout --only slack,routing
+# The placed checks run beside detailed routing, and the final checks beside each other
+flow_lane() {
+  run_step place
+  if ! ok place; then
+    for name in floorplan early final layout route_drc equiv; do blocked "$name" place; done
+    return
+  fi
+  run_step floorplan &
+  run_step early &
+  run_step final
+  wait
+  if ! ok final; then
+    for name in layout route_drc equiv; do blocked "$name" final; done
+    return
+  fi
+  run_step route_drc
+  run_step layout &
+  run_step equiv
+  wait
+}
 
-# Equivalence of the final netlist with the RTL
-step equiv make equiv NUM_CORES=8
+start=$SECONDS
+if [ $# -gt 0 ]; then
+  names=("$@")
+  for name in "${names[@]}"; do
+    rm -f "$logs/$name.status"
+    run_step "$name" || echo failed > "$logs/$name.status"
+  done
+else
+  names=(model vectors function lanes place floorplan early final route_drc layout equiv)
+  for name in "${names[@]}"; do rm -f "$logs/$name.status"; done
+  function_lane &
+  flow_lane &
+  wait
+fi
 
-echo "ci: failed steps: ${failures[*]:-none}"
+# Summary
+passed=0
+failed=0
+failures=()
+for name in "${names[@]}"; do
+  if ok "$name"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+done
+echo "ci: $((SECONDS - start)) s, failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
