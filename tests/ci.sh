@@ -124,8 +124,9 @@ run_step() {
 function_lane() {
   run_step model
   run_step vectors
+  run_step lanes &
   run_step function
-  run_step lanes
+  wait
 }
 
 # The placed checks run beside detailed routing, and the final checks beside each other
