@@ -30,6 +30,7 @@ unmatched_name          constraint that matches nothing  early      sdc, excepti
 reference               none                             floorplan  check_floorplan                                pass    8 s
 macro_overlap_placed    illegal macro                    floorplan  check_floorplan                                fail    8 s
 supply_open_placed      unconnected supply               floorplan  check_floorplan                                fail    9 s
+reference               none                             layout     macros, grid, routing, slack                   PASS    319 s
 macro_overlap           illegal macro                    layout     macros                                         FAIL    95 s
 supply_open             unconnected supply               layout     grid                                           FAIL    74 s
 unrouted_net            unrouted net                     layout     routing                                        FAIL    343 s
@@ -100,8 +101,8 @@ Wall time
 ---------
 
 The flow lane needs about 5 to 8 minutes for synthesis to the final views at 8
-threads, then the layout sign-off (its longest check, routing, took 342 s
-alone) beside equivalence. The early sign-off (194 s) runs during detailed
+threads, then the layout sign-off beside equivalence. The layout step's four
+checks took 319 s together on the reference build. The early sign-off (194 s) runs during detailed
 routing and adds nothing. The flow lane should end within about 20 minutes.
 The function lane is expected to set the total, because the mutant check
 dominates the serial run of 45 minutes, so the whole CI is expected to take

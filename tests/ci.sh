@@ -57,8 +57,9 @@ step() {
     echo "ci: $name: passed in $((SECONDS - start)) s"
   else
     echo failed > "$logs/$name.status"
-    echo "ci: $name: FAILED in $((SECONDS - start)) s, last lines of $log:"
-    tail -n 20 "$log" | sed 's/^/    /'
+    # Print the failure in one write, so that lines of steps ending together do not interleave
+    printf 'ci: %s: FAILED in %d s, last lines of %s:\n%s\n' "$name" $((SECONDS - start)) "$log" \
+      "$(tail -n 20 "$log" | sed 's/^/    /')"
   fi
 }
 
