@@ -106,10 +106,11 @@ def routing_short(def_path):
                 victim_line = lines[victim[0] + 1]
                 if "+ ROUTED" not in victim_line:
                     sys.exit("plant: the first signal net has no wires")
+                donor = lines[first].split()[1]
                 lines.insert(victim[0] + 2, f"      NEW M2 ( {x1} {y} ) ( {x2} * )\n")
                 def_path.write_text("".join(lines))
                 print(f"plant: {def_path.name}: net {lines[victim[0]].split()[1]} given the M2 wire "
-                      f"({x1} {y}) to ({x2} {y}) of net {lines[first].split()[1]}")
+                      f"({x1} {y}) to ({x2} {y}) of net {donor}")
                 return
     sys.exit("plant: no M2 wire found")
 
