@@ -1,13 +1,12 @@
 #!/usr/bin/env bash
 # NLF continuous integration
 #
-# The function lane and the flow lane run side by side, and the flow lane runs its checks side by
-# side where they read the same stage. The flow takes 8 threads and the function lane's simulations
-# the rest of a 15-core machine. Set CI_FLOW_CORES and CI_CHECK_CORES lower on a shared machine.
+# The flow takes 8 threads and the lane range and equivalence 4, beside the sign-off runs, whose
+# tools choose their own thread counts. Set CI_FLOW_CORES and CI_CHECK_CORES lower on a shared machine.
 #
 # Failure class                     Step          Check that fails
 # unconstrained endpoint            early         signoff constrained
-# constraint that matches nothing   early         signoff exceptions
+# constraint that matches nothing   early         signoff sdc, exceptions
 # illegal macro                     floorplan     check_floorplan macros
 #                                   layout        signoff macros
 # unconnected supply                floorplan     check_floorplan supplies
@@ -25,7 +24,6 @@ cd "$(dirname "$0")/.."
 export TMPDIR=${TMPDIR:-/tmp}
 flow_cores=${CI_FLOW_CORES:-8}
 check_cores=${CI_CHECK_CORES:-4}
-results=build/flow/results/asap7/nlf/base
 logs=build/ci
 mkdir -p "$logs"
 
