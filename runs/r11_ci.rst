@@ -34,6 +34,7 @@ reference               none                             layout     macros, grid
 macro_overlap           illegal macro                    layout     macros                                         FAIL    95 s
 supply_open             unconnected supply               layout     grid                                           FAIL    74 s
 unrouted_net            unrouted net                     layout     routing                                        FAIL    343 s
+routing_short           router DRC violation             layout     routing                                        FAIL    416 s
 reference               none                             route_drc  router report                                  pass    0 s
 route_report            router DRC violation             route_drc  router report                                  fail    0 s
 tight_clock             negative slack not pending       layout     slack                                          FAIL    262 s
@@ -73,6 +74,11 @@ Lines from the failing runs:
    FAIL  routing      5 of 6 items passed, 342 s
            fail opens: 1 of 98053 signal nets open: _000001_ (rebuffer8198/A on M1 at 202.365 127.845 um does not reach rebuffer8154/A)
 
+   routing_short (an M2 wire of net _000003_ copied into net _000001_)
+   FAIL  routing      4 of 7 items passed, 415 s
+           fail rules/Short/M2: 1 in build/signoff/plant_routing_short/routing/violations.txt: _000001_ and _000003_ at 185.364 126.675 um
+           fail shorts: 1 shorts: _000001_ to _000003_ on M2 at 185.364 126.675 um
+
    route_report
    route_drc: build/flow/reports/asap7/nlf/base/5_route_drc.rpt holds 1 violations:
    violation type: Short
@@ -91,9 +97,9 @@ because the step failed.
 Not checked
 -----------
 
-The ``routing_short`` case was not run, so whether the routing check alone
-sees a planted short is not known. The router report step covers a short that
-the router itself reports. ``tests/ci.sh`` was not run end to end, so the wall
+The routing check found the planted short in the layout by its own rule
+check, so a router DRC violation fails both the ``layout`` and the
+``route_drc`` steps. ``tests/ci.sh`` was not run end to end, so the wall
 time below is an estimate. The function step with coverage and mutants was not
 timed on its own.
 

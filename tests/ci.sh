@@ -12,7 +12,8 @@
 # unconnected supply                floorplan     check_floorplan supplies
 #                                   layout        signoff grid
 # unrouted net                      layout        signoff routing
-# router DRC violation              route_drc     router report not empty
+# router DRC violation              layout        signoff routing
+#                                   route_drc     router report not empty
 # negative slack not pending        layout        signoff slack
 #
 # tests/ci.sh STEP... runs only the named steps, on the build that is already there.
