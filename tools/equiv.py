@@ -128,6 +128,7 @@ def main():
     parser.add_argument("--top", default="nlf")
     parser.add_argument("--keep-scan-flops", action="store_true",
                         help="compare the scan flops as they are, which the checker leaves undecided")
+    parser.add_argument("--budget", type=int, default=BUDGET_S, help="wall-clock budget of the proof in seconds")
     parser.add_argument("rtl", type=Path, nargs="+")
     args = parser.parse_args()
 
@@ -172,7 +173,7 @@ def main():
     # Fill the job template
     threads = os.environ.get("NUM_CORES", "4")
     job = Template((TOOLS / "equiv.yaml.in").read_text()).substitute(
-        top=args.top, threads=threads, budget_s=BUDGET_S,
+        top=args.top, threads=threads, budget_s=args.budget,
         liberty_files=", ".join(f"'{path}'" for path in libraries))
     for hint_file in (inputs / "hints").iterdir():
         for key, value in re.findall(r"^# the job needs (\w+): (\S+)", hint_file.read_text(), re.M):
@@ -183,7 +184,7 @@ def main():
 
     # Prove, and pass only on exit 0 with an equivalent verdict
     start = time.monotonic()
-    status = run(["eqcheck", "--config", "job.yaml"], work / "equiv.log", BUDGET_S + 300)
+    status = run(["eqcheck", "--config", "job.yaml"], work / "equiv.log", args.budget + 300)
     seconds = time.monotonic() - start
     verdict = ""
     report = work / "report.json"
