@@ -36,6 +36,6 @@ multiplexers are still covered only by ``make scan_shift``. ``make equiv``
 on the same netlist with the rewrite (3 threads) ended EQUIVALENT, exit 0
 after 32 s (34 s for the whole target, "1 passed, 0 failed").
 
-Not tried for lack of time: the settled mode, which allows registers to be
-merged and moved, and a netlist with the scan chains cut (SI tied to its own
-Q or to 0) before the comparison.
+Job 7 shows that the chain connections alone are not the obstacle. Not tried
+for lack of time: the settled mode, which allows registers to be merged and
+moved, and a longer budget than 1200 s.
