@@ -22,6 +22,7 @@ Job     Change                                       Exit  Wall     Result
 4       search of moved registers only               2     6 s      INCONCLUSIVE, no proof
 5       both resets named, held for 4 cycles         A5X   A5W      A5S
 6       ``scan_in`` held at 0 as well                A6X   A6W      A6S
+7       every scan input pin tied to 0 (chains cut)  2     346 s    INCONCLUSIVE, budget
 ======  ===========================================  ====  =======  ==========================
 
 Exit 2 means no answer and exit 4 a refused job, so none of these is a
