@@ -20,8 +20,8 @@ Job     Change                                       Exit  Wall     Result
 3       one sweep over paired points                 4     0 s      job refused, needs paired
                                                                     registers
 4       search of moved registers only               2     6 s      INCONCLUSIVE, no proof
-5       both resets named, held for 4 cycles         A5X   A5W      A5S
-6       ``scan_in`` held at 0 as well                A6X   A6W      A6S
+5       both resets named, held for 4 cycles         2     641 s    INCONCLUSIVE, budget
+6       ``scan_in`` held at 0 as well                2     585 s    INCONCLUSIVE, budget
 7       every scan input pin tied to 0 (chains cut)  2     346 s    INCONCLUSIVE, budget
 ======  ===========================================  ====  =======  ==========================
 
