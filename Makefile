@@ -152,6 +152,33 @@ idle_ratio:
 		$(addprefix --lef ,$(platform)/lef/asap7_tech_1x_201209.lef $(cell_lefs) $(macro_lefs)) \
 		--cell-models $(platform)/verilog/stdcell --sim "$(GATE_SIM)" --build $(power) $(IDLE_RATIO_FLAGS)
 
+# Clock tree report and hold buffer census of the final database
+# Both read the final files as they stand and never rebuild them. CLOCK_RESULTS and CLOCK_LOGS can name another
+# run's results and logs, and CLOCK_OUT the folder for the two reports.
+.PHONY: clock_report hold_buffers
+
+CLOCK_RESULTS ?= $(results)
+CLOCK_LOGS ?= $(build)/logs/asap7/nlf/base
+CLOCK_OUT ?= $(build)/reports/asap7/nlf/base
+clock_out := $(abspath $(CLOCK_OUT))
+clock_run = $(flow) run RESULTS_DIR=$(abspath $(CLOCK_RESULTS)) HOLD_LOGS=$(abspath $(CLOCK_LOGS))
+
+clock_report:
+	mkdir -p $(clock_out)
+	rm -f $(clock_out)/clock_report.rpt
+	$(clock_run) RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=6_clock_report \
+		CLOCK_REPORT=$(clock_out)/clock_report.rpt > /dev/null \
+		|| { tail -20 $(build)/logs/asap7/nlf/base/6_clock_report.log; exit 1; }
+	@cat $(clock_out)/clock_report.rpt
+
+hold_buffers:
+	mkdir -p $(clock_out)
+	rm -f $(clock_out)/hold_buffers.rpt
+	$(clock_run) RUN_SCRIPT=$(abspath flow/hold_buffers.tcl) RUN_LOG_NAME_STEM=6_hold_buffers \
+		HOLD_REPORT=$(clock_out)/hold_buffers.rpt > /dev/null \
+		|| { tail -20 $(build)/logs/asap7/nlf/base/6_hold_buffers.log; exit 1; }
+	@cat $(clock_out)/hold_buffers.rpt
+
 # Picture of the global router's overflow on the final layout
 congestion_picture:
 	python3 flow/congestion_picture.py $(build)/nlf_final.def $(build)/reports/asap7/nlf/base/congestion.rpt \
