@@ -51,16 +51,28 @@ say "[llength $holds] hold buffers, [dict size $tree_stage] of them from the rep
 if {![llength $holds]} { fail "no instance named hold<N> in the final database" }
 
 # Check the count against the repair's own log lines
-set logged 0
-set log_files [lmap stem {4_1_cts 5_1_grt} { file join $::env(HOLD_LOGS) $stem.log }]
-foreach log_file $log_files {
+# Each stage repairs hold more than once, and its later setup passes can remove some of those buffers again, so the
+# database may hold fewer than the logs count but never more.
+set logged [dict create]
+foreach stem {4_1_cts 5_1_grt} {
+    set log_file [file join $::env(HOLD_LOGS) $stem.log]
     if {![file exists $log_file]} { fail "no log $log_file" }
     set text [read [open $log_file]]
-    if {![regexp {Inserted (\d+) hold buffers} $text -> count]} { fail "no hold buffer count in $log_file" }
-    incr logged $count
+    set counts [regexp -all -inline {Inserted (\d+) hold buffers} $text]
+    if {![llength $counts]} { fail "no hold buffer count in $log_file" }
+    set total 0
+    foreach {line count} $counts { incr total $count }
+    dict set logged $stem $total
 }
-if {$logged != [llength $holds]} { fail "the logs count $logged hold buffers, the database [llength $holds]" }
-say "the repair logs count $logged, as the database"
+set tree_logged [dict get $logged 4_1_cts]
+set route_logged [dict get $logged 5_1_grt]
+set route_count [expr {[llength $holds] - [dict size $tree_stage]}]
+if {[dict size $tree_stage] > $tree_logged || $route_count > $route_logged} {
+    fail "the database holds more hold buffers than the logs count: $tree_logged after the clock tree,\
+        $route_logged after global routing"
+}
+say "the repair logs count $tree_logged after the clock tree and $route_logged after global routing,\
+    [expr {$tree_logged + $route_logged - [llength $holds]}] of them removed again by later repair"
 
 # Early and late latency of the rising clock edge at a pin
 proc clock_arrival {pin scene} {
