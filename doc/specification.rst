@@ -501,6 +501,55 @@ M8 and M9 straps every 25 um and 14.4 um, so that every 16 um bump pad on the
 the MAC array and the tile macros. The macros' M4 supply pins are reached by
 M5 straps every 2.16 um over each macro.
 
+Clock tree
+----------
+
+Both clocks enter on the north edge on M5, east of the macro row:
+``core_clk`` at (241.74, 173.30) um and ``cfg_clk`` at (204.78, 173.30) um.
+The tree is built from BUFx12f, BUFx16f and BUFx8 cells (L threshold) after
+placement, and every register and SRAM clock pin of ``core_clk`` is 8 to 10
+cell levels below its pin.
+
+The ``core_clk`` tree has two levels of gating. The first level holds 131
+gates at cell levels 4 to 9: the instantiated unit gates (``u_loader_gate``,
+``u_core.u_mac_gate`` and the others), the SRAM gates and the inferred gates
+that hang directly from the tree. The second level holds 3,024 inferred
+enable gates at cell levels 7 and 8.
+Each SRAM has a gate of its own (``u_macro_gate``)
+for its clock pin, and a second gate for its read registers. The halo-row
+SRAMs sit one level lower, under ``u_loader_gate``.
+
+After the tree is built, two changes are made to it:
+
+* Ten BUFx8 cells are chained at the ``cfg_clk`` pin, so that its mean
+  latency meets that of ``core_clk``. In shift both clocks are driven in
+  phase, and every path between them is then checked for hold.
+* The clock gate of each SRAM is fed by a buffer of its own, which is moved
+  up its branch until the macro's clock arrives at least 40 ps before its
+  registers at the fast corner. Hold into the macros (50 ps) is then met
+  without most of the hold buffers, at the cost of setup slack into the
+  macros, which has ample margin. The buffer never climbs past another
+  clock gate, so the four halo-row SRAMs, whose gates hang below
+  ``u_loader_gate``, keep their place in the tree.
+
+Latency and skew at the registers, as given by ``make clock_report`` on the
+layout of run r08 (the mean of early and late arrival at each register,
+SRAMs not included):
+
+==========  ======  ============  =========  ========
+Clock       Corner  Latency       Mean       Skew
+==========  ======  ============  =========  ========
+core_clk    SS      283.9-308.2   297.7 ps   24.3 ps
+core_clk    FF      170.5-189.8   180.0 ps   19.3 ps
+cfg_clk     SS      308.5-309.8   309.2 ps   1.4 ps
+cfg_clk     FF      180.9-182.2   181.6 ps   1.3 ps
+==========  ======  ============  =========  ========
+
+On the same layout the SRAM clock pins arrive 52 to 97 ps (tile, ring and
+weight SRAMs) before the registers that launch into them at SS, and the
+halo-row SRAMs 11 to 19 ps after them. The worst setup slack into a macro is
+140 ps and out of one 382 ps, over every corner.
+
 Revisions to the architecture
 -----------------------------
 
