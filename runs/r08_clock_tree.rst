@@ -60,8 +60,8 @@ Results
 =================================  ==============  ==============
 Figure                             Reference       r08
 =================================  ==============  ==============
-setup WNS, SS                      see below       see below
-hold WNS, FF                       see below       see below
+setup WNS, SS (func)               +9.1 ps         +25.0 ps
+hold WNS, FF (func and shift)      +7.5 ps         +8.6 ps
 core_clk latency SS / FF (mean)    294.8 / 178.3   297.7 / 180.0
 core_clk skew SS / FF              29.1 / 18.5     24.3 / 19.3
 cfg_clk latency SS / FF (mean)     84.0 / 47.9     309.2 / 181.6
@@ -84,3 +84,29 @@ Latency and skew are the mean of early and late arrival at the registers
 from ``make clock_report``, in ps. Setup into a macro improved because the
 hold buffers on those paths are gone. Port paths took 200 more buffers,
 which was not traced.
+
+Sign-off
+--------
+
+Both layouts went through ``signoff run signoff/nlf.toml --only
+slack,electrical,clocks,routing -j 2`` (reference with ``-D
+flow=/work/main/build/flow``, r08 with ``-D flow=build/flow``):
+
+::
+
+   reference  PASS electrical 13/13, slack 42/42, routing 6/6, clocks 16/16
+              figures: wire_length_um=7.0837e+05 setup_slack_ns=0.009128 hold_slack_ns=0.007504
+   r08        PASS electrical 13/13, slack 42/42, routing 6/6, clocks 16/16
+              figures: wire_length_um=6.985e+05 setup_slack_ns=0.025048 hold_slack_ns=0.008596
+
+Not checked
+-----------
+
+Port skew and clock slew passed inside the ``clocks`` group, but their
+values were not taken from its reports, so they are missing from the table.
+The ``skew between registers joined by a path`` lines of ``make
+clock_report`` include the clock gate enable checks and read about 200 ps
+on both layouts, so they are not used here. The 200 extra port-path
+buffers and the halo-row SRAMs, which the SRAM step cannot reach, are open.
+The rest of the sign-off (equivalence, gate simulation, crossings, LVS)
+was not run on r08.
