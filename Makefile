@@ -188,9 +188,12 @@ congestion_picture: $(build)/nlf_final.def
 
 # Whole sign-off of the final layout, then the project's own checks
 # Every check runs, so that one report shows all that is open.
+# Sign-off options, such as SIGNOFF_ARGS=--record
+SIGNOFF_ARGS ?=
+
 signoff: final
 	status=0; \
-	signoff run signoff/nlf.toml || status=1; \
+	signoff run signoff/nlf.toml $(SIGNOFF_ARGS) || status=1; \
 	for check in vt_mix idle_ratio scan_shift reset_check equiv; do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
