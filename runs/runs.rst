@@ -14,4 +14,8 @@ r02    51f9f7e   placement   -42.5      -361      -     -         -    254.34 x 
 r03    7ebfa76   placement   -7.8       -30       -     -         -    256.77 x 171.18     ``r03_rtl_timing.rst``
 r04    3e10d21   final       +18.6      0         +7.8  222       0    -                   ``r04_first_route.rst`` (b5)
 r06    d932ecb   sign-off    +22.9      0         +8.8  -         0    256.77 x 171.18     ``r06_signoff.rst`` (SIGNOFF PASS)
+r07    4eacccb   final       +9.1       0         +7.5  0         0    256.77 x 171.18     ``r07_floorplan.rst`` (fp1)
+r08    913ee89   final       +25.0      0         +8.6  0         0    256.77 x 171.18     ``r08_clock_tree.rst``
+r09    913ee89   equivalence -          -         -     -         -    -                   ``r09_equivalence.rst``
+r11    ff84a17   CI          -          -         -     -         -    -                   ``r11_ci.rst``
 =====  ========  ==========  =========  ========  ====  ========  ===  ==================  ======================================
