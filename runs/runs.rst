@@ -17,5 +17,5 @@ r06    d932ecb   sign-off    +22.9      0         +8.8  -         0    256.77 x 
 r07    4eacccb   final       +9.1       0         +7.5  0         0    256.77 x 171.18     ``r07_floorplan.rst`` (fp1)
 r08    913ee89   final       +25.0      0         +8.6  0         0    256.77 x 171.18     ``r08_clock_tree.rst``
 r09    913ee89   equivalence -          -         -     -         -    -                   ``r09_equivalence.rst``
-r11    ff84a17   CI          -          -         -     -         -    -                   ``r11_ci.rst``
+r11    f7e0093   CI          -          -         -     -         -    -                   ``r11_ci.rst``
 =====  ========  ==========  =========  ========  ====  ========  ===  ==================  ======================================
