@@ -10,8 +10,12 @@ if len(sys.argv) != 2:
 
 # Read the pins of the final DEF
 text = open(sys.argv[1]).read()
-units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-die = [int(value) / units for value in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
+units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+area = re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text)
+if not units or not area or "\nPINS" not in text or "END PINS" not in text:
+    sys.exit("pin_table: error: the DEF has no UNITS, DIEAREA or PINS section")
+units = int(units.group(1))
+die = [int(value) / units for value in area.groups()]
 pins = text[text.index("\nPINS"):text.index("END PINS")]
 buses = collections.OrderedDict()
 for block in pins.split("\n    - ")[1:]:
