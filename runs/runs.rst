@@ -18,4 +18,5 @@ r07    4eacccb   final       +9.1       0         +7.5  0         0    256.77 x 
 r08    913ee89   final       +25.0      0         +8.6  0         0    256.77 x 171.18     ``r08_clock_tree.rst``
 r09    913ee89   equivalence -          -         -     -         -    -                   ``r09_equivalence.rst``
 r11    f7e0093   CI          -          -         -     -         -    -                   ``r11_ci.rst``
+r12    2ced967   sign-off    +25.0      0         +8.6  1         0    256.77 x 171.18     ``r12_signoff.rst`` (SIGNOFF PASS)
 =====  ========  ==========  =========  ========  ====  ========  ===  ==================  ======================================
