@@ -16,6 +16,10 @@ REPOSITORY = Path(__file__).resolve().parents[1]
 COMMAND = "python3 model/make_cases.py"
 ENABLED_LIMIT = 20
 
+# Columns that the edges case probes, and the rows above its probed blocks
+PROBE_COLUMNS = (0, 3, 5, 6, 8, 13, 14, 17, 18, 19, 20, 21, 24, 25, 27, 28)
+PROBE_ROWS_ABOVE = (1, 2, 4, 8, 16, 32, 64, 128, 254, 253, 251, 247, 239, 223, 191, 127)
+
 
 # Picture content
 
@@ -360,12 +364,17 @@ def workload_case(designs):
 
 def backpressure_case(designs):
     case = Case("backpressure", "two filtered blocks for random out_ready", """
-        Blocks (0,0) with QP 160 (set 3) and (1,0) with QP 12 (set 0), thresholds 50, 100 and 150.""")
+        Blocks (15,1) with QP 160 (set 3) and (16,1) with QP 12 (set 0), thresholds 50, 100 and 150.
+        Blocks (15,0), (16,0) and (17,1) with enable 0 are sent first, so that both filtered blocks
+        take their top borders from the row store after another row was written.""")
     picture = natural_picture(np.random.RandomState(3001), 64, 128)
+    above = natural_picture(np.random.RandomState(3002), 64, 3 * nlf.BLOCK)
     phase = case.phase()
     phase.setup = threshold_writes((50, 100, 150)) + load_writes(designs, (0, 3))
-    phase.blocks.append(Block(0, 0, 160, 1, picture_block(picture, 0, 0)))
-    phase.blocks.append(Block(1, 0, 12, 1, picture_block(picture, 1, 0)))
+    for number, (column, row) in enumerate(((15, 0), (16, 0), (17, 1))):
+        phase.blocks.append(Block(column, row, 0, 0, picture_block(above, number, 0)))
+    phase.blocks.append(Block(15, 1, 160, 1, picture_block(picture, 0, 0)))
+    phase.blocks.append(Block(16, 1, 12, 1, picture_block(picture, 1, 0)))
     return case
 
 
@@ -442,7 +451,12 @@ def edges_case(designs):
         of row 1 to their left, so their top borders show whether the row tag of their own column
         kept row 0 while other columns were written. Block (28,0) with new content is sent again between (28,1) and (29,1), so (29,1)
         replicates its left border because the left store holds the wrong row. Block (31,1) with
-        enable 0 ends the case.""")
+        enable 0 ends p0. Each later phase follows a core reset and probes one of the 16 columns
+        that no other case fills below a stored block: it sends the block above with enable 0,
+        then the block to the left (to the right in column 0) in the probed row, then the probed
+        block filtered with sets 0, 1 and 2 in turn. The rows above the probed blocks set each bit
+        of the row tag once high and once low. The phase is cut after the header and rows 0 to 2
+        of the filtered block.""")
     rng = np.random.RandomState(6001)
     picture = natural_picture(rng, 128, 30 * nlf.BLOCK, edges=12)
     other = natural_picture(rng, 64, 3 * nlf.BLOCK, edges=2)
@@ -465,53 +479,69 @@ def edges_case(designs):
         if column == 1:
             phase.blocks.append(Block(30, 1, qp(), 0, picture_block(other, 0, 0)))
     phase.blocks.append(Block(31, 1, qp(), 0, picture_block(other, 1, 0)))
+
+    # Probe the remaining columns, one cut phase each
+    for number, (column, above) in enumerate(zip(PROBE_COLUMNS, PROBE_ROWS_ABOVE)):
+        weight_set = number % 3
+        neighbour = column - 1 if column > 0 else column + 1
+        probe = case.phase(flags=nlf.FLAG_CORE_RESET | nlf.FLAG_CUT)
+        probe.setup = threshold_writes((100, 150, 200)) + designs[weight_set].parameter_writes(weight_set)
+        probe.blocks.append(Block(column, above, 0, 0, picture_block(picture, column, 0)))
+        probe.blocks.append(Block(neighbour, above + 1, 0, 0, picture_block(picture, neighbour, 1)))
+        probe.blocks.append(Block(column, above + 1, (90, 120, 170)[weight_set], 1, picture_block(picture, column, 1)))
     return case
 
 
 def framing_case(designs):
     case = Case("framing", "short, long and header-only blocks around two good blocks", """
-        (0,0) enable 0 ends with in_last on its 100th beat and is padded. (1,0) is filtered (set 3)
-        and uses the padded block as its left neighbour. Its header has ones in the ignored bits
-        159:25, which its output header clears. (2,0) enable 0 runs to 300 beats, and the
-        dropped beats include a header of an enabled block. (3,0) enable 0 has in_last on its
-        header and becomes zero pixels. (4,0) is filtered (set 0) with the zero block on its left.""")
+        (4,0) and (7,0) with enable 0 fill the row store above the two good blocks. (3,1) enable 0
+        ends with in_last on its 100th beat and is padded. (4,1) is filtered (set 3) and uses the
+        padded block as its left neighbour. Its header has ones in the ignored bits 159:25, which
+        its output header clears. (5,1) enable 0 runs to 300 beats, and the dropped beats include
+        a header of an enabled block. (6,1) enable 0 has in_last on its header and becomes zero
+        pixels. (7,1) is filtered (set 0) with the zero block on its left.""")
     rng = np.random.RandomState(7001)
     picture = natural_picture(rng, 64, 5 * nlf.BLOCK)
+    above = natural_picture(np.random.RandomState(7002), 64, 2 * nlf.BLOCK)
     phase = case.phase()
     phase.setup = threshold_writes((64, 64, 64)) + load_writes(designs, (0, 3))
+    phase.blocks.append(Block(4, 0, 10, 0, picture_block(above, 0, 0)))
+    phase.blocks.append(Block(7, 0, 10, 0, picture_block(above, 1, 0)))
 
     # Cut a block after its 100th beat, header included
-    short = Block(0, 0, 10, 0, None, block_beats(0, 0, 10, 0, picture_block(picture, 0, 0))[:100])
+    short = Block(3, 1, 10, 0, None, block_beats(3, 1, 10, 0, picture_block(picture, 0, 0))[:100])
     short.beats[-1] = (short.beats[-1][0], True)
     short.pixels = nlf.beats_to_block([data for data, _ in short.beats[1:]] + [short.beats[-1][0]] * 157)
     phase.blocks.append(short)
 
     # Fill the ignored header bits of the good block
-    good = Block(1, 0, 100, 1, picture_block(picture, 1, 0))
+    good = Block(4, 1, 100, 1, picture_block(picture, 1, 0))
     good.beats[0] = (good.beats[0][0] | int(rng.randint(1, 1 << 30)) << 129 | 0x5A << 25, False)
     phase.blocks.append(good)
 
     # Run a block on to 300 beats, with header-like beats among those dropped
-    long = Block(2, 0, 20, 0, picture_block(picture, 2, 0))
+    long = Block(5, 1, 20, 0, picture_block(picture, 2, 0))
     long.beats[-1] = (long.beats[-1][0], False)
     extra = [(int(rng.randint(0, 1 << 30)) << 128 | int(rng.randint(0, 1 << 30)), False) for _ in range(43)]
-    extra[0] = (nlf.make_header(3, 0, 200, 1), False)
+    extra[0] = (nlf.make_header(6, 1, 200, 1), False)
     extra[-1] = (extra[-1][0], True)
     long.beats += extra
     phase.blocks.append(long)
 
-    empty = Block(3, 0, 30, 0, np.zeros((64, 64), dtype=np.int64), [(nlf.make_header(3, 0, 30, 0), True)])
+    empty = Block(6, 1, 30, 0, np.zeros((64, 64), dtype=np.int64), [(nlf.make_header(6, 1, 30, 0), True)])
     phase.blocks.append(empty)
 
-    phase.blocks.append(Block(4, 0, 5, 1, picture_block(picture, 4, 0)))
+    phase.blocks.append(Block(7, 1, 5, 1, picture_block(picture, 4, 0)))
     return case
 
 
 def arith_case():
     case = Case("arith", "one block per set: S = 0, S = 31, M = 0, and wrapping, saturating sums", """
-        Blocks (0,0), (1,0), (2,0) and (0,2) with QP 5, 10, 25 and 30 against thresholds 10, 20 and
-        30 use sets 0 to 3 (two QPs equal a threshold). Block (0,2) replicates its top border, because the row tag of column 0
-        holds row 0. Set 0 has S = 0 on every channel, M = 3 on half of the layer-2 channels and a
+        Blocks (9,1), (10,1), (11,1) and (9,3) with QP 5, 10, 25 and 30 against thresholds 10, 20
+        and 30 use sets 0 to 3 (two QPs equal a threshold). Blocks (9,0), (10,0), (11,0) and (8,1)
+        with enable 0 come first, so that the blocks of row 1 take their top borders from the row
+        store and (9,1) its left border from (8,1). Block (9,3) replicates its top border, because
+        the row tag of column 9 holds row 1. Set 0 has S = 0 on every channel, M = 3 on half of the layer-2 channels and a
         layer-3 result that saturates both ways. Set
         1 has S = 31 and large biases on half of the layer-1 and layer-2 channels and on layer 3.
         Set 2 has M = 0 on five hidden channels and one wrapping channel in layers 1 and 2. Set 3
@@ -522,9 +552,12 @@ def arith_case():
     rng = np.random.RandomState(8001)
     picture = extreme_picture(rng, 64, 4 * nlf.BLOCK)
     designs = arith_designs(rng, [nlf.build_tile(picture_block(picture, column, 0)) for column in range(4)])
+    above = extreme_picture(np.random.RandomState(8002), 64, 4 * nlf.BLOCK)
     phase = case.phase()
     phase.setup = threshold_writes((10, 20, 30)) + load_writes(designs, range(4))
-    for column, ((x, y), qp) in enumerate(zip(((0, 0), (1, 0), (2, 0), (0, 2)), (5, 10, 25, 30))):
+    for number, (x, y) in enumerate(((9, 0), (10, 0), (11, 0), (8, 1))):
+        phase.blocks.append(Block(x, y, 0, 0, picture_block(above, number, 0)))
+    for column, ((x, y), qp) in enumerate(zip(((9, 1), (10, 1), (11, 1), (9, 3)), (5, 10, 25, 30))):
         phase.blocks.append(Block(x, y, qp, 1, picture_block(picture, column, 0)))
     return case
 
@@ -548,7 +581,7 @@ def generate(case, statistics):
     outputs = []
     rows = []
     for phase in case.phases:
-        if phase.flags & 1:
+        if phase.flags & nlf.FLAG_CORE_RESET:
             model.core_reset()
         for address, data in phase.setup:
             model.write(address, data)
@@ -561,7 +594,18 @@ def generate(case, statistics):
     return outputs, rows
 
 
-def write_readme(directory, table, cases):
+def coverage_table(coverage):
+    """Return the row-store coverage of the bench's cases as table lines."""
+    rule = "======  ======  =============  ==============================="
+    lines = [rule, "Column  Blocks  Another row    First block", rule]
+    for column, blocks in coverage.items():
+        crossed = sum(1 for _, _, other in blocks if other)
+        first = f"{blocks[0][0].parent.name} {blocks[0][0].name}, row {blocks[0][1]}" if blocks else "none"
+        lines.append(f"{column:<6}  {len(blocks):<6}  {crossed:<13}  {first}")
+    return lines + [rule]
+
+
+def write_readme(directory, table, cases, coverage):
     lines = [
         "Generated test cases",
         "====================",
@@ -584,7 +628,9 @@ def write_readme(directory, table, cases):
         "",
         "Flag bit 0 marks a core reset before the phase's setup. The setup never sets",
         "CTRL.run, so you set it after the setup, and clear it and wait for idle",
-        "before the next phase.",
+        "before the next phase. Flag bit 1 marks a cut phase: you compare its output",
+        f"up to the header and rows 0 to 2 of its last block ({nlf.CUT_BEATS} beats), then cut it",
+        "with a core reset, which stands for the one that the next phase asks for.",
         "",
         "=============  ======  =======  ======  ======  ========================================",
         "Case           Phase   Enabled  In      Out     Contents",
@@ -595,6 +641,13 @@ def write_readme(directory, table, cases):
     lines += ["Cases", "-----", ""]
     for case in cases:
         lines += [f"``{case.name}``", ""] + textwrap.wrap(case.details, 79) + [""]
+    lines += ["Row-store coverage", "------------------", ""]
+    lines += textwrap.wrap(
+        "Every block column of the row store has a filtered block whose top border comes from the "
+        "store, in the cases that the bench runs. Blocks counts them, and Another row counts those "
+        "after which another column wrote another row before the filtered block was sent, which a "
+        "row tag written by the wrong column shows.", 79)
+    lines += [""] + coverage_table(coverage) + [""]
     (directory / "README.rst").write_text("\n".join(lines))
 
 
@@ -613,6 +666,7 @@ def main(argv=None):
     table = []
     enabled_total = 0
     enabled_budget = 0
+    probes = 0
     for case in cases:
         print(f"case {case.name}: {case.summary}")
         outputs, rows = generate(case, statistics=case.name in ("workload", "arith", "registers", "smoke"))
@@ -623,7 +677,9 @@ def main(argv=None):
             enabled = sum(block.enable for block in phase.blocks)
             enabled_total += enabled
             if case.main_build and phase.checked:
-                enabled_budget += enabled
+                cut = phase.blocks[-1].enable if phase.flags & nlf.FLAG_CUT else 0
+                enabled_budget += enabled - cut
+                probes += cut
             print(f"  p{number}: {len(phase.setup)} setup writes, {len(phase.blocks)} blocks, "
                   f"{enabled} enabled, {len(inputs)} beats in, {len(produced)} beats out")
             summary = case.summary if number == 0 else ""
@@ -631,12 +687,22 @@ def main(argv=None):
                          f"{len(inputs):<6}  {len(produced):<6}  {summary}".rstrip())
         if rows:
             print_statistics(case.name, rows)
-    write_readme(target, table, cases)
     print(f"enabled blocks over all cases: {enabled_total}, of which {enabled_budget} are run to completion "
-          f"on the main build (limit {ENABLED_LIMIT})")
+          f"on the main build (limit {ENABLED_LIMIT}) and {probes} are cut after row 2")
     if enabled_budget > ENABLED_LIMIT:
         print("FAIL: too many enabled blocks for the main build")
         return 1
+
+    # Check that every stored column has a filtered block below a stored one
+    coverage = nlf.row_store_coverage([target / case.name for case in cases if case.main_build])
+    print("row-store coverage of the main build:")
+    for line in coverage_table(coverage):
+        print("  " + line)
+    missing = [column for column, blocks in coverage.items() if not blocks]
+    if missing:
+        print(f"FAIL: no filtered block below a stored one in columns {', '.join(map(str, missing))}")
+        return 1
+    write_readme(target, table, cases, coverage)
 
     # Replay the written files through a fresh model
     failures = 0

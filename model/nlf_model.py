@@ -56,6 +56,13 @@ STATUS_COLUMN_ERROR = 1 << 9
 STATUS_BUSY_ERROR = 1 << 10
 STATUS_STICKY = STATUS_FRAMING_ERROR | STATUS_COLUMN_ERROR | STATUS_BUSY_ERROR
 
+# Phase flags of a test case
+# A cut phase is ended by a core reset once the header and rows 0 to 2 of its last block have been
+# compared, because the top border of a block changes no later row.
+FLAG_CORE_RESET = 1 << 0
+FLAG_CUT = 1 << 1
+CUT_BEATS = 1 + 3 * BLOCK // BEAT_PIXELS
+
 
 # Arithmetic
 
@@ -499,6 +506,54 @@ def replay_case(case, lanes):
         for address, data in setup:
             model.write(address, data)
         yield phase, inputs, expected, model.stream(inputs)
+
+
+# Row-store coverage
+
+class _StoreRecorder(NlfModel):
+    """Model that notes, for each block, whether its top border came from the row store."""
+
+    def __init__(self, lanes):
+        super().__init__(lanes)
+        self.writes = []
+        self.blocks = []
+
+    def process_block(self, beats):
+        column, row, _, enable = parse_header(beats[0])
+        above, _ = self.neighbours(column, row)
+        crossed = False
+        if above is not None:
+            last = max(index for index, (written, _) in enumerate(self.writes) if written == column)
+            crossed = any(written != column and written_row != row - 1
+                          for written, written_row in self.writes[last + 1:])
+        self.blocks.append((column, row, enable, above is not None, crossed))
+        if column < STORE_COLUMNS:
+            self.writes.append((column, row))
+        return super().process_block(beats)
+
+
+def row_store_coverage(cases, lanes=8):
+    """Return the filtered blocks that take their top border from the row store, by column.
+
+    Each entry is (phase, row, crossed), where crossed tells that another column wrote another row into
+    the store after the block above was stored. Such a block shows a row-tag fault of its column in its
+    first three output rows, which the bench compares in every phase, cut phases included.
+    """
+    coverage = {column: [] for column in range(STORE_COLUMNS)}
+    for case in cases:
+        model = _StoreRecorder(lanes)
+        for phase in phase_directories(case):
+            flags, setup, inputs, _ = read_phase(phase)
+            if flags & FLAG_CORE_RESET:
+                model.core_reset()
+            for address, data in setup:
+                model.write(address, data)
+            model.blocks = []
+            model.stream(inputs)
+            for column, row, enable, above, crossed in model.blocks:
+                if enable and above:
+                    coverage[column].append((phase, row, crossed))
+    return coverage
 
 
 # Command line

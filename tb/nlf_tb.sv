@@ -537,20 +537,41 @@ module nlf_tb;
     $display("%s: passed at cycle %0d", phase_label, core_cycle);
   endtask
 
+  // A phase with flag bit 1 is cut by a core reset once the header and rows 0
+  // to 2 of its last block have been compared, since the top border of a
+  // block changes no later row. That reset stands for the reset that the
+  // next phase must ask for.
   task automatic run_case(string name);
     int phase;
+    bit cut;
     phase = 0;
+    cut = 0;
     while (phase == 0 || phase_exists(name, phase)) begin
       load_phase(name, phase);
-      if (phase_flags[0]) begin
+      if (cut && !phase_flags[0])
+        report_error($sformatf("%s follows a cut phase but has no core reset flag", phase_label));
+      // Load the phase again after the reset, which drops the expected beats
+      if (phase_flags[0] && !cut) begin
         core_reset(20);
-        check_after_core_reset({phase_label, " after the core reset"});
+        load_phase(name, phase);
       end
+      if (phase_flags[0])
+        check_after_core_reset({phase_label, " after the core reset"});
       start_phase();
-      wait_phase();
-      finish_phase();
+      cut = phase_flags[1];
+      if (cut) begin
+        wait_until_output((phase_blocks - 1) * BLOCK_BEATS + CUT_BEATS);
+        core_reset(20);
+        $display("%s: cut by a core reset after output beat %0d, at cycle %0d", phase_label, sink.next, core_cycle);
+      end
+      else begin
+        wait_phase();
+        finish_phase();
+      end
       phase++;
     end
+    if (cut)
+      check_after_core_reset({phase_label, " after the cut"});
   endtask
 
   // tests

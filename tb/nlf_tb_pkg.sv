@@ -28,6 +28,7 @@ package nlf_tb_pkg;
   localparam int MAX_BEATS = 32768;
   localparam int MAX_SETUP = 4096;
   localparam int MAX_BLOCKS = 256;
+  localparam int CUT_BEATS = 13;
 
   // error accounting
   int errors = 0;

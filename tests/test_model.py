@@ -1,5 +1,7 @@
 # NLF reference model checks
 
+import json
+import shlex
 import sys
 from pathlib import Path
 
@@ -518,3 +520,63 @@ def test_committed_cases_match_model():
         for phase, _, expected, produced in nlf.replay_case(case, 8):
             print(f"replaying {phase.relative_to(REPOSITORY)}")
             assert produced == expected, phase
+
+
+# Row-store coverage
+
+def bench_cases():
+    """Return the case folders of the bench's runs in design.json."""
+    design = json.loads((REPOSITORY / "design.json").read_text())
+    names = set()
+    for plusargs in design["bench"]["plusargs"]:
+        for word in shlex.split(plusargs):
+            if word.startswith("+test="):
+                names.add(word[len("+test="):])
+    return [REPOSITORY / "tests" / "cases" / name for name in sorted(names)
+            if (REPOSITORY / "tests" / "cases" / name).is_dir()]
+
+
+def write_case(folder, phases):
+    """Write a case of (flags, blocks) phases, each block (column, row, enable), through a fresh model."""
+    model = nlf.NlfModel()
+    for number, (flags, blocks) in enumerate(phases):
+        if flags & nlf.FLAG_CORE_RESET:
+            model.core_reset()
+        inputs = []
+        for index, (column, row, enable) in enumerate(blocks):
+            inputs += block_stream(header(column, row, enable=enable), pattern(100 + index))
+        nlf.write_phase(folder / f"p{number}", flags, [], inputs, model.stream(inputs))
+    return folder
+
+
+def test_every_column_has_a_filtered_block_below_a_stored_one():
+    cases = bench_cases()
+    assert {case.name for case in cases} >= {"workload", "edges", "arith"}
+    coverage = nlf.row_store_coverage(cases)
+    for column, blocks in coverage.items():
+        print(f"column {column}: {len(blocks)} filtered blocks below a stored one, "
+              f"{sum(other for _, _, other in blocks)} after another row")
+    missing = [column for column, blocks in coverage.items() if not blocks]
+    assert not missing, f"columns without a filtered block below a stored one: {missing}"
+
+
+def test_column_coverage_finds_a_missing_column(tmp_path):
+    # Fill every column but 7 below a stored block, with another row written in between
+    blocks = [(column, 0, 0) for column in range(30)]
+    blocks += [(column, 1, 1) for column in range(30) if column != 7]
+    write_case(tmp_path / "all_but_7", [(0, blocks)])
+
+    # Column 7 filtered below a block of the wrong row, and below a block cleared by a core reset
+    write_case(tmp_path / "wrong_row", [(0, [(7, 0, 0), (7, 2, 1)])])
+    write_case(tmp_path / "reset", [(0, [(7, 0, 0)]), (nlf.FLAG_CORE_RESET, [(7, 1, 1)])])
+
+    coverage = nlf.row_store_coverage([tmp_path / "all_but_7", tmp_path / "wrong_row", tmp_path / "reset"])
+    assert [column for column, blocks in coverage.items() if not blocks] == [7]
+    assert [other for _, _, other in coverage[0]] == [False]
+    assert [other for _, _, other in coverage[1]] == [True]
+    assert [other for _, _, other in coverage[29]] == [True]
+
+    # A block right below its stored block, with nothing written in between
+    write_case(tmp_path / "direct", [(0, [(7, 4, 0), (7, 5, 1)])])
+    coverage = nlf.row_store_coverage([tmp_path / "direct"])
+    assert [(row, other) for _, row, other in coverage[7]] == [(5, False)]
