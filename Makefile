@@ -126,6 +126,14 @@ equiv:
 	$(EQUIV_RUN) --final $(build)/nlf_final.v --synth $(build)/synth/nlf.v --hints $(build)/synth/hints \
 		--build $(checks)/equiv $(rtl_files)
 
+# Surviving mutants: open proofs by default, or SURVIVORS="--prove 13" and the like
+.PHONY: survivors
+SURVIVORS ?= --prove-open 25 95 --fails-open 0
+
+survivors:
+	EQUIV_RUN="$(EQUIV_RUN)" SIM_RUN="$(SIM_RUN)" python3 tests/mutants/run_survivors.py \
+		--build $(checks)/mutants --synth $(build)/synth/nlf.v --hints $(build)/synth/hints $(SURVIVORS)
+
 # Vt mix and idle power of the final database
 # Both read the final files as they stand and never rebuild them, so that a report never starts the flow.
 .PHONY: vt_mix idle_ratio
