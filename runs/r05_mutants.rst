@@ -33,6 +33,80 @@ Mutant   Change                                           Outcome
 
 After these tests (commit of the mutant answers) the check passes both
 draws: 27 of 30 (90%) and 18 of 20 (90%); the draw did not change. The five
-mutants in the lower part of the table showed no difference on any port, but
-none of them is proved equivalent. Row-tag faults in the 22 columns without a
-filtered block below a stored one remain unobservable in the data.
+mutants in the lower part of the table showed no difference on any port, and
+none of them was proved equivalent at that point.
+
+Survivors and row-tag coverage
+------------------------------
+
+The survivors were then answered by proof where one could be had. ``make
+survivors`` applies each mutant to a copy of the RTL and compares its module
+with the unchanged one in Yosys (read_slang, miter, AIGER with every register
+at zero) and ABC's ``dprove``. Change 0, a layer-3 weight set forced to 0, is
+no survivor and is run as the bad input that the proof must reject.
+
+=======  ==========================================  ===============================  ==========================
+Mutant   Method                                      Result                           Time
+=======  ==========================================  ===============================  ==========================
+25       ``nlf_sequencer`` against its mutant        EQUIVALENT (549 latches,         under 1 s
+                                                     5,172 AND gates)
+95       lemma in ``nlf_loader``: ``emit_valid``     LEMMA PROVED (494 latches,       1 s
+         rises only in ``PHASE_TOP``, row store cut  2,985 AND gates)
+111      ``nlf_ring_window`` with the clock gate     undecided, ABC stopped by the    1,500 s
+         model, clocks as logic                      time-out
+13       whole design, synthesized netlist against   INCONCLUSIVE (exit 2), no        242 s
+         the mutant RTL in the equivalence checker   relation between the registers
+16       as 13                                       INCONCLUSIVE (exit 2)            796 s
+0        ``nlf_sequencer``, open proof               NOT EQUIVALENT, as required      under 1 s
+0        whole design, equivalence checker           INCONCLUSIVE (exit 2)            439 s
+=======  ==========================================  ===============================  ==========================
+
+Mutants 25 and 95 are proved. Mutants 13, 16 and 111 remain open survivors,
+since an undecided proof counts as a fail. The whole-design runs did not
+reject change 0 either, so they say nothing until the reset state is given to
+the checker, which it asks for in its verdict. Note that the edit of mutant 25
+in the script takes the layer-2 or layer-1 head count where the copy branch
+would have run, which matches the sign-off's ``pick_copy`` stuck at 0 only
+while one of those heads is picked in the same cycle.
+
+The row-tag faults are now observable in every column. ``arith``,
+``backpressure`` and ``framing`` moved their filtered blocks into row 1 below
+blocks sent first with enable 0, and ``edges`` gained 16 cut phases, one for
+each column that no other case reaches. A cut phase compares the header and
+rows 0 to 2 of the probed block and then ends with a core reset, which keeps
+the added simulation short. ``python3 model/make_cases.py`` prints the column
+table, and ``test_every_column_has_a_filtered_block_below_a_stored_one`` fails
+when a column has none.
+
+==============================  ====================================
+Columns                         Run
+==============================  ====================================
+1, 2, 12, 26, 29                ``edges`` p0
+0, 3, 5, 6, 8, 13, 14, 17 to    ``edges`` p1 to p16, one column each
+21, 24, 25, 27, 28
+4, 7                            ``framing``
+9, 10, 11                       ``arith``
+15, 16                          ``backpressure`` (both seeds)
+22, 23                          ``workload``
+==============================  ====================================
+
+In column 22 no other column writes another row between the stored block and
+the filtered one, so a row tag of column 22 written by a wrong column would
+still go unseen there.
+
+Sign-off run ``mutants_func`` (``--only design,bench,coverage,mutants``) on
+this bench passed every check.
+
+=====================  ==========================  ==============
+Figure                 Before                      mutants_func
+=====================  ==========================  ==============
+general draw           27 of 30 (90%)              90%
+control draw           18 of 20 (90%)              90%
+line coverage          not recorded here           99.7% (1603 of 1608)
+branch coverage        not recorded here           99.5% (652 of 655)
+RTL simulation         not recorded here           15.7 s
+=====================  ==========================  ==============
+
+The check set aside 14 drawn mutants by its own rule and listed 13, 16, 25, 95
+and 111 as survivors again, since the proofs above are the project's and not
+the check's. The gate-level runs (gatesim) were not run on the new bench.
