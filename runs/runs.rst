@@ -19,4 +19,5 @@ r08    913ee89   final       +25.0      0         +8.6  0         0    256.77 x 
 r09    913ee89   equivalence -          -         -     -         -    -                   ``r09_equivalence.rst``
 r11    f7e0093   CI          -          -         -     -         -    -                   ``r11_ci.rst``
 r12    2ced967   sign-off    +25.0      0         +8.6  1         0    256.77 x 171.18     ``r12_signoff.rst`` (SIGNOFF PASS)
+r05b   fd54a21   function    -          -         -     -         -    -                   ``r05_mutants.rst`` (mutants_func)
 =====  ========  ==========  =========  ========  ====  ========  ===  ==================  ======================================
