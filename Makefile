@@ -217,3 +217,24 @@ test:
 
 clean:
 	rm -rf $(build)
+
+# Pin map, keep-outs and clock arrival at each corner, for the integration notes
+# Each corner is timed in a session of its own, because latencies mix when several corners share one. The SRAM
+# Liberty is the typical view at every corner.
+.PHONY: integration
+INTEGRATION_CORNERS ?= SS TT FF
+integration_out := $(abspath build/integration)
+corner_libs = $(filter-out %_250407.lib.gz,$(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+	$(wildcard $(platform)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))) \
+	$(foreach name,fakeram_256x64 fakeram_256x128,$(platform)/lib/NLDM/$(name).lib)
+corner_log = $(integration_out)/clock_$(1).log
+corner_run = echo "integration: clock arrival at $(1)"; \
+	CORNER=$(1) CORNER_LIBS="$(call corner_libs,$(1))" CORNER_NETLIST=$(FINAL_NETLIST) CORNER_SPEF="$(FINAL_SPEF)" \
+	CORNER_SDC=$(func_sdc) sta -no_init -no_splash -threads 1 -exit flow/clock_corners.tcl > $(call corner_log,$(1)) 2>&1; \
+	grep -q "^CLOCK CORNERS DONE" $(call corner_log,$(1)) || { tail -20 $(call corner_log,$(1)); exit 1; }; \
+	sed -n '/^clock arrival/,$$p' $(call corner_log,$(1));
+
+integration:
+	mkdir -p $(integration_out)
+	python3 flow/pin_table.py $(FINAL_DEF)
+	@$(foreach corner,$(INTEGRATION_CORNERS),$(call corner_run,$(corner)))
