@@ -20,4 +20,5 @@ r09    913ee89   equivalence -          -         -     -         -    -        
 r11    f7e0093   CI          -          -         -     -         -    -                   ``r11_ci.rst``
 r12    2ced967   sign-off    +25.0      0         +8.6  1         0    256.77 x 171.18     ``r12_signoff.rst`` (SIGNOFF PASS)
 r05b   fd54a21   function    -          -         -     -         -    -                   ``r05_mutants.rst`` (mutants_func)
+r14    48359d6   reports     -          -         -     -         -    256.77 x 171.18     ``r14_integration.rst`` (r12 layout)
 =====  ========  ==========  =========  ========  ====  ========  ===  ==================  ======================================
