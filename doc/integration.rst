@@ -79,7 +79,7 @@ M9     vertical     1.6 um  14.4 um, 7.2 um from    33, the supply pins
 The M9 straps run from y = 1.07 to 172.27 um and are the pins of both rails
 (VSS straps centred from x = 3.08 um, VDD from x = 6.28 um). The doubled
 pitches lie over the tile buffers, the MAC array and everything below the
-north macro row.
+north macro row, and M7 is doubled over the same span as M9.
 
 The static drop was computed with bumps at a 50 um pitch on each rail, the
 VSS grid offset by half a pitch in x and y, and 16 um pads that feed every M9
@@ -124,8 +124,8 @@ left on each rail.
 Clocks
 ------
 
-Both clocks enter on the north edge and are asynchronous to each other in the
-functional mode. You must balance your tree against the insertion delay of
+Both clocks enter on the north edge. In the functional mode core_clk runs at
+709 ps and cfg_clk at 5 ns, asynchronous to each other. You must balance your tree against the insertion delay of
 the block, which is the mean clock arrival at its registers. The table gives
 the arrival from the clock pin, as the mean of early and late arrival at each
 clock pin with the 5% OCV derates. Each corner was timed alone, on the final
