@@ -147,7 +147,12 @@ cfg_clk     registers  FF      180.9  181.6  182.2  1.3    r14
 ==========  =========  ======  =====  =====  =====  =====  =====
 
 Times are in ps. core_clk reaches 25,752 registers and 12 SRAM clock pins,
-and cfg_clk 89 registers. The SRAM clock pins arrive early on purpose
+and cfg_clk 89 registers. The times count from the clock pin driven by a
+BUFx4_ASAP7_75t_R, as in the constraints, whose delay is included (the edge
+reaches the first buffer 7.9 to 9.4 ps after the pin at TT for core_clk and
+5.9 to 6.9 ps for cfg_clk). Each clock pin drives one buffer, a BUFx12f for
+core_clk (2.3 to 2.9 fF with its wire at TT) and a BUFx8 for cfg_clk (0.9 to
+1.1 fF). The SRAM clock pins arrive early on purpose
 against the registers that launch into them (the tile, ring and weight
 SRAMs), or up to 19 ps late (the halo-row SRAMs), to meet hold into the
 macros. They do not concern the top. Sign-off in run r12
@@ -306,7 +311,9 @@ These points hold for the views and the figures above:
   The SRAM timing in the Liberty views, the SRAM power and the SRAM currents
   of the static drop are therefore estimates.
 * The clock arrival at TT and FF uses the parasitics that the flow extracted
-  once, not an extraction for each corner.
+  once, not an extraction for each corner. It also assumes the BUFx4 driver
+  of the constraints at each clock pin, so a different driver in your tree
+  moves it by the difference in that first stage.
 * The current was derived at 0.7 V from the typical corner only. No current
   at the slow or fast corner and no dynamic drop or electromigration check
   was made.

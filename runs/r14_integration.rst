@@ -61,6 +61,18 @@ The design has no generated clock, so the two corners do not mix in the
 flow's session here. The clock report counts 25,753 core_clk sinks against
 25,752 registers here, because it counts the scan lockup latch too.
 
+A further TT session, loaded as above, read the load of each clock pin
+(``report_net core_clk`` and ``cfg_clk``) and the arrival at the first buffer
+of each tree (``report_arrival``), to show what the driving cell of the
+constraints adds to the arrivals:
+
+::
+
+   Net core_clk   Total capacitance: 2.33-2.87   load clkbuf_0_core_clk/A (BUFx12f_ASAP7_75t_L)
+   Net cfg_clk    Total capacitance: 0.85-1.06   load cfg_clk_delay10416/A (BUFx8_ASAP7_75t_L)
+   clkbuf_0_core_clk/A    (core_clk ^) r 7.9:9.4
+   cfg_clk_delay10416/A   (cfg_clk ^) r 5.9:6.9
+
 Each session reports 330 unannotated drivers. All of them drive no load: 279
 unused carry outputs of full adders, 48 unused read data outputs of the
 halo-row and tile SRAMs (4 and 8 bits of each) and three leaf clock buffers whose nets have no sink
