@@ -6,19 +6,19 @@ One row per run that decided something. Timing is setup at the slow corner
 the clocks are ideal. Area is the core outline. A dash means the stage did
 not produce the figure.
 
-=====  ========  ==========  =========  ========  ====  ========  ===  ==================  ======================================
-Run    Commit    Stage       WNS (ps)   TNS (ps)  Hold  Overflow  DRC  Core (um)           Record
-=====  ========  ==========  =========  ========  ====  ========  ===  ==================  ======================================
-r01    c2fc73f   placement   -152.0     -5,048    -     -         -    276.21 x 184.14     ``r01_first_placement.rst`` (P = 8)
-r02    51f9f7e   placement   -42.5      -361      -     -         -    254.34 x 169.56     ``r02_lane_count.rst`` (P = 5)
-r03    7ebfa76   placement   -7.8       -30       -     -         -    256.77 x 171.18     ``r03_rtl_timing.rst``
-r04    3e10d21   final       +18.6      0         +7.8  222       0    -                   ``r04_first_route.rst`` (b5)
-r06    d932ecb   sign-off    +22.9      0         +8.8  -         0    256.77 x 171.18     ``r06_signoff.rst`` (SIGNOFF PASS)
-r07    4eacccb   final       +9.1       0         +7.5  0         0    256.77 x 171.18     ``r07_floorplan.rst`` (fp1)
-r08    913ee89   final       +25.0      0         +8.6  0         0    256.77 x 171.18     ``r08_clock_tree.rst``
-r09    913ee89   equivalence -          -         -     -         -    -                   ``r09_equivalence.rst``
-r11    f7e0093   CI          -          -         -     -         -    -                   ``r11_ci.rst``
-r12    2ced967   sign-off    +25.0      0         +8.6  1         0    256.77 x 171.18     ``r12_signoff.rst`` (SIGNOFF PASS)
-r05b   fd54a21   function    -          -         -     -         -    -                   ``r05_mutants.rst`` (mutants_func)
-r14    48359d6   reports     -          -         -     -         -    256.77 x 171.18     ``r14_integration.rst`` (r12 layout)
-=====  ========  ==========  =========  ========  ====  ========  ===  ==================  ======================================
+=====  ========  ===========  =========  ========  ====  ========  ===  ==================  ======================================
+Run    Commit    Stage        WNS (ps)   TNS (ps)  Hold  Overflow  DRC  Core (um)           Record
+=====  ========  ===========  =========  ========  ====  ========  ===  ==================  ======================================
+r01    c2fc73f   placement    -152.0     -5,048    -     -         -    276.21 x 184.14     ``r01_first_placement.rst`` (P = 8)
+r02    51f9f7e   placement    -42.5      -361      -     -         -    254.34 x 169.56     ``r02_lane_count.rst`` (P = 5)
+r03    7ebfa76   placement    -7.8       -30       -     -         -    256.77 x 171.18     ``r03_rtl_timing.rst``
+r04    3e10d21   final        +18.6      0         +7.8  222       0    -                   ``r04_first_route.rst`` (b5)
+r06    d932ecb   sign-off     +22.9      0         +8.8  -         0    256.77 x 171.18     ``r06_signoff.rst`` (SIGNOFF PASS)
+r07    4eacccb   final        +9.1       0         +7.5  0         0    256.77 x 171.18     ``r07_floorplan.rst`` (fp1)
+r08    913ee89   final        +25.0      0         +8.6  0         0    256.77 x 171.18     ``r08_clock_tree.rst``
+r09    913ee89   equivalence  -          -         -     -         -    -                   ``r09_equivalence.rst``
+r11    f7e0093   CI           -          -         -     -         -    -                   ``r11_ci.rst``
+r12    2ced967   sign-off     +25.0      0         +8.6  1         0    256.77 x 171.18     ``r12_signoff.rst`` (SIGNOFF PASS)
+r05b   fd54a21   function     -          -         -     -         -    -                   ``r05_mutants.rst`` (mutants_func)
+r14    48359d6   reports      -          -         -     -         -    256.77 x 171.18     ``r14_integration.rst`` (r12 layout)
+=====  ========  ===========  =========  ========  ====  ========  ===  ==================  ======================================
