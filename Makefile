@@ -160,6 +160,72 @@ idle_ratio:
 		$(addprefix --lef ,$(platform)/lef/asap7_tech_1x_201209.lef $(cell_lefs) $(macro_lefs)) \
 		--cell-models $(platform)/verilog/stdcell --sim "$(GATE_SIM)" --build $(power) $(IDLE_RATIO_FLAGS)
 
+# Hand-off views of the final database
+# Like the reports above, the views read the final files as they stand and never rebuild them. Each timing view
+# and each mode's constraints at each corner are written in a session of their own, with that corner alone loaded.
+.PHONY: views views_abstract views_timing views_sdc views_copies views_power
+
+views_out := $(abspath build/views)
+view_corners := SS TT FF
+view_modes := func shift
+corner_libs = $(filter-out %_250407.lib.gz,$(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+	$(wildcard $(platform)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))) \
+	$(foreach name,fakeram_256x64 fakeram_256x128,$(platform)/lib/NLDM/$(name).lib)
+tech_lef := $(platform)/lef/asap7_tech_1x_201209.lef
+FINAL_ODB ?= $(results)/6_final.odb
+
+views: views_abstract views_timing views_sdc views_copies views_power
+	@echo "views: written to $(views_out)"
+
+views_abstract:
+	@test -f $(FINAL_ODB) || { echo "views: no final database $(FINAL_ODB), run make final"; exit 1; }
+	mkdir -p $(views_out)/logs
+	FINAL_ODB=$(FINAL_ODB) VIEWS_LEF=$(views_out)/nlf.lef $(PNR_RUN) flow/views_abstract.tcl \
+		> $(views_out)/logs/abstract.log 2>&1 || { tail -20 $(views_out)/logs/abstract.log; exit 1; }
+	@grep 'views_abstract:' $(views_out)/logs/abstract.log
+
+# The timing views come from the functional constraints less their driving cells.
+views_timing: views_abstract
+	@test -f "$(FINAL_SPEF)" || { echo "views: no final SPEF in $(results)"; exit 1; }
+	mkdir -p $(views_out)/timing
+	grep -q '^set_driving_cell' $(func_sdc)
+	grep -v '^set_driving_cell' $(func_sdc) > $(views_out)/timing/nlf_func_model.sdc
+	$(foreach corner,$(view_corners),\
+		VIEWS_CORNER=$(corner) VIEWS_LIBS="$(call corner_libs,$(corner))" VIEWS_LIB=$(views_out)/nlf_$(corner).lib \
+		FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) VIEWS_MODEL_SDC=$(views_out)/timing/nlf_func_model.sdc \
+		$(PNR_RUN) flow/views_timing.tcl > $(views_out)/logs/timing_$(corner).log 2>&1 \
+		|| { tail -20 $(views_out)/logs/timing_$(corner).log; exit 1; }; \
+		grep 'views_timing:' $(views_out)/logs/timing_$(corner).log;)
+
+# Sign-off resolves each reference pin of the project SDC in an OpenROAD session of one mode and corner, so the
+# hand-off constraints are resolved the same way.
+views_sdc:
+	mkdir -p $(views_out)/sdc/resolved $(views_out)/logs
+	$(foreach mode,$(view_modes),$(foreach corner,$(view_corners),\
+		VIEWS_LEFS="$(tech_lef) $(cell_lefs) $(macro_lefs)" VIEWS_LIBS="$(call corner_libs,$(corner))" \
+		FINAL_DEF=$(FINAL_DEF) FINAL_SPEF=$(FINAL_SPEF) VIEWS_MODE_SDC=constraints/nlf_$(mode).sdc \
+		VIEWS_RESOLVED_SDC=$(views_out)/sdc/resolved/nlf_$(mode)_$(corner).sdc \
+		VIEWS_REFERENCES=$(views_out)/sdc/resolved/nlf_$(mode)_$(corner).references \
+		openroad -no_init -exit -threads $(NUM_CORES) flow/views_sdc.tcl > $(views_out)/logs/sdc_$(mode)_$(corner).log 2>&1 \
+		|| { tail -20 $(views_out)/logs/sdc_$(mode)_$(corner).log; exit 1; }; \
+		python3 flow/views_sdc.py $(views_out)/sdc/resolved/nlf_$(mode)_$(corner).sdc \
+			$(views_out)/sdc/resolved/nlf_$(mode)_$(corner).references --source constraints/nlf_$(mode).sdc \
+			--corner $(corner) --out $(views_out)/sdc/nlf_$(mode)_$(corner).sdc || exit 1;))
+
+# GDS, netlist with its scan chains, and parasitics
+# ASAP7 has one set of extraction rules, so sign-off's three corners share the flow's one SPEF.
+views_copies:
+	mkdir -p $(views_out)
+	cp $(build)/nlf_final.gds $(views_out)/nlf.gds
+	cp $(FINAL_NETLIST) $(views_out)/nlf.v
+	cp $(build)/nlf_scan_chains.txt $(views_out)/nlf_scan_chains.txt
+	cp $(FINAL_SPEF) $(views_out)/nlf.spef
+
+views_power:
+	$(MAKE) --no-print-directory vt_mix idle_ratio
+	mkdir -p $(views_out)/power
+	cp $(power)/vt_mix.rpt $(power)/idle_ratio.rpt $(views_out)/power/
+
 # Clock tree report and hold buffer census of the final database
 # Both read the final files as they stand and never rebuild them. CLOCK_RESULTS and CLOCK_LOGS can name another
 # run's results and logs, and CLOCK_OUT the folder for the two reports.
