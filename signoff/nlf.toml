@@ -80,3 +80,20 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where chain 15 passes from core_clk to cfg_clk flops"
+
+# Hand-off views, committed from the final layout and written again by make views
+[[rebuilt]]
+committed = "views/nlf.lef"
+built = "build/views/nlf.lef"
+
+[[rebuilt]]
+committed = "views/nlf_SS.lib"
+built = "build/views/nlf_SS.lib"
+
+[[rebuilt]]
+committed = "views/nlf_TT.lib"
+built = "build/views/nlf_TT.lib"
+
+[[rebuilt]]
+committed = "views/nlf_FF.lib"
+built = "build/views/nlf_FF.lib"
