@@ -163,7 +163,7 @@ idle_ratio:
 # Hand-off views of the final database
 # Like the reports above, the views read the final files as they stand and never rebuild them. Each timing view
 # and each mode's constraints at each corner are written in a session of their own, with that corner alone loaded.
-.PHONY: views views_abstract views_timing views_sdc views_copies views_power
+.PHONY: views views_abstract views_timing views_sdc views_copies views_power views_readback
 
 views_out := $(abspath build/views)
 view_corners := SS TT FF
@@ -225,6 +225,16 @@ views_power:
 	$(MAKE) --no-print-directory vt_mix idle_ratio
 	mkdir -p $(views_out)/power
 	cp $(power)/vt_mix.rpt $(power)/idle_ratio.rpt $(views_out)/power/
+
+# Read-back of the views against the flat layout, at every corner; not part of CI
+# Options of the read-back, such as READBACK_ARGS="--model-derate none"
+READBACK_ARGS ?=
+
+views_readback:
+	python3 flow/views_readback.py --views $(views_out) --rtl rtl/nlf.sv --tech-lef $(tech_lef) \
+		--lefs "$(tech_lef) $(cell_lefs) $(macro_lefs)" --def $(FINAL_DEF) --spef $(FINAL_SPEF) --sdc $(func_sdc) \
+		$(foreach corner,$(view_corners),--libs $(corner) "$(call corner_libs,$(corner))") \
+		--openroad "openroad -no_init -exit -threads 1" --jobs $(NUM_CORES) --out $(views_out)/readback $(READBACK_ARGS)
 
 # Clock tree report and hold buffer census of the final database
 # Both read the final files as they stand and never rebuild them. CLOCK_RESULTS and CLOCK_LOGS can name another
