@@ -17,6 +17,7 @@ r06    d932ecb   sign-off     +22.9      0         +8.8  -         0    256.77 x
 r07    4eacccb   final        +9.1       0         +7.5  0         0    256.77 x 171.18     ``r07_floorplan.rst`` (fp1)
 r08    913ee89   final        +25.0      0         +8.6  0         0    256.77 x 171.18     ``r08_clock_tree.rst``
 r09    913ee89   equivalence  -          -         -     -         -    -                   ``r09_equivalence.rst``
+r10    48359d6   views        -          -         -     -         -    -                   ``r10_views.rst`` (read-back PASS)
 r11    f7e0093   CI           -          -         -     -         -    -                   ``r11_ci.rst``
 r12    2ced967   sign-off     +25.0      0         +8.6  1         0    256.77 x 171.18     ``r12_signoff.rst`` (SIGNOFF PASS)
 r05b   fd54a21   function     -          -         -     -         -    -                   ``r05_mutants.rst`` (mutants_func)
