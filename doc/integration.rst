@@ -77,7 +77,9 @@ M9     vertical     1.6 um  14.4 um, 7.2 um from    33, the supply pins
 =====  ===========  ======  ======================  =====================
 
 The M9 straps run from y = 1.07 to 172.27 um and are the pins of both rails
-(VSS straps centred from x = 3.08 um, VDD from x = 6.28 um). The doubled
+(VSS straps centred from x = 3.08 um, VDD from x = 6.28 um). The abstract in
+``views/nlf.lef`` also gives the M8 straps as pins, which stop 4.4 um inside
+the west and east edges. The doubled
 pitches lie over the tile buffers, the MAC array and everything below the
 north macro row, and M7 is doubled over the same span as M9.
 
@@ -294,8 +296,9 @@ Hand-off views
 
 ``make views`` writes the views of the final layout. The LEF abstract and the
 Liberty views at SS, TT and FF are committed under ``views/``. The GDS, the
-netlist, the SPEF and an SDC for each mode (functional and shift) stay in the
-build folder. The SRAM cells in the GDS are empty because the PDK has no SRAM
+netlist, the SPEF and an SDC for each mode (functional and shift) at each
+corner stay in the build folder. ``views/README.rst`` tells how you derate the
+timing views and which constraints they do not carry. The SRAM cells in the GDS are empty because the PDK has no SRAM
 layout, so you must merge an SRAM layout at the top before you run DRC or
 LVS there.
 
