@@ -55,6 +55,13 @@ arrival at the reference pin. In the functional mode its only path starts at a
 pin's arrival. The hand-off SDC has that arrival in the number, so it is
 optimistic for this one port in this mode. It is left open.
 
+The shift-mode SDCs were checked once by hand in the same way, outside
+``make views_readback``, with ``flow/views_readback.tcl`` run on the flat
+layout under ``constraints/nlf_shift.sdc`` and under each corner's hand-off
+SDC. Every port other than the clocks agreed within 0.0005 ps at SS, TT and
+FF. The shift mode has no exception that ignores clock latency between the
+clocks.
+
 Timing views
 ------------
 
@@ -155,5 +162,6 @@ passed (4 of 4 items). With one arc of ``views/nlf_TT.lib`` changed from
 the file was restored. Two runs of the abstract and of the SS view gave equal
 files, and the SDCs equal after the library cell derates were sorted.
 
-Not checked: the shift-mode SDCs were written but not read back, the GDS was
-not opened, and the LEF was read by OpenROAD only, not by a router at a top.
+Not checked: the shift-mode SDCs against a timing view (there is none), the
+GDS beyond its copy from the flow, and the LEF by a router at a top. OpenROAD
+read the LEF only.
