@@ -275,10 +275,14 @@ congestion_picture: $(build)/nlf_final.def
 # Sign-off options, such as SIGNOFF_ARGS=--record
 SIGNOFF_ARGS ?=
 
+# The views are written first, because sign-off compares the committed ones with them. Their power reports are
+# the Vt mix and idle ratio checks, which run after the sign-off.
 signoff: final
 	status=0; \
+	$(MAKE) --no-print-directory views_abstract views_timing views_sdc views_copies || status=1; \
 	signoff run signoff/nlf.toml $(SIGNOFF_ARGS) || status=1; \
-	for check in vt_mix idle_ratio scan_shift reset_check equiv; do $(MAKE) $$check || status=1; done; \
+	$(MAKE) --no-print-directory views_power || status=1; \
+	for check in scan_shift reset_check equiv; do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
 # Tests
@@ -296,13 +300,10 @@ clean:
 
 # Pin map, keep-outs and clock arrival at each corner, for the integration notes
 # Each corner is timed in a session of its own, because latencies mix when several corners share one. The SRAM
-# Liberty is the typical view at every corner.
+# Liberty is the typical view at every corner. corner_libs is defined with the views above.
 .PHONY: integration
 INTEGRATION_CORNERS ?= SS TT FF
 integration_out := $(abspath build/integration)
-corner_libs = $(filter-out %_250407.lib.gz,$(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
-	$(wildcard $(platform)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))) \
-	$(foreach name,fakeram_256x64 fakeram_256x128,$(platform)/lib/NLDM/$(name).lib)
 corner_log = $(integration_out)/clock_$(1).log
 corner_run = echo "integration: clock arrival at $(1)"; \
 	CORNER=$(1) CORNER_LIBS="$(call corner_libs,$(1))" CORNER_NETLIST=$(FINAL_NETLIST) CORNER_SPEF="$(FINAL_SPEF)" \
