@@ -463,7 +463,7 @@ looks onto at least 10 um (tile) or 7 um (256x64) of open core:
 
 * the four tile macros in a row along the south edge, 10.8 um off the west
   edge. Buffer 0 (macros 0 and 1) faces east and buffer 1 (macros 2 and 3)
-  faces west, around a 21.6 um band where the tile window stands. Macros 1
+  faces west, around a 25.92 um band where the tile window stands. Macros 1
   and 2 open onto the band, and macros 0 and 3 onto 10.8 um channels of their
   own.
 * along the north edge, 10.8 um off the west edge, the four halo-row macros,
@@ -479,7 +479,15 @@ tile macros stood in two face-to-face pairs with the window east of the row,
 so every read bus left its channel eastward over one to three macros, and
 global routing was left with 222 gcell edges over capacity over the east
 macro (run r04). With the window between the buffers, no read bus crosses
-more than one macro and global routing ends without overflow (run r07).
+more than one macro (run r07).
+
+The band is sized for vertical tracks. The read pins of macros 1 and 2 take
+the lowest 37 um of their edges, and the slot select that shifts the 24 read
+pixels onto the window slots runs north-south above them. At 21.6 um the south
+part of the band needed 108% of the M3, M5 and M7 tracks that global routing
+counts, and one or two gcell edges there ended over capacity, depending on the
+clock tree (run r13). At 25.92 um the tightest area needs 93% and global
+routing ends without overflow.
 
 The plan had the rings east of the weights. They follow the halo-row macros
 instead, over the ring windows that read them every cycle, because in the

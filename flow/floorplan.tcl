@@ -100,8 +100,10 @@ set small_height 42.0
 # Place the tile buffers along the south edge, around the band of the tile window
 # The tile window reads all 512 data outputs of the four macros. Buffer 0's macros face east and buffer
 # 1's face west, so that two macros open onto the band and the other two onto their own channels, and no
-# read bus crosses more than one macro on M6, the only horizontal layer free over them.
-set tile_band 21.6
+# read bus crosses more than one macro on M6, the only horizontal layer free over them. The read pins of
+# macros 1 and 2 take the lowest 37 um of their edges, and the slot select above them runs north-south, so
+# the band is sized for vertical tracks: at 21.6 um its south part needed 108% of them at global route.
+set tile_band 25.92
 set tile [lsort -dictionary $tile]
 set x [grid_x $west_clearance]
 set tile_y [pin_row_y fakeram_256x128 $core_y0]
