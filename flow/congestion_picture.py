@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Horizontal routing demand of a global route"""
+"""Routing demand of a global route"""
 
 import argparse
 import re
@@ -22,9 +22,13 @@ RAMP = [
     (99.0, (230, 40, 40)),
 ]
 
-# Horizontal layers of the signal route, their pitches, and the router's layer adjustment
-PITCHES = {"M2": 0.036, "M4": 0.048, "M6": 0.064}
-MACRO_LAYERS = {"M2", "M4"}
+# Layers of the signal route by direction, their pitches, and the router's layer adjustment
+# The macros block M1 to M4.
+PITCHES = {
+    "horizontal": {"M2": 0.036, "M4": 0.048, "M6": 0.064},
+    "vertical": {"M3": 0.036, "M5": 0.048, "M7": 0.064},
+}
+MACRO_LAYERS = {"M2", "M3", "M4"}
 ADJUSTMENT = 0.25
 
 
@@ -70,33 +74,39 @@ def write_png(path, width, height, pixels):
 
 
 def read_segments(path, scale):
-    # Sum each horizontal layer's wire length in every bin
-    demand = {}
+    # Sum the wire length of each direction in every bin
+    demand = {direction: {} for direction in PITCHES}
     for line in Path(path).read_text().splitlines():
         fields = line.split()
         if len(fields) != 6:
             continue
         x0, y0, layer, x1, y1, layer_end = fields
-        if layer != layer_end or layer not in PITCHES or y0 != y1:
+        if layer != layer_end:
             continue
-        row = int(int(y0) / scale / BIN)
-        left, right = sorted((int(x0) / scale, int(x1) / scale))
-        column = int(left / BIN)
-        while column * BIN < right:
-            overlap = min(right, (column + 1) * BIN) - max(left, column * BIN)
-            key = (column, row)
-            demand[key] = demand.get(key, 0.0) + overlap
-            column += 1
+        if layer in PITCHES["horizontal"] and y0 == y1:
+            direction, fixed, start, end = "horizontal", int(y0), int(x0), int(x1)
+        elif layer in PITCHES["vertical"] and x0 == x1:
+            direction, fixed, start, end = "vertical", int(x0), int(y0), int(y1)
+        else:
+            continue
+        across = int(fixed / scale / BIN)
+        low, high = sorted((start / scale, end / scale))
+        along = int(low / BIN)
+        while along * BIN < high:
+            overlap = min(high, (along + 1) * BIN) - max(low, along * BIN)
+            key = (along, across) if direction == "horizontal" else (across, along)
+            demand[direction][key] = demand[direction].get(key, 0.0) + overlap
+            along += 1
     return demand
 
 
-def capacity(column, row, macros):
-    # Count the horizontal tracks a bin keeps after the router's layer adjustment
+def capacity(direction, column, row, macros):
+    # Count the tracks of one direction that a bin keeps after the router's layer adjustment
     x = (column + 0.5) * BIN
     y = (row + 0.5) * BIN
     over_macro = any(mx <= x <= mx + mw and my <= y <= my + mh for mx, my, mw, mh in macros)
     tracks = 0.0
-    for layer, pitch in PITCHES.items():
+    for layer, pitch in PITCHES[direction].items():
         if over_macro and layer in MACRO_LAYERS:
             continue
         tracks += BIN / pitch * (1 - ADJUSTMENT)
@@ -111,7 +121,7 @@ def shade(ratio):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Draw the macros and the horizontal routing demand of a global route.")
+    parser = argparse.ArgumentParser(description="Draw the macros and the routing demand of a global route.")
     parser.add_argument("def_path")
     parser.add_argument("segments")
     parser.add_argument("png")
@@ -122,14 +132,18 @@ def main():
     die, macros = read_macros(arguments.def_path, arguments.lef)
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", Path(arguments.def_path).read_text())
     demand = read_segments(arguments.segments, float(units.group(1)))
-    if not demand:
-        fail(f"no horizontal segment in {arguments.segments}")
-    ratios = {key: length / capacity(*key, macros) for key, length in demand.items()}
-    worst = max(ratios, key=ratios.get)
-    over = sum(1 for ratio in ratios.values() if ratio >= 1.0)
-    print(f"congestion_picture: {len(macros)} macros, {len(ratios)} bins of {BIN} um with horizontal wire")
-    print(f"congestion_picture: worst bin at {worst[0] * BIN:.1f} {worst[1] * BIN:.1f} um, {100 * ratios[worst]:.0f}% "
-          f"of its horizontal tracks; {over} bins at 100% or more")
+    ratios = {}
+    for direction, lengths in demand.items():
+        if not lengths:
+            fail(f"no {direction} segment in {arguments.segments}")
+        direction_ratios = {key: length / capacity(direction, *key, macros) for key, length in lengths.items()}
+        worst = max(direction_ratios, key=direction_ratios.get)
+        over = sum(1 for ratio in direction_ratios.values() if ratio >= 1.0)
+        print(f"congestion_picture: {direction} worst bin at {worst[0] * BIN:.1f} {worst[1] * BIN:.1f} um, "
+              f"{100 * direction_ratios[worst]:.0f}% of its tracks; {over} bins at 100% or more")
+        for key, ratio in direction_ratios.items():
+            ratios[key] = max(ratio, ratios.get(key, 0.0))
+    print(f"congestion_picture: {len(macros)} macros, {len(ratios)} bins of {BIN} um with wire")
 
     # Paint the die, the demand and the macro outlines
     width = int((die[2] - die[0]) * SCALE) + 1
