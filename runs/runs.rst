@@ -19,5 +19,6 @@ r08    913ee89   final       +25.0      0         +8.6  0         0    256.77 x 
 r09    913ee89   equivalence -          -         -     -         -    -                   ``r09_equivalence.rst``
 r11    f7e0093   CI          -          -         -     -         -    -                   ``r11_ci.rst``
 r12    2ced967   sign-off    +25.0      0         +8.6  1         0    256.77 x 171.18     ``r12_signoff.rst`` (SIGNOFF PASS)
+r13    02ea442   final       +19.9      0         +8.7  0         0    256.77 x 171.18     ``r13_groute.rst`` (band 25.92 um)
 r05b   fd54a21   function    -          -         -     -         -    -                   ``r05_mutants.rst`` (mutants_func)
 =====  ========  ==========  =========  ========  ====  ========  ===  ==================  ======================================
