@@ -20,6 +20,7 @@ r09    913ee89   equivalence  -          -         -     -         -    -       
 r10    48359d6   views        -          -         -     -         -    -                   ``r10_views.rst`` (read-back PASS)
 r11    f7e0093   CI           -          -         -     -         -    -                   ``r11_ci.rst``
 r12    2ced967   sign-off     +25.0      0         +8.6  1         0    256.77 x 171.18     ``r12_signoff.rst`` (SIGNOFF PASS)
+r13    02ea442   final        +19.9      0         +8.7  0         0    256.77 x 171.18     ``r13_groute.rst`` (band 25.92 um)
 r05b   fd54a21   function     -          -         -     -         -    -                   ``r05_mutants.rst`` (mutants_func)
 r14    48359d6   reports      -          -         -     -         -    256.77 x 171.18     ``r14_integration.rst`` (r12 layout)
 =====  ========  ===========  =========  ========  ====  ========  ===  ==================  ======================================
