@@ -16,8 +16,9 @@ SIM := poppy sim
 EQUIV := eqcheck --config
 
 # Project checks: a simulation that takes the top module, then sources and plusargs, and the equivalence run
-# Specify blocks are off, because the cell models are used without timing.
-SIM_RUN = $(SIM) --threads $(NUM_CORES) -nospecify --top
+# Specify blocks are off, because the cell models are used without timing. The RTL and testbench set no
+# timescale, so one is given: without it the 0.709 ns clock half-period rounds to 0 and the run stalls at time 0.
+SIM_RUN = $(SIM) --threads $(NUM_CORES) --timescale 1ns/1ps -nospecify --top
 EQUIV_RUN = NUM_CORES=$(NUM_CORES) python3 tools/equiv.py
 
 # Gate-level workload runs, whole or over one activity window
