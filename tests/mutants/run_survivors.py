@@ -9,7 +9,7 @@ import shutil
 import subprocess
 import sys
 import time
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 from pathlib import Path
 
 PROJECT = Path(__file__).resolve().parents[2]
@@ -69,19 +69,56 @@ class Scope:
     clocked_logic: bool = False
     mutant_parameters: dict = None
     lemma: str = None
+    gates_as_enables: bool = False
+    tie: dict = None
+    shared_ram: str = None
+    frames: int = 2
+    wrapper: str = None
+    pdr_s: int = 60
+    lemma_on_copy: bool = False
+    lemma_wire: str = "u_lemma.bad"
+    expose: list = None
+    mask: dict = None
 
 
 # Module that each open formal proof compares, the modules below it that are cut at their pins,
 # and whether the clock gates stay in the model, which then runs the clocks as logic. A proof with a
 # lemma proves instead that the lemma's bad output never rises in the unchanged module.
+#
+# With gates_as_enables each nlf_clock_gate is cut and its flops take the gate's enable instead, and
+# tie joins clock inputs whose flops carry the gate's enable in their own code. With shared_ram the
+# fakeram instance of that name is cut on both sides and both read one shared RAM (shared_ram_miter.v).
+# A wrapper in tests/mutants is read on both sides and is the top of the scope; a wrapper that is also
+# the lemma has the single output bad. A mutant with a list of scopes passes when every one passes. A
+# lemma is read from the unchanged RTL, or from the copy with lemma_on_copy, to see it fail.
 LOADER = ["nlf_pkg.sv", "nlf_loader.sv", "nlf_loader_framer.sv", "nlf_loader_left_store.sv",
           "nlf_loader_row_store.sv", "nlf_loader_tags.sv"]
 RING = ["nlf_pkg.sv", "nlf_ring_window.sv", "nlf_sram_256x64.sv", "nlf_clock_gate.sv"]
+RING_PARAMETERS = {"P": 5, "IN_WIDTH": 68, "OUT_WIDTH": 66, "IN_PIXELS": 4624, "OUT_PIXELS": 4356}
+CORE = ["nlf_pkg.sv", "nlf_core.sv", "nlf_sequencer.sv", "nlf_tile_window.sv", "nlf_ring_window.sv",
+        "nlf_mac_lane.sv", "nlf_requant_lane.sv", "nlf_write_queue.sv", "nlf_clock_gate.sv",
+        "nlf_tile_buffer.sv", "nlf_sram_256x128.sv"]
+CORE_BOXES = ["nlf_clock_gate", "nlf_ring_window", "nlf_mac_lane", "nlf_requant_lane", "nlf_write_queue",
+              "fakeram_256x128"]
+TILE_WRITES = Scope("tile_write_lemma", LOADER + ["nlf_clock_gate.sv"], {}, ["nlf_clock_gate", "nlf_loader_row_store"],
+                    lemma="tile_write_lemma.sv", wrapper="tile_write_lemma.sv", gates_as_enables=True, pdr_s=900)
+TILE_FILL = Scope("tile_scope", CORE + ["nlf_sram_256x64.sv"], {},
+                  ["nlf_clock_gate", "nlf_mac_lane", "nlf_requant_lane", "fakeram_256x128", "fakeram_256x64"],
+                  wrapper="tile_scope.sv", gates_as_enables=True, lemma="tile_fill_lemma.sv",
+                  lemma_wire="u_core.u_lemma.bad", pdr_s=300)
+TILE_CENTRE = replace(TILE_FILL, lemma="tile_centre_lemma.sv")
+TILE_SCOPE = Scope("tile_scope", CORE, {}, CORE_BOXES, wrapper="tile_scope.sv", gates_as_enables=True,
+                   shared_ram="u_tile_buffer.g_macro[0].u_sram.u_macro", frames=6, pdr_s=900,
+                   expose=["u_core.l1_inflight", "u_core.centre_inflight"],
+                   mask={"tile_write": "tile_write & ~{{2{|{{gold:u_core.l1_inflight}[1], {gold:u_core.centre_inflight}[1]}}},"
+                                       " {2{|{{gold:u_core.l1_inflight}[0], {gold:u_core.centre_inflight}[0]}}}}"})
 SCOPES = {
+    16: [TILE_WRITES, TILE_FILL, TILE_CENTRE, TILE_SCOPE],
     25: Scope("nlf_sequencer", ["nlf_pkg.sv", "nlf_sequencer.sv"], {"P": 5}, []),
     95: Scope("nlf_loader", LOADER, {}, ["nlf_loader_row_store"], lemma="take_top_lemma.sv"),
-    111: Scope("nlf_ring_window", RING, {"P": 5, "IN_WIDTH": 68, "OUT_WIDTH": 66, "IN_PIXELS": 4624,
-                                         "OUT_PIXELS": 4356}, [], True, {"READ_ALWAYS": 1}),
+    111: Scope("nlf_ring_window", RING, RING_PARAMETERS, ["nlf_clock_gate", "fakeram_256x64"],
+               mutant_parameters={"READ_ALWAYS": 1}, gates_as_enables=True, tie={"clk": "store_clk"},
+               shared_ram="u_ring.u_macro", frames=6),
 }
 
 # A change that shows at the sequencer's outputs, to see the open proof fail
@@ -89,6 +126,33 @@ SURVIVORS[0] = ("control: weight set of a layer-3 group forced to 0, not a survi
     Change("nlf_sequencer.sv", 335, "next_set <= set[out_block];", "next_set <= 2'd0;"),
 ])
 SCOPES[0] = SCOPES[25]
+
+# A loader that takes a full buffer, and a tile macro read one word off, to see the lemma and the
+# proof of mutant 16 fail
+SURVIVORS[2] = ("control: loader takes a header whatever the full flags, not a survivor", [
+    Change("nlf_loader.sv", 179, "assign header_allowed = run & hdr_room & ~tile_full[next_buffer];",
+           "assign header_allowed = run & hdr_room;"),
+])
+SCOPES[2] = replace(TILE_WRITES, lemma_on_copy=True)
+SURVIVORS[3] = ("control: tile macro 0 reads the word after its address, not a survivor", [
+    Change("nlf_tile_buffer.sv", 28, "assign addr = tile_wr_ce[i] ? tile_wr_addr[8 * PARITY +: 8] : tile_rd_addr[8 * i +: 8];",
+           "assign addr = tile_wr_ce[i] ? tile_wr_addr[8 * PARITY +: 8] : tile_rd_addr[8 * i +: 8] + 8'(i == 0);"),
+])
+SCOPES[3] = TILE_SCOPE
+
+# A tile buffer filled without being marked full, to see the fill lemma fail
+SURVIVORS[4] = ("control: full flag never set by tile_done, not a survivor", [
+    Change("nlf_sequencer.sv", 241, "full[b] <= 1'b1;", "full[b] <= 1'b0;"),
+])
+SCOPES[4] = replace(TILE_FILL, lemma_on_copy=True)
+
+# A ring read one word off, to see the shared-RAM proof fail
+SURVIVORS[1] = ("control: ring reads the word after its index, not a survivor", [
+    Change("nlf_ring_window.sv", 226, "ram_addr <= write ? written[7:0] : index[7:0];",
+           "ram_addr <= write ? written[7:0] : index[7:0] + 8'd1;"),
+])
+SCOPES[1] = Scope("nlf_ring_window", RING, RING_PARAMETERS, ["nlf_clock_gate", "fakeram_256x64"],
+                  gates_as_enables=True, tie={"clk": "store_clk"}, shared_ram="u_ring.u_macro", frames=6)
 
 
 def fail(message):
@@ -157,49 +221,151 @@ def module_header(path, module):
     return match.group(0)
 
 
+def box_source(folder, box):
+    """Return the file that holds a cut module, in the RTL or among the models"""
+    for path in (folder / f"{box}.sv", PROJECT / "models" / f"{box}.sv"):
+        if path.is_file():
+            return path
+    fail(f"no source of {box}")
+
+
 def elaborate(scope, folder, role, build, parameters):
-    """Write the Yosys script that reads one side of the proof into build/ROLE.il"""
+    """Write the Yosys scripts that read one side of the proof into build/ROLE.il, and return the command"""
     boxes = build / f"{role}_boxes.sv"
-    boxes.write_text("".join(f"(* blackbox *)\n{module_header(folder / (box + '.sv'), box)}\nendmodule\n\n"
+    boxes.write_text("".join(f"(* blackbox *)\n{module_header(box_source(folder, box), box)}\nendmodule\n\n"
                              for box in scope.boxes))
     files = [folder / name for name in scope.files if name[:-3] not in scope.boxes]
     files += [boxes]
     if scope.clocked_logic:
         files += MODELS
-    if scope.lemma and role == "gold":
+    if scope.wrapper:
+        files.append(PROJECT / "tests/mutants" / scope.wrapper)
+    if scope.lemma and role == "gold" and scope.lemma != scope.wrapper:
         files.append(PROJECT / "tests/mutants" / scope.lemma)
     options = " ".join(f"-G {name}={value}" for name, value in parameters.items())
     lines = [f"read_slang {options} --top {scope.top} " + " ".join(str(path) for path in files),
              f"hierarchy -top {scope.top}",
              "proc",
              "chformal -remove"]
-    lines += [f"expose -evert {scope.top}/t:{box}" for box in scope.boxes]
-    if scope.lemma and role == "gold":
-        lines += [f"delete -port {scope.top}/o:*", f"expose {scope.top}/w:u_lemma.bad"]
-    lines += ["opt_clean", f"rename {scope.top} {role}", f"write_rtlil {build / role}.il"]
+    lines += [f"expose -evert {scope.top}/t:{box}" for box in scope.boxes
+              if not (scope.gates_as_enables and box == "nlf_clock_gate")]
+    if scope.lemma and role == "gold" and scope.lemma != scope.wrapper:
+        lines += [f"delete -port {scope.top}/o:*", f"expose {scope.top}/w:{scope.lemma_wire}"]
+    if scope.lemma and role == "gold" and scope.lemma == scope.wrapper:
+        lines.append(f"delete -port {scope.top}/o:* {scope.top}/w:bad %d")
+    if not scope.lemma:
+        lines += [f"expose {scope.top}/w:{name}" for name in scope.expose or []]
+    ending = ["opt_clean", f"rename {scope.top} {role}", f"write_rtlil {build / role}.il"]
     script = build / f"{role}.ys"
+    if not scope.gates_as_enables:
+        script.write_text("\n".join(lines + ending) + "\n")
+        return ["yosys", "-q", "-l", str(build / f"{role}.log"), str(script)]
+
+    # Flops behind a clock gate take its enable, in a pass between the two scripts
+    lines += ["flatten", "opt_clean", "dffunmap", "opt_clean"]
     script.write_text("\n".join(lines) + "\n")
-    return script
+    after = build / f"{role}_after.ys"
+    after.write_text("\n".join(["opt_clean", "check -assert"] + ending) + "\n")
+    tie = ",".join(f"{keep}={gone}" for keep, gone in (scope.tie or {}).items())
+    return ["env", f"BEFORE={script}", f"AFTER={after}", f"TIE={tie}", "yosys", "-q", "-l",
+            str(build / f"{role}.log"), "-y", str(PROJECT / "tests/mutants/gates_as_enables.py")]
+
+
+def ports(path, module):
+    """Return the ports of a module in an RTLIL file as (name, direction, width)"""
+    found = []
+    inside = False
+    for line in path.read_text().split("\n"):
+        if line.startswith("module "):
+            inside = line.split()[1] == f"\\{module}"
+        match = re.match(r"\s+wire (?:width (\d+) )?(input|output) \d+ \\(\S+)$", line) if inside else None
+        if match:
+            found.append((match.group(3), match.group(2), int(match.group(1) or 1)))
+    if not found:
+        fail(f"no ports of {module} in {path}")
+    return found
+
+
+def ident(name):
+    """Return a Verilog identifier for a port name, escaped where it holds dots or brackets"""
+    return name if re.fullmatch(r"[A-Za-z_]\w*", name) else f"\\{name} "
+
+
+def local(side, name):
+    return f"{side}_" + re.sub(r"\W", "_", name)
+
+
+def shared_ram_harness(scope, build):
+    """Write the miter of both sides around one shared RAM, as build/harness.v"""
+    gold = ports(build / "gold.il", "gold")
+    gate = ports(build / "gate.il", "gate")
+    if gold != gate:
+        fail("the two sides of the proof have different ports")
+    ram = scope.shared_ram + "."
+    pins = {name[len(ram):]: (direction, width) for name, direction, width in gold if name.startswith(ram)}
+    if set(pins) != {"rd_out", "addr_in", "we_in", "wd_in", "clk", "ce_in"}:
+        fail(f"the pins of {scope.shared_ram} are not those of a fakeram: {sorted(pins)}")
+    width = pins["rd_out"][1]
+
+    # Shared inputs, compared outputs
+    inputs = [(name, width) for name, direction, width in gold if direction == "input" and not name.startswith(ram)]
+    outputs = [(name, width) for name, direction, width in gold if direction == "output" and not name.startswith(ram)]
+    lines = ["module harness ("]
+    lines += [f"  input wire [{width - 1}:0] {ident(name)}," for name, width in inputs]
+    lines += [f"  input wire [{width - 1}:0] read_value,", "  output wire bad", ");", ""]
+    for side in ("gold", "gate"):
+        lines += [f"  wire [{width - 1}:0] {local(side, name)};" for name, width in outputs]
+        lines += [f"  wire [{pins[pin][1] - 1}:0] {side}_ram_{pin};" for pin in sorted(pins)]
+    lines.append("  wire ram_bad;")
+
+    # Inputs that both sides see only where a proved lemma lets them through
+    masked = {}
+    for name, expression in (scope.mask or {}).items():
+        width = dict(inputs)[name]
+        masked[name] = f"masked_{name}"
+        text = re.sub(r"\{gold:([^}]+)\}", lambda match: local("gold", match.group(1)), expression)
+        lines.append(f"  wire [{width - 1}:0] masked_{name} = {text};")
+    for side in ("gold", "gate"):
+        connections = [f".{ident(name)}({masked.get(name, ident(name))})" for name, _ in inputs]
+        connections += [f".{ident(name)}({local(side, name)})" for name, _ in outputs]
+        connections += [f".\\{ram}{pin} ({side}_ram_{pin})" for pin in sorted(pins)]
+        lines += ["", f"  {side} u_{side} (", "    " + ",\n    ".join(connections), "  );"]
+    lines += ["", f"  shared_ram_miter #(.WIDTH({width})) u_ram (", "    .clk(clk), .read_value(read_value),"]
+    for side in ("gold", "gate"):
+        lines.append(f"    .{side}_ce({side}_ram_ce_in), .{side}_we({side}_ram_we_in), .{side}_addr({side}_ram_addr_in),"
+                     f" .{side}_wdata({side}_ram_wd_in), .{side}_rdata({side}_ram_rd_out),")
+    lines += ["    .bad(ram_bad)", "  );", ""]
+    differs = " |\n    ".join(f"({local('gold', name)} != {local('gate', name)})" for name, _ in outputs)
+    lines += [f"  assign bad = ram_bad |\n    {differs};", "", "endmodule", ""]
+    (build / "harness.v").write_text("\n".join(lines))
 
 
 def prove_open(number, folder, build):
-    """Prove the mutant's module equal to the unchanged one with Yosys and ABC, from a start of zeros"""
-    scope = SCOPES.get(number)
-    if scope is None:
+    """Prove each scope of a mutant, and return whether all passed with the last verdict that failed"""
+    scopes = SCOPES.get(number)
+    if scopes is None:
         fail(f"no module scope is listed for mutant {number}")
-    build = build / "formal"
+    if not isinstance(scopes, list):
+        scopes = [scopes]
+    verdicts = [prove_scope(number, scope, folder, build / ("formal" if index == 0 else f"formal{index}"))
+                for index, scope in enumerate(scopes)]
+    failed = [verdict for ok, verdict in verdicts if not ok]
+    return not failed, failed[-1] if failed else verdicts[-1][1]
+
+
+def prove_scope(number, scope, folder, build):
+    """Prove the mutant's module equal to the unchanged one with Yosys and ABC, from a start of zeros"""
     shutil.rmtree(build, ignore_errors=True)
     build.mkdir(parents=True)
 
     # Read both sides, the unchanged module as gold, or only that one for a lemma
     gate_parameters = dict(scope.parameters, **(scope.mutant_parameters or {}))
-    sides = [("gold", RTL, scope.parameters)]
+    sides = [("gold", folder if scope.lemma_on_copy else RTL, scope.parameters)]
     if not scope.lemma:
         sides.append(("gate", folder, gate_parameters))
     for role, source, parameters in sides:
-        script = elaborate(scope, source, role, build, parameters)
-        status, _ = run(["yosys", "-q", "-l", str(build / f"{role}.log"), str(script)], build / f"{role}.out",
-                        600, build)
+        command = elaborate(scope, source, role, build, parameters)
+        status, _ = run(command, build / f"{role}.out", 600, build)
         if status != 0:
             print(f"survivors: mutant {number}: Yosys could not read the {role} side, see {build / role}.log")
             return False, "no model"
@@ -209,10 +375,19 @@ def prove_open(number, folder, build):
              "miter -equiv -flatten -ignore_gold_x gold gate miter", "hierarchy -top miter", "memory_map"]
     if scope.lemma:
         lines = ["read_rtlil gold.il", "rename gold miter", "hierarchy -top miter", "flatten", "memory_map"]
+    if scope.shared_ram:
+        shared_ram_harness(scope, build)
+        lines = ["read_rtlil gold.il", "read_rtlil gate.il",
+                 f"read_verilog {PROJECT / 'tests/mutants/shared_ram_miter.v'} harness.v",
+                 "hierarchy -top harness", "proc", "flatten", "rename harness miter", "memory_map"]
     if scope.clocked_logic:
         lines.append("clk2fflogic")
     lines += ["opt_clean", "setundef -undriven -zero", "setundef -init -zero", "async2sync", "techmap",
-              "opt -fast -nodffe -nosdff", "dffunmap", "aigmap", "opt_clean", "stat", "write_aiger -zinit miter.aig"]
+              "opt -fast -nodffe -nosdff", "dffunmap", "aigmap", "opt_clean"]
+    # An out-of-range select leaves constant x bits, which take the same zero on both sides
+    if scope.shared_ram:
+        lines.append("setundef -zero")
+    lines += ["stat", "write_aiger -zinit miter.aig"]
     (build / "miter.ys").write_text("\n".join(lines) + "\n")
     status, _ = run(["yosys", "-l", "miter.log", "miter.ys"], build / "miter.out", 600, build)
     if status != 0 or not (build / "miter.aig").is_file():
@@ -220,7 +395,8 @@ def prove_open(number, folder, build):
         return False, "no miter"
 
     # Prove that the miter output never rises
-    abc = "read_aiger miter.aig; print_stats; strash; dprove -r -m -j -F 2 -V 0 -A 8 -E 500"
+    abc = (f"read_aiger miter.aig; print_stats; strash; "
+           f"dprove -r -m -j -F {scope.frames} -V 0 -A 8 -E 500 -T {scope.pdr_s}")
     status, seconds = run(["yosys-abc", "-c", abc], build / "abc.log", 3600, build)
     text = (build / "abc.log").read_text()
     if "Networks are equivalent" in text or "Property proved" in text:
