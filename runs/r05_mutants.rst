@@ -110,3 +110,168 @@ RTL simulation         not recorded here           15.7 s
 The check set aside 14 drawn mutants by its own rule and listed 13, 16, 25, 95
 and 111 as survivors again, since the proofs above are the project's and not
 the check's. The gate-level runs (gatesim) were not run on the new bench.
+
+Survivors 13, 16 and 111
+------------------------
+
+The sign-off's own record names the three changes. The run ``signoff run
+signoff/nlf.toml --only mutants -j 2 --out build/signoff-mutants`` passed in
+1,556 s, kept the draw and listed the same five survivors::
+
+    survivor 13 (all): rtl/nlf_core.sv:419: bit 7 of '24 * (8 * 32'(bias_set) + m)' stuck at 1
+      in 'l1_bias[24 * (8 * 32'(bias_set) + m) +: 24]', in the logic of u_core.bias_q
+      (Yosys's $shiftx, pin B, bit 10 of 12)
+    survivor 16 (all): rtl/nlf_sram_256x128.sv:41: 'ce & ~we' stuck at 1 in 'read_pending <= 1'b0;',
+      in the logic of u_tile_buffer.g_macro[0].u_sram.read_pending
+    survivor 111 (control): rtl/nlf_ring_window.sv:224: u_core.u_ring1.read_go stuck at 1
+      in 'write | read_go', in the logic of u_core.u_ring1.ram_ce
+
+In the mutated netlist of that run the select of mutant 13 is
+``[$signed({1'h0, _01560_, _04187_[6:0], 3'h0}) +: 24]`` with ``_04187_ = 3 *
+(8 * set + 2)``, so the stuck bit adds 1,024 to the bias index of MAC 2 only.
+The edits in ``tests/mutants/run_survivors.py`` match all three changes.
+
+Mutant 13
+~~~~~~~~~
+
+The stuck bit moves the index to 1,072 to 1,648, wholly past the 768-bit
+vector. The three tools give that read different values. A small module with
+the same select was run in each of them:
+
+==============================  ==========================================
+Tool                            Value of the out-of-range select
+==============================  ==========================================
+Verilator 5.046                 the in-range word: the index is cut to the
+                                10 bits that address 768 bits, without a
+                                warning
+Four-state simulator, Icarus    all x, as IEEE 1800 defines it
+Yosys ``eval``                  all x (``$shiftx`` fills with x), which
+                                synthesis may set to any value
+==============================  ==========================================
+
+In Verilator, which the sign-off uses, the mutant is therefore the unchanged
+design, and no testbench run in Verilator can catch it. It is not equivalent
+to the RTL, because its bias is undefined, and it is caught by the existing
+``workload`` vectors in the four-state simulator. ``make survivors`` now runs
+``workload`` there on the unchanged RTL and on the mutant:
+
+============  =======================================================  ======
+Run           Result                                                   Time
+============  =======================================================  ======
+unchanged     BENCH PASS                                               3 s
+mutant 13     BENCH FAIL workload p0 out_data or out_last unknown      under
+              while out_valid at cycle 70343                           1 s
+============  =======================================================  ======
+
+The sign-off will keep listing 13 as a survivor, since its simulator folds
+the index back. These runs needed a timescale for the simulator
+(``SIM_RUN``), because the testbench sets none and the 0.709 ns clock stalled
+at time 0 before.
+
+Mutant 111
+~~~~~~~~~~
+
+The proof compares ``nlf_ring_window`` (ring 1 parameters) with its mutant,
+with both SRAM wrappers inside and two changes to the model:
+
+* Each clock gate is modelled as an enable. The gate's latch holds
+  ``enable | rst | test_en`` while the clock is low, so the gated clock rises
+  at exactly those clock edges before which that term was high. A flop behind
+  the gate is then a flop on the free clock that loads where the term is high
+  and holds otherwise. ``tests/mutants/gates_as_enables.py`` makes this change
+  in Yosys and fails if a flop is left on a gated clock. ``store_clk`` is
+  joined to ``clk``, because the window store loads only under
+  ``return_valid[2]``, which is the enable of its gate in ``nlf_core``.
+* The fakeram is cut and both sides read one shared RAM
+  (``tests/mutants/shared_ram_miter.v``). A read returns a free word to every
+  side that reads in that cycle, and each side's macro output changes only
+  where its chip enable is high. The miter fails on different writes, or on
+  reads by both sides at different addresses, so that the free word always
+  stands for one word of two equal memories.
+
+Registers start at zero and every input, reset included, is free.
+``dprove`` runs induction over six frames.
+
+=========  =========================================  ==============================  ======
+Change     Scope                                      Result                          Time
+=========  =========================================  ==============================  ======
+111        ring window, shared RAM                    EQUIVALENT (7,621 latches,      110 s
+                                                      51,834 AND gates)
+1          ring reads the word after its index        NOT EQUIVALENT, as required     under
+           (bad input)                                                                1 s
+=========  =========================================  ==============================  ======
+
+The first attempt with the whole fakeram memory in the model (40,389
+latches) was stopped after 1,200 s without an answer.
+
+Mutant 16
+~~~~~~~~~
+
+With the mutant the read register of tile macro 0 loads in every cycle. The
+macro output changes only at an access, so the register differs from the
+RTL's only after a write to macro 0 and until the next read. The mutant is
+therefore equal to the RTL if the loader never writes macro 0 while a read of
+it is still on its way through the tile window. The proof is split into that
+ownership rule and an equivalence that assumes it:
+
+1. ``tile_write_lemma``: the loader, clocked through its gate as in ``nlf``,
+   writes only a buffer whose full flag is low. The full flags are modelled as
+   the sequencer keeps them (set in the cycle after ``tile_done``, cleared at
+   any time, and by a core reset that is free of the loader's reset).
+2. ``tile_fill_lemma`` and ``tile_centre_lemma`` on ``tile_scope``, the core
+   with the tile buffer and the ring windows, whose loader writes are free but
+   masked by the full flags (lemma 1). MAC lanes, requant lanes and all
+   fakerams are cut. No layer-1 read and no centre read, in that order, is in
+   flight on a buffer that is not full.
+3. Equivalence of ``tile_scope`` and its mutant (ring windows also cut), with
+   macro 0 on the shared RAM and the loader writes masked as well by the
+   in-flight flags of the core, which lemmas 2 allow.
+
+=========  ==========================================  ==============================  ======
+Change     Scope                                       Result                          Time
+=========  ==========================================  ==============================  ======
+16         lemma 1, ``tile_write_lemma``               LEMMA PROVED (502 latches,      11 s
+                                                       3,766 AND gates)
+16         lemma 2, layer-1 reads                      LEMMA PROVED (547 latches)      6 s
+16         lemma 2, centre reads                       UNDECIDED, PDR stopped at       305 s
+                                                       its 300 s limit (900 s in a
+                                                       trial run)
+16         equivalence under the lemmas                EQUIVALENT (4,360 latches,      6 s
+                                                       140,769 AND gates)
+16         equivalence, writes masked by the full      UNDECIDED                       961 s
+           flags alone
+2          loader takes a header whatever the full     NOT EQUIVALENT, as required     72 s
+           flags (bad input of lemma 1)
+3          tile macro 0 reads the word after its       NOT EQUIVALENT, as required     1 s
+           address (bad input of the equivalence)
+4          full flag never set by ``tile_done`` (bad   NOT EQUIVALENT, as required     under
+           input of lemma 2)                                                           1 s
+=========  ==========================================  ==============================  ======
+
+Mutant 16 stays open, because the centre-read lemma was not decided. It was
+also left undecided with the ring windows cut (900 s), by induction over 12
+frames, and by interpolation, and bounded model checking found no failure in
+60 cycles. The centre reads are requested by the sequencer for its output
+block, while the tile window picks the buffer with its own ``centre_block``,
+which toggles at each block's last centre read. The lemma holds only while
+the two name the same block, and that link runs through the block's pixel
+counts, which none of these engines found. A helper lemma that ties
+``centre_block`` to the sequencer's ``out_block`` is the next step. The
+whole-design runs of the equivalence checker were not repeated with the reset
+state named.
+
+Runs of this section
+~~~~~~~~~~~~~~~~~~~~
+
+The figures above come from ``make survivors NUM_CORES=2``, which now runs
+``--prove-open 25 95 111 16 --fails-open 0 1 2 3 4 --simulate 13 --test
+workload --control``. It ended with ``10 passed, 1 failed`` in 858 s, the
+failure being the centre-read lemma of mutant 16. Mutants 25 and 95 kept
+their results (EQUIVALENT in under 1 s, LEMMA PROVED in 1 s), and change 0
+was rejected as before.
+
+The testbench and vectors are unchanged. The function bench was run once
+more with ``signoff run signoff/nlf.toml --only bench -j 2 --out
+build/signoff-bench`` and passed 13 of 13 items in 298 s. The whole
+sign-off and its mutant check were not rerun after these changes, so the
+check's score stays at 90% and 90%, and it still lists 13, 16 and 111.
