@@ -248,10 +248,11 @@ Change     Scope                                       Result                   
            input of lemma 2)                                                           1 s
 =========  ==========================================  ==============================  ======
 
-Mutant 16 stays open, because the centre-read lemma was not decided. It was
-also left undecided with the ring windows cut (900 s), by induction over 12
-frames, and by interpolation, and bounded model checking found no failure in
-60 cycles. The centre reads are requested by the sequencer for its output
+Mutant 16 stays open, because the centre-read lemma was not decided. In
+trial runs the two lemmas taken together were also left undecided with the
+ring windows cut (PDR, 900 s), and runs by induction over 12 frames and by
+interpolation were stopped by hand without an answer. Bounded model checking
+found no failure of them in 60 cycles. The centre reads are requested by the sequencer for its output
 block, while the tile window picks the buffer with its own ``centre_block``,
 which toggles at each block's last centre read. The lemma holds only while
 the two name the same block, and that link runs through the block's pixel
