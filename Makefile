@@ -128,7 +128,7 @@ equiv:
 
 # Surviving mutants: open proofs and four-state runs by default, or SURVIVORS="--prove 13" and the like
 .PHONY: survivors
-SURVIVORS ?= --prove-open 25 95 111 16 --fails-open 0 1 2 3 4 --simulate 13 --test workload --control
+SURVIVORS ?= --prove-open 25 95 111 16 --fails-open 0 1 2 3 4 5 6 --simulate 13 --test workload --control
 
 survivors:
 	EQUIV_RUN="$(EQUIV_RUN)" SIM_RUN="$(SIM_RUN)" python3 tests/mutants/run_survivors.py \

@@ -79,6 +79,7 @@ class Scope:
     lemma_wire: str = "u_lemma.bad"
     expose: list = None
     mask: dict = None
+    induction: int = 0
 
 
 # Module that each open formal proof compares, the modules below it that are cut at their pins,
@@ -91,6 +92,10 @@ class Scope:
 # A wrapper in tests/mutants is read on both sides and is the top of the scope; a wrapper that is also
 # the lemma has the single output bad. A mutant with a list of scopes passes when every one passes. A
 # lemma is read from the unchanged RTL, or from the copy with lemma_on_copy, to see it fail.
+#
+# A scope with induction set is proved by k-induction over that many frames instead, with the base
+# case checked by bounded model checking over frames cycles. Its lemma carries the helper invariants
+# that make it inductive.
 LOADER = ["nlf_pkg.sv", "nlf_loader.sv", "nlf_loader_framer.sv", "nlf_loader_left_store.sv",
           "nlf_loader_row_store.sv", "nlf_loader_tags.sv"]
 RING = ["nlf_pkg.sv", "nlf_ring_window.sv", "nlf_sram_256x64.sv", "nlf_clock_gate.sv"]
@@ -106,14 +111,15 @@ TILE_FILL = Scope("tile_scope", CORE + ["nlf_sram_256x64.sv"], {},
                   ["nlf_clock_gate", "nlf_mac_lane", "nlf_requant_lane", "fakeram_256x128", "fakeram_256x64"],
                   wrapper="tile_scope.sv", gates_as_enables=True, lemma="tile_fill_lemma.sv",
                   lemma_wire="u_core.u_lemma.bad", pdr_s=300)
-TILE_CENTRE = replace(TILE_FILL, lemma="tile_centre_lemma.sv")
+TILE_CENTRE = replace(TILE_FILL, lemma="tile_centre_lemma.sv", induction=2, frames=24)
+FULL_FLAGS = Scope("nlf_sequencer", ["nlf_pkg.sv", "nlf_sequencer.sv"], {"P": 5}, [], lemma="full_flag_lemma.sv")
 TILE_SCOPE = Scope("tile_scope", CORE, {}, CORE_BOXES, wrapper="tile_scope.sv", gates_as_enables=True,
                    shared_ram="u_tile_buffer.g_macro[0].u_sram.u_macro", frames=6, pdr_s=900,
                    expose=["u_core.l1_inflight", "u_core.centre_inflight"],
                    mask={"tile_write": "tile_write & ~{{2{|{{gold:u_core.l1_inflight}[1], {gold:u_core.centre_inflight}[1]}}},"
                                        " {2{|{{gold:u_core.l1_inflight}[0], {gold:u_core.centre_inflight}[0]}}}}"})
 SCOPES = {
-    16: [TILE_WRITES, TILE_FILL, TILE_CENTRE, TILE_SCOPE],
+    16: [TILE_WRITES, FULL_FLAGS, TILE_FILL, TILE_CENTRE, TILE_SCOPE],
     25: Scope("nlf_sequencer", ["nlf_pkg.sv", "nlf_sequencer.sv"], {"P": 5}, []),
     95: Scope("nlf_loader", LOADER, {}, ["nlf_loader_row_store"], lemma="take_top_lemma.sv"),
     111: Scope("nlf_ring_window", RING, RING_PARAMETERS, ["nlf_clock_gate", "fakeram_256x64"],
@@ -145,6 +151,17 @@ SURVIVORS[4] = ("control: full flag never set by tile_done, not a survivor", [
     Change("nlf_sequencer.sv", 241, "full[b] <= 1'b1;", "full[b] <= 1'b0;"),
 ])
 SCOPES[4] = replace(TILE_FILL, lemma_on_copy=True)
+
+# Full flags that tile_done never sets, to see the link of the sequencer to the flag model fail
+SURVIVORS[5] = ("control: full flag never set by tile_done, against the flag model, not a survivor",
+                SURVIVORS[4][1])
+SCOPES[5] = replace(FULL_FLAGS, lemma_on_copy=True)
+
+# Centre reads that start in the wrong buffer after a reset, to see the centre-read lemma fail
+SURVIVORS[6] = ("control: centre reads start in buffer 1, not a survivor", [
+    Change("nlf_tile_window.sv", 425, "centre_block <= 1'b0;", "centre_block <= 1'b1;"),
+])
+SCOPES[6] = replace(TILE_CENTRE, lemma_on_copy=True)
 
 # A ring read one word off, to see the shared-RAM proof fail
 SURVIVORS[1] = ("control: ring reads the word after its index, not a survivor", [
@@ -397,9 +414,16 @@ def prove_scope(number, scope, folder, build):
     # Prove that the miter output never rises
     abc = (f"read_aiger miter.aig; print_stats; strash; "
            f"dprove -r -m -j -F {scope.frames} -V 0 -A 8 -E 500 -T {scope.pdr_s}")
+    if scope.induction:
+        abc = f"read_aiger miter.aig; print_stats; strash; bmc3 -F {scope.frames}; ind -F {scope.induction}"
     status, seconds = run(["yosys-abc", "-c", abc], build / "abc.log", 3600, build)
     text = (build / "abc.log").read_text()
-    if "Networks are equivalent" in text or "Property proved" in text:
+    base = re.search(r"No output asserted in\s+(\d+) frames", text)
+    if scope.induction and "was asserted" in text:
+        verdict = "NOT EQUIVALENT"
+    elif scope.induction and not (base and int(base.group(1)) >= scope.induction):
+        verdict = "UNDECIDED"
+    elif "Networks are equivalent" in text or "Property proved" in text:
         verdict = "LEMMA PROVED" if scope.lemma else "EQUIVALENT"
     elif "Networks are not equivalent" in text or "was asserted" in text:
         verdict = "NOT EQUIVALENT"

@@ -1,7 +1,7 @@
 // Compute core and tile buffer
 
-// The loader is left out. Its tile writes are free, but reach only a buffer whose full flag is low,
-// which tile_write_lemma.sv proves of the loader.
+// The loader is left out. Its tile writes and tile_done pulses are free, but reach only a buffer whose
+// full flag is low, which tile_write_lemma.sv proves of the loader.
 module tile_scope (
   input  logic            clk,
   input  logic            rst,
@@ -33,12 +33,14 @@ module tile_scope (
   input  logic [4:0]      px_credit
 );
 
+  logic [1:0]   core_tile_done;
   logic [3:0]   tile_wr_ce;
   logic [3:0]   tile_rd_ce;
   logic [31:0]  tile_rd_addr;
   logic [511:0] tile_rd_data;
 
-  // write only buffers that are not full
+  // fill only buffers that are not full
+  assign core_tile_done = tile_done & ~tile_full;
   assign tile_wr_ce = tile_write & {{2{~tile_full[1]}}, {2{~tile_full[0]}}};
 
   nlf_tile_buffer u_tile_buffer (
@@ -60,7 +62,7 @@ module tile_scope (
     .rst(rst),
     .test_en(test_en),
     .busy(busy),
-    .tile_done(tile_done),
+    .tile_done(core_tile_done),
     .tile_set(tile_set),
     .tile_enable(tile_enable),
     .tile_full(tile_full),

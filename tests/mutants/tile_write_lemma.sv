@@ -1,4 +1,4 @@
-// Loader writes only tile buffers that are not full
+// Loader writes and completes only tile buffers that are not full
 
 // The full flags are kept as the sequencer keeps them: set in the cycle after tile_done, cleared by
 // the core at any time, and cleared by a core reset that is free of the loader's own reset.
@@ -74,6 +74,6 @@ module tile_write_lemma (
     end
   end
 
-  assign bad = |(tile_wr_ce & {{2{full[1]}}, {2{full[0]}}});
+  assign bad = |(tile_wr_ce & {{2{full[1]}}, {2{full[0]}}}) | |(tile_done & full);
 
 endmodule
