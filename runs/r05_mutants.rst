@@ -215,49 +215,104 @@ it is still on its way through the tile window. The proof is split into that
 ownership rule and an equivalence that assumes it:
 
 1. ``tile_write_lemma``: the loader, clocked through its gate as in ``nlf``,
-   writes only a buffer whose full flag is low. The full flags are modelled as
-   the sequencer keeps them (set in the cycle after ``tile_done``, cleared at
-   any time, and by a core reset that is free of the loader's reset).
-2. ``tile_fill_lemma`` and ``tile_centre_lemma`` on ``tile_scope``, the core
-   with the tile buffer and the ring windows, whose loader writes are free but
-   masked by the full flags (lemma 1). MAC lanes, requant lanes and all
-   fakerams are cut. No layer-1 read and no centre read, in that order, is in
-   flight on a buffer that is not full.
-3. Equivalence of ``tile_scope`` and its mutant (ring windows also cut), with
+   writes only a buffer whose full flag is low and raises ``tile_done`` only
+   for such a buffer. The full flags are modelled as set in the cycle after
+   ``tile_done``, cleared at any time, and cleared by a core reset that is
+   free of the loader's reset.
+2. ``full_flag_lemma``: the full flags of ``nlf_sequencer`` are that model,
+   with the sequencer's own release term as the clearing input. In ``nlf``
+   the loader's ``tile_done`` and the core's ``tile_full`` are wired straight
+   across, and both resets are copies from one synchronizer, which the model
+   allows. These connections were read in the top level and are not proved.
+3. ``tile_fill_lemma`` and ``tile_centre_lemma`` on ``tile_scope``, the core
+   with the tile buffer and the ring windows, whose loader writes and
+   ``tile_done`` pulses are free but reach only buffers that are not full
+   (lemma 1). MAC lanes, requant lanes and all fakerams are cut. No layer-1
+   read and no centre read, in that order, is in flight on a buffer that is
+   not full.
+4. Equivalence of ``tile_scope`` and its mutant (ring windows also cut), with
    macro 0 on the shared RAM and the loader writes masked as well by the
-   in-flight flags of the core, which lemmas 2 allow.
+   in-flight flags of the core, which lemmas 3 allow.
+
+The centre reads are requested by the sequencer for its output block, while
+the tile window picks the buffer with its own ``centre_block``. The
+centre-read lemma therefore carries helper invariants that tie the two
+through the groups in flight, and the whole set is proved by induction over
+two frames (ABC's ``ind -F 2``), with the base case checked by bounded model
+checking over 24 cycles (``bmc3 -F 24``). A block has 4,096 output pixels in
+820 groups, counted by the sequencer at issue (``out_remaining``) and by the
+tile window at the centre read (``centre_remaining``). A group is in flight
+from its issue to its centre read, and N below is the number of such groups:
+in the next-group register, in the running step, at the last step of a
+layer-3 group in MAC stages 1 to 5, and in requantization entries 0 and 1.
+
+The helper invariants, each with the reason why it holds:
+
+* Both counts are 1 more than a multiple of 5 and at most 4,096, since each
+  starts at 4,096 and falls by 5 down to 1.
+* ``centre_remaining = out_remaining + 5 N`` while both pointers are on one
+  block, and ``centre_remaining + 4,100 = out_remaining + 5 N`` while the
+  output pointer is one block ahead, since each issue adds a group in flight
+  and each centre read takes one. A copy group counts until its first step,
+  where its centre read is asked for.
+* A buffer with its output or centre flag set is full, since the release
+  needs both flags low.
+* An output count below 4,096 keeps the output flag of its block, which
+  clears only at the block's last issue.
+* An output flag keeps the centre flag of its block. Both are set by
+  ``tile_done``, and the last centre read comes after the last issue.
+* While the output pointer is ahead, the centre block keeps its centre flag
+  and has its output flag low, since ``tile_done`` never reaches a full
+  buffer.
+* ``step_last``, ``step_penult`` and ``step_first`` match the step counters,
+  and a waiting group waits at most for the last step of the running one.
+* ``since_l3`` is at most the age of each layer-3 group in flight, and at
+  least 19 and 20 where a copy group waits and takes its first step. A copy
+  group is picked only 18 cycles after a layer-3 group, so that two centre
+  reads never fall in one cycle.
+* A centre read goes to a block whose centre flag is set, which follows from
+  the above.
+
+The helpers are checked from the first core reset on, because the all-zero
+start of the proof is not a state that a reset leaves. The lemma is
+therefore proved for every cycle after a reset, and the chain above claims
+nothing before the first one.
 
 =========  ==========================================  ==============================  ======
 Change     Scope                                       Result                          Time
 =========  ==========================================  ==============================  ======
-16         lemma 1, ``tile_write_lemma``               LEMMA PROVED (502 latches,      11 s
-                                                       3,766 AND gates)
-16         lemma 2, layer-1 reads                      LEMMA PROVED (547 latches)      6 s
-16         lemma 2, centre reads                       UNDECIDED, PDR stopped at       305 s
-                                                       its 300 s limit (900 s in a
-                                                       trial run)
-16         equivalence under the lemmas                EQUIVALENT (4,360 latches,      6 s
-                                                       140,769 AND gates)
-16         equivalence, writes masked by the full      UNDECIDED                       961 s
-           flags alone
-2          loader takes a header whatever the full     NOT EQUIVALENT, as required     72 s
+16         lemma 1, ``tile_write_lemma``               LEMMA PROVED (502 latches,      21 s
+                                                       3,770 AND gates)
+16         lemma 2, ``full_flag_lemma``                LEMMA PROVED (82 latches)       0 s
+16         lemma 3, layer-1 reads                      LEMMA PROVED (547 latches)      7 s
+16         lemma 3, centre reads with helpers          LEMMA PROVED (548 latches,      14 s
+                                                       13,952 AND gates)
+16         equivalence under the lemmas                EQUIVALENT (4,360 latches,      5 s
+                                                       140,781 AND gates)
+2          loader takes a header whatever the full     NOT EQUIVALENT, as required     3 s
            flags (bad input of lemma 1)
-3          tile macro 0 reads the word after its       NOT EQUIVALENT, as required     1 s
+5          full flag never set by ``tile_done`` (bad   NOT EQUIVALENT, as required     0 s
+           input of lemma 2)
+4          as 5 (bad input of the layer-1 lemma)       NOT EQUIVALENT, as required     0 s
+6          centre reads start in buffer 1 after a      NOT EQUIVALENT, as required     0 s
+           reset (bad input of the centre lemma)
+3          tile macro 0 reads the word after its       NOT EQUIVALENT, as required     0 s
            address (bad input of the equivalence)
-4          full flag never set by ``tile_done`` (bad   NOT EQUIVALENT, as required     under
-           input of lemma 2)                                                           1 s
 =========  ==========================================  ==============================  ======
 
-Mutant 16 stays open, because the centre-read lemma was not decided. In
-trial runs the two lemmas taken together were also left undecided with the
-ring windows cut (PDR, 900 s), and runs by induction over 12 frames and by
-interpolation were stopped by hand without an answer. Bounded model checking
-found no failure of them in 60 cycles. The centre reads are requested by the sequencer for its output
-block, while the tile window picks the buffer with its own ``centre_block``,
-which toggles at each block's last centre read. The lemma holds only while
-the two name the same block, and that link runs through the block's pixel
-counts, which none of these engines found. A helper lemma that ties
-``centre_block`` to the sequencer's ``out_block`` is the next step. The
+Change 2 now fails in 3 s against 72 s before, because the new ``tile_done``
+clause of lemma 1 rises first. Change 6 fails on a helper in the cycle after
+the reset. To see the lemma's own clause fail as well, a trial run checked
+change 6 against the bare lemma without helpers, and it rose 5 cycles into
+the run. The equivalence under the full flags alone stays undecided (961 s,
+above), and is not needed.
+
+Without the helpers the lemma was undecided (PDR stopped at its 300 s limit,
+900 s in a trial run). In trial runs with the helpers, the earlier engine
+(``dprove`` with PDR) was still undecided when stopped after 145 s, and
+induction over one frame was undecided. Induction over two frames proved the
+set in 2 s of the 14 s. A trial run of the same model in SymbiYosys
+(``smtbmc`` with Yices, k-induction of depth 2) passed as well, in 3 s. The
 whole-design runs of the equivalence checker were not repeated with the reset
 state named.
 
@@ -265,14 +320,21 @@ Runs of this section
 ~~~~~~~~~~~~~~~~~~~~
 
 The figures above come from ``make survivors NUM_CORES=2``, which now runs
-``--prove-open 25 95 111 16 --fails-open 0 1 2 3 4 --simulate 13 --test
-workload --control``. It ended with ``10 passed, 1 failed`` in 858 s, the
-failure being the centre-read lemma of mutant 16. Mutants 25 and 95 kept
-their results (EQUIVALENT in under 1 s, LEMMA PROVED in 1 s), and change 0
-was rejected as before.
+``--prove-open 25 95 111 16 --fails-open 0 1 2 3 4 5 6 --simulate 13 --test
+workload --control``. It ended with ``13 passed, 0 failed`` in 533 s.
+Mutants 25, 95 and 111 kept their results (EQUIVALENT in 1 s, LEMMA PROVED
+in 1 s, EQUIVALENT in 113 s), mutant 13 failed ``workload`` in the
+four-state simulator at cycle 70343 while the unchanged RTL passed, and
+changes 0 and 1 were rejected as before.
 
-The testbench and vectors are unchanged. The function bench was run once
-more with ``signoff run signoff/nlf.toml --only bench -j 2 --out
-build/signoff-bench`` and passed 13 of 13 items in 298 s. The whole
-sign-off and its mutant check were not rerun after these changes, so the
-check's score stays at 90% and 90%, and it still lists 13, 16 and 111.
+With 13, 16 and 111 answered, the open survivor item is closed. The
+sign-off's own check still lists 13, 16 and 111 as survivors, because its
+simulator folds the out-of-range index of 13 back into range and it does not
+see the project's proofs. Its score stays at 90% and 90%, above the
+specification's limits of 85% and 70%.
+
+The RTL, the testbench and the vectors are unchanged by the proofs of this
+section. The function bench was last run with ``signoff run signoff/nlf.toml
+--only bench -j 2 --out build/signoff-bench``, which passed 13 of 13 items in
+298 s before the proof of the centre-read lemma. The whole sign-off and its
+mutant check were not rerun after these changes.
