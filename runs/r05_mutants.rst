@@ -304,8 +304,11 @@ Change 2 now fails in 3 s against 72 s before, because the new ``tile_done``
 clause of lemma 1 rises first. Change 6 fails on a helper in the cycle after
 the reset. To see the lemma's own clause fail as well, a trial run checked
 change 6 against the bare lemma without helpers, and it rose 5 cycles into
-the run. The equivalence under the full flags alone stays undecided (961 s,
-above), and is not needed.
+the run. A trial change that fails only deeper than the bounded check
+(the release term of the sequencer without the centre flag) ended
+UNDECIDED, because the helpers then stop being inductive. The induction
+therefore did not pass that false lemma. The equivalence under the full flags
+alone stays undecided (961 s, above), and is not needed.
 
 Without the helpers the lemma was undecided (PDR stopped at its 300 s limit,
 900 s in a trial run). In trial runs with the helpers, the earlier engine
