@@ -7,10 +7,11 @@ block with its streams on the west and east edges, feed both rails on its M9
 straps, balance your clock tree against its insertion delay, and load its
 weights and parameters through the register port before you set CTRL.run.
 
-Figures name the run that made them. Run r12 is the last whole sign-off of
-the block (SIGNOFF PASS). Run r14 read the same layout again for these notes:
-the pin table, the clock arrival at each corner and the power of the workload
-windows.
+Figures name the run that made them. Run r15 is the whole sign-off of
+release 1.0 (SIGNOFF PASS), and the pin table, the clock arrival at each
+corner and the power of the workload windows were read from its build. Run
+r14 read the earlier layout of run r12 for the figures marked r14, which the
+wider tile band of run r13 does not change in kind.
 
 Outline and pins
 ----------------
@@ -29,19 +30,19 @@ in_data       west    M4     1.596      171.756   0 to 159
 in_valid      west    M4     85.644     85.644    -
 in_ready      west    M4     86.652     86.652    -
 in_last       west    M4     87.708     87.708    -
-cfg_clk       north   M5     204.780    204.780   -
-cfg_rst_n     north   M5     205.212    205.212   -
-csr_ack       north   M5     205.644    205.644   -
-csr_addr      north   M5     206.076    212.604   0 to 15
-csr_rdata     north   M5     213.036    226.524   0 to 31
-csr_req       north   M5     226.956    226.956   -
-csr_wdata     north   M5     227.388    240.876   0 to 31
-csr_we        north   M5     241.308    241.308   -
-core_clk      north   M5     241.740    241.740   -
-core_rst_n    north   M5     242.172    242.172   -
-scan_en       north   M5     242.652    242.652   -
-scan_in       north   M5     243.084    249.612   0 to 15
-scan_out      north   M5     250.044    256.572   0 to 15
+cfg_clk       north   M5     206.940    206.940   -
+cfg_rst_n     north   M5     207.324    207.324   -
+csr_ack       north   M5     207.756    207.756   -
+csr_addr      north   M5     208.188    214.428   0 to 15
+csr_rdata     north   M5     214.860    227.772   0 to 31
+csr_req       north   M5     228.204    228.204   -
+csr_wdata     north   M5     228.636    241.548   0 to 31
+csr_we        north   M5     241.980    241.980   -
+core_clk      north   M5     242.364    242.364   -
+core_rst_n    north   M5     242.796    242.796   -
+scan_en       north   M5     243.228    243.228   -
+scan_in       north   M5     243.612    249.900   0 to 15
+scan_out      north   M5     250.284    256.572   0 to 15
 out_data      east    M4     1.596      171.756   0 to 159
 out_valid     east    M4     85.644     85.644    -
 out_ready     east    M4     86.652     86.652    -
@@ -52,7 +53,7 @@ Offsets run along the edge from the south-west corner, as y on the west and
 east edges and as x on the north edge. Every bus is in bit order, with the
 first bit of the Bits column at the From offset. The data buses step 1.056 um
 a bit, bits 0 to 79 below the three stream control pins and bits 80 to 159
-above them. The north pins step 0.432 um.
+above them. The north pins step 0.384 or 0.432 um.
 
 The block routes signals on M1 to M7 and its power grid on M1 to M9 across
 the whole outline, so you must route no top-level wire over it on any layer
@@ -101,23 +102,23 @@ running, no block pending, register port quiet).
 ===========================================  ===============  ===
 Figure                                       Value            Run
 ===========================================  ===============  ===
-Power, sustained window                      67.3 mW          r12
-Current at 0.7 V, same window                96.1 mA          r12
-Cell power, same window                      29.7 mW          r14
-SRAM power by the SRAM Liberty, same window  7.9 mW           r14
-Idle power, cells                            2.93 mW (9.88%)  r14
-Idle power, SRAMs by the SRAM Liberty        1.55 mW          r14
-Idle current at 0.7 V                        6.4 mA           r14
-Static drop of the block, VDD                1.87% (13.1 mV)  r12
-Static drop of the block, VSS                1.83% (12.8 mV)  r12
-Share of the 3% limit left, VDD              1.13% (7.9 mV)   r12
-Share of the 3% limit left, VSS              1.17% (8.2 mV)   r12
+Power, sustained window                      66.5 mW          r15
+Current at 0.7 V, same window                95.0 mA          r15
+Cell power, same window                      28.9 mW          r15
+SRAM power by the SRAM Liberty, same window  7.9 mW           r15
+Idle power, cells                            3.01 mW (10.4%)  r15
+Idle power, SRAMs by the SRAM Liberty        1.55 mW          r15
+Idle current at 0.7 V                        6.5 mA           r15
+Static drop of the block, VDD                1.86% (13.0 mV)  r15
+Static drop of the block, VSS                1.56% (10.9 mV)  r15
+Share of the 3% limit left, VDD              1.14% (8.0 mV)   r15
+Share of the 3% limit left, VSS              1.44% (10.1 mV)  r15
 ===========================================  ===============  ===
 
-The sign-off figure of 67.3 mW holds 37.6 mW for the SRAMs above the cell
+The sign-off figure of 66.5 mW holds 37.9 mW for the SRAMs above the cell
 power of the same window, where the SRAM Liberty with the window's activity
 gives 7.9 mW. Both rest on typical-only SRAM models, so they are estimates,
-and you should size your grid for the larger figure (96.1 mA). The static
+and you should size your grid for the larger figure (95.0 mA). The static
 drop takes the SRAM currents as 2.0 mW a 256 x 64 macro and 3.5 mW a
 256 x 128 macro, the specification's figures. The drop of the top adds to
 that of the block, so your grid and bumps may take at most the share that is
@@ -132,34 +133,34 @@ the block, which is the mean clock arrival at its registers. The table gives
 the arrival from the clock pin, as the mean of early and late arrival at each
 clock pin with the 5% OCV derates. Each corner was timed alone, on the final
 netlist and its extracted parasitics, with the functional constraints and
-propagated clocks (run r14).
+propagated clocks (run r15).
 
 ==========  =========  ======  =====  =====  =====  =====  =====
 Clock       Pins       Corner  Min    Mean   Max    Skew   Run
 ==========  =========  ======  =====  =====  =====  =====  =====
-core_clk    registers  SS      284.1  297.8  308.4  24.3   r14
-core_clk    registers  TT      211.8  221.6  231.1  19.4   r14
-core_clk    registers  FF      170.5  180.0  189.7  19.2   r14
-core_clk    SRAMs      SS      200.3  254.3  312.1  111.8  r14
-core_clk    SRAMs      TT      148.7  188.2  232.7  84.0   r14
-core_clk    SRAMs      FF      120.4  152.0  189.8  69.3   r14
-cfg_clk     registers  SS      308.5  309.2  309.8  1.4    r14
-cfg_clk     registers  TT      227.2  227.9  228.4  1.2    r14
-cfg_clk     registers  FF      180.9  181.6  182.2  1.3    r14
+core_clk    registers  SS      287.8  306.9  318.5  30.7   r15
+core_clk    registers  TT      216.3  228.8  238.1  21.8   r15
+core_clk    registers  FF      176.4  186.2  195.3  18.9   r15
+core_clk    SRAMs      SS      216.1  263.9  326.3  110.2  r15
+core_clk    SRAMs      TT      158.7  194.5  241.9  83.2   r15
+core_clk    SRAMs      FF      127.0  156.6  196.3  69.4   r15
+cfg_clk     registers  SS      314.4  316.6  318.0  3.5    r15
+cfg_clk     registers  TT      231.4  232.8  233.8  2.4    r15
+cfg_clk     registers  FF      184.2  185.1  185.8  1.7    r15
 ==========  =========  ======  =====  =====  =====  =====  =====
 
 Times are in ps. core_clk reaches 25,752 registers and 12 SRAM clock pins,
 and cfg_clk 89 registers. The times count from the clock pin driven by a
-BUFx4_ASAP7_75t_R, as in the constraints, whose delay is included (the edge
-reaches the first buffer 7.9 to 9.4 ps after the pin at TT for core_clk and
-5.9 to 6.9 ps for cfg_clk). Each clock pin drives one buffer, a BUFx12f for
-core_clk (2.3 to 2.9 fF with its wire at TT) and a BUFx8 for cfg_clk (0.9 to
-1.1 fF). The SRAM clock pins arrive early on purpose
-against the registers that launch into them (the tile, ring and weight
-SRAMs), or up to 19 ps late (the halo-row SRAMs), to meet hold into the
-macros. They do not concern the top. Sign-off in run r12
-read a latency of 299.7 ps for core_clk and 308.4 ps for cfg_clk at SS, with
-8.6 ps of skew between the port registers of core_clk.
+BUFx4_ASAP7_75t_R, as in the constraints, whose delay is included. In run
+r14 the edge reached the first buffer 7.9 to 9.4 ps after the pin at TT for
+core_clk and 5.9 to 6.9 ps for cfg_clk. Each clock pin drives one buffer, a
+BUFx12f for core_clk (2.3 to 2.9 fF with its wire at TT in run r14) and a
+BUFx8 for cfg_clk (0.9 to 1.1 fF). The SRAM clock pins arrive early on
+purpose against the registers that launch into them (the tile, ring and
+weight SRAMs), or late (the halo-row SRAMs), to meet hold into the macros.
+They do not concern the top. Sign-off in run r15 read a latency of 309.2 ps
+for core_clk and 316.4 ps for cfg_clk at SS, with 7.9 ps of skew between the
+port registers of core_clk.
 
 The port budgets count from the mean register arrival, so your registers that
 talk to the block must be clocked at that arrival at each corner. Every budget
@@ -262,7 +263,7 @@ asynchronous reset are not in any chain, and no chain ends on the first stage
 of a synchronizer. The scan ports are timed in the functional mode with the
 budgets above and in the shift mode with 40% of 10 ns. The chains and their
 order are written by the flow next to the final netlist. The scan shift
-simulation of the final netlist passed through every chain in run r12.
+simulation of the final netlist passed through every chain in run r15.
 
 Performance
 -----------
@@ -274,8 +275,8 @@ needs 25,500 blocks a second, which is 55,294 cycles a block at 1.41 GHz.
 =====================================  =============  =========================
 Figure                                 Value          Source
 =====================================  =============  =========================
-Cycles a block, sustained, P = 5       78,489         r12 workload run
-Latency of one block from idle         78,839 cycles  r12 workload run
+Cycles a block, sustained, P = 5       78,489         r15 workload run
+Latency of one block from idle         78,839 cycles  r15 workload run
 Blocks a second, one instance          17,964         78,489 cycles at 1.41 GHz
 1080p frames a second, one instance    35.2           510 blocks a frame
 1080p frames a second, four instances  140.9          four streams
@@ -324,3 +325,7 @@ These points hold for the views and the figures above:
   another grid was not analysed.
 * No top-level placement, routing, DRC, LVS or antenna check was made with
   these views.
+* The timing views carry no reset bounds, no bounds of the register-port
+  crossing and no shift-mode arcs, and the functional hand-off SDC times
+  ``scan_out[15]`` more loosely than the block's own constraints
+  (``views/README.rst``, run r10).

@@ -32,7 +32,7 @@ Constraints
 -----------
 
 The project SDC counts port delays from the clock arrival at a reference
-register, which the sign-off helper picks in each session. The hand-off SDCs
+register, which sign-off picks in each session. The hand-off SDCs
 are resolved in OpenROAD, because the router picks other registers and its
 timer credits clock reconvergence on the reference pin's path, which
 OpenSTA does not. Timed by the router at SS, the flat layout read output
@@ -165,3 +165,34 @@ files, and the SDCs equal after the library cell derates were sorted.
 Not checked: the shift-mode SDCs against a timing view (there is none), the
 GDS beyond its copy from the flow, and the LEF by a router at a top. OpenROAD
 read the LEF only.
+
+Read-back on the layout of run r15
+----------------------------------
+
+The views were written again from the layout with the 25.92 um tile band
+(run r13), and ``make views_readback NUM_CORES=4`` was run on the build of
+the whole sign-off r15. The abstract again had 446 signal pins for the 446
+port bits (163 west, 163 east, 120 north), and both rails had pins on M8 and
+M9. The hand-off SDCs matched the project SDC within 0.05 ps at every corner.
+The views against the flat layout, worst port slack in ps:
+
+======  ======  ======  ======  ======  ====  ===========================
+Corner  Ports   Check   Flat    View    Diff  Largest port difference
+======  ======  ======  ======  ======  ====  ===========================
+SS      input   setup   +34.8   +34.3   -0.5  -4.4 at ``in_data[3]``
+SS      input   hold    +36.4   +36.4   +0.1  +3.5 at ``in_data[3]``
+SS      output  setup   +84.0   +83.9   -0.1  -0.6 at ``scan_out[3]``
+SS      output  hold    +120.1  +120.0  -0.1  -0.6 at ``out_data[20]``
+TT      input   setup   +117.3  +117.2  -0.1  -3.9 at ``in_data[3]``
+TT      input   hold    +16.7   +16.6   -0.0  +3.4 at ``in_data[3]``
+TT      output  setup   +166.3  +166.1  -0.2  -0.7 at ``out_data[49]``
+TT      output  hold    +77.3   +77.0   -0.3  -0.3 at ``csr_rdata[21]``
+FF      input   setup   +162.1  +161.8  -0.2  -2.7 at ``in_data[3]``
+FF      input   hold    +8.7    +8.7    -0.0  +3.0 at ``in_data[3]``
+FF      output  setup   +206.9  +206.9  -0.1  -0.4 at ``out_data[40]``
+FF      output  hold    +52.9   +52.8   -0.1  -0.3 at ``out_data[13]``
+======  ======  ======  ======  ======  ====  ===========================
+
+The largest difference is again on an input, now 4.4 ps at SS, from the
+routed net of the port that the views lump into a pin capacitance. The ports
+left out of the comparison are the same as above.

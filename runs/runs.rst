@@ -23,4 +23,5 @@ r12    2ced967   sign-off     +25.0      0         +8.6  1         0    256.77 x
 r13    02ea442   final        +19.9      0         +8.7  0         0    256.77 x 171.18     ``r13_groute.rst`` (band 25.92 um)
 r05b   fd54a21   function     -          -         -     -         -    -                   ``r05_mutants.rst`` (mutants_func)
 r14    48359d6   reports      -          -         -     -         -    256.77 x 171.18     ``r14_integration.rst`` (r12 layout)
+r15    a48681c   sign-off     +19.9      0         +8.7  0         0    256.77 x 171.18     ``r15_signoff.rst`` (SIGNOFF PASS)
 =====  ========  ===========  =========  ========  ====  ========  ===  ==================  ======================================
