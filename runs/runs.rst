@@ -24,4 +24,5 @@ r13    02ea442   final        +19.9      0         +8.7  0         0    256.77 x
 r05b   fd54a21   function     -          -         -     -         -    -                   ``r05_mutants.rst`` (mutants_func)
 r14    48359d6   reports      -          -         -     -         -    256.77 x 171.18     ``r14_integration.rst`` (r12 layout)
 r15    a48681c   sign-off     +19.9      0         +8.7  0         0    256.77 x 171.18     ``r15_signoff.rst`` (SIGNOFF PASS)
+r16    ca1f0b8   release      +19.9      0         +8.7  0         0    256.77 x 171.18     ``r16_release.rst`` (SIGNOFF PASS)
 =====  ========  ===========  =========  ========  ====  ========  ===  ==================  ======================================
