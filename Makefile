@@ -315,3 +315,11 @@ integration:
 	mkdir -p $(integration_out)
 	python3 flow/pin_table.py $(FINAL_DEF)
 	@$(foreach corner,$(INTEGRATION_CORNERS),$(call corner_run,$(corner)))
+
+# Digests of the final DEF, GDS and netlist, compared with another flow build when LAYOUT_REFERENCE names one
+# The GDS digest leaves out its time stamps, which differ between runs of the same layout.
+.PHONY: layout_digest
+LAYOUT_REFERENCE ?=
+
+layout_digest:
+	python3 flow/layout_digest.py $(build) $(if $(LAYOUT_REFERENCE),--against $(abspath $(LAYOUT_REFERENCE)))
