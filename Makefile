@@ -184,18 +184,25 @@ views_abstract:
 		> $(views_out)/logs/abstract.log 2>&1 || { tail -20 $(views_out)/logs/abstract.log; exit 1; }
 	@grep 'views_abstract:' $(views_out)/logs/abstract.log
 
-# The timing views come from the functional constraints less their driving cells.
+# The timing views come from each mode's constraints less their driving cells. The shift mode's also leave scan_en
+# free, so that its view holds the scan enable's setup and hold arcs.
+shift_sdc := constraints/nlf_shift.sdc
+view_name = nlf_$(if $(filter shift,$(1)),shift_)$(2)
+
 views_timing: views_abstract
 	@test -f "$(FINAL_SPEF)" || { echo "views: no final SPEF in $(results)"; exit 1; }
 	mkdir -p $(views_out)/timing
 	grep -q '^set_driving_cell' $(func_sdc)
 	grep -v '^set_driving_cell' $(func_sdc) > $(views_out)/timing/nlf_func_model.sdc
-	$(foreach corner,$(view_corners),\
-		VIEWS_CORNER=$(corner) VIEWS_LIBS="$(call corner_libs,$(corner))" VIEWS_LIB=$(views_out)/nlf_$(corner).lib \
-		FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) VIEWS_MODEL_SDC=$(views_out)/timing/nlf_func_model.sdc \
-		$(PNR_RUN) flow/views_timing.tcl > $(views_out)/logs/timing_$(corner).log 2>&1 \
-		|| { tail -20 $(views_out)/logs/timing_$(corner).log; exit 1; }; \
-		grep 'views_timing:' $(views_out)/logs/timing_$(corner).log;)
+	grep -q '^set_case_analysis 1 \[get_ports scan_en\]' $(shift_sdc)
+	grep -v '^set_driving_cell\|^set_case_analysis 1 \[get_ports scan_en\]' $(shift_sdc) > $(views_out)/timing/nlf_shift_model.sdc
+	$(foreach mode,$(view_modes),$(foreach corner,$(view_corners),\
+		VIEWS_MODE=$(mode) VIEWS_CORNER=$(corner) VIEWS_LIBS="$(call corner_libs,$(corner))" \
+		VIEWS_LIB=$(views_out)/$(call view_name,$(mode),$(corner)).lib FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) \
+		VIEWS_MODEL_SDC=$(views_out)/timing/nlf_$(mode)_model.sdc \
+		$(PNR_RUN) flow/views_timing.tcl > $(views_out)/logs/timing_$(mode)_$(corner).log 2>&1 \
+		|| { tail -20 $(views_out)/logs/timing_$(mode)_$(corner).log; exit 1; }; \
+		grep 'views_timing:' $(views_out)/logs/timing_$(mode)_$(corner).log;))
 
 # Sign-off resolves each reference pin of the project SDC in an OpenROAD session of one mode and corner, so the
 # hand-off constraints are resolved the same way.
