@@ -97,3 +97,15 @@ built = "build/views/nlf_TT.lib"
 [[rebuilt]]
 committed = "views/nlf_FF.lib"
 built = "build/views/nlf_FF.lib"
+
+[[rebuilt]]
+committed = "views/nlf_shift_SS.lib"
+built = "build/views/nlf_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/nlf_shift_TT.lib"
+built = "build/views/nlf_shift_TT.lib"
+
+[[rebuilt]]
+committed = "views/nlf_shift_FF.lib"
+built = "build/views/nlf_shift_FF.lib"
