@@ -239,7 +239,7 @@ READBACK_ARGS ?=
 
 views_readback:
 	python3 flow/views_readback.py --views $(views_out) --rtl rtl/nlf.sv --tech-lef $(tech_lef) \
-		--lefs "$(tech_lef) $(cell_lefs) $(macro_lefs)" --def $(FINAL_DEF) --spef $(FINAL_SPEF) --sdc $(func_sdc) \
+		--lefs "$(tech_lef) $(cell_lefs) $(macro_lefs)" --def $(FINAL_DEF) --spef $(FINAL_SPEF) --sdc $(func_sdc) --shift-sdc $(shift_sdc) \
 		$(foreach corner,$(view_corners),--libs $(corner) "$(call corner_libs,$(corner))") \
 		--openroad "openroad -no_init -exit -threads 1" --jobs $(NUM_CORES) --out $(views_out)/readback $(READBACK_ARGS)
 

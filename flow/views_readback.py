@@ -12,10 +12,31 @@ import sys
 
 CLOCKS = {"core_clk", "cfg_clk"}
 RESETS = {"core_rst_n", "cfg_rst_n"}
-CONSTANT = {"scan_en"}
-# Paths under set_max_delay -ignore_clock_latency, whose latency the model's arcs hold
-UNLATENCIED = {"scan_out[15]"}
 SUPPLY_LAYERS = {"M8", "M9"}
+
+# Read-backs: the sessions of each, and which slacks are compared with which
+# In the shift mode OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so the flops behind
+# the gates are untimed there. Its view is therefore read back with scan_en free on both sides, against the flat
+# layout under the hand-off SDC, whose port delays were resolved with scan_en held as sign-off holds it.
+READBACKS = {
+    "func": {"title": "functional mode", "roles": ("flat", "handoff", "view"),
+             "compare": (("handoff", "flat"), ("view", "flat"))},
+    "shift": {"title": "shift mode", "roles": ("flat", "handoff"), "compare": (("handoff", "flat"),)},
+    "shift_scan_en": {"title": "shift mode with scan_en free", "roles": ("handoff", "view"),
+                      "compare": (("view", "handoff"),)},
+}
+ROLE_TITLES = {"flat": "flat layout under the project SDC", "handoff": "flat layout under the hand-off SDC"}
+
+# Ports that each read-back leaves out of the comparison, and shows apart
+# The resets are judged on their own, because their views may read them pessimistic. In the functional mode scan_en
+# is held at 0, and scan_out[15] falls under the register-port crossing bound, which the hand-off SDC does not
+# reproduce for it. In the shift mode scan_en is held at 1.
+LEFT_OUT = {
+    "func": RESETS | {"scan_en", "scan_out[15]"},
+    "shift": RESETS | {"scan_en"},
+    "shift_scan_en": set(RESETS),
+}
+SCAN_EN_CASE = re.compile(r"^set_case_analysis\s+1\s+\[get_ports\s+\{?scan_en\}?\]\s*$", re.MULTILINE)
 
 
 def rtl_ports(path):
@@ -52,7 +73,8 @@ def write_wrapper(path, ports):
 
 
 def run(command, environment, log):
-    print(f"views_readback: {environment['READBACK_ROLE']} at {environment['READBACK_CORNER']}", flush=True)
+    print(f"views_readback: {environment['READBACK_ROLE']} in {environment['READBACK_MODE']} at "
+          f"{environment['READBACK_CORNER']}", flush=True)
     with open(log, "w") as out:
         result = subprocess.run(command, env={**os.environ, **environment}, stdout=out, stderr=subprocess.STDOUT)
     if result.returncode:
@@ -66,7 +88,9 @@ def number(word):
     return None if math.isinf(value) or abs(value) > 1e20 else value
 
 
-def read_slacks(path):
+def read_slacks(path, ports):
+    if not os.path.isfile(path):
+        sys.exit(f"views_readback: no slack report {path}")
     slacks = {}
     with open(path) as file:
         for line in file:
@@ -75,7 +99,21 @@ def read_slacks(path):
                 sys.exit(f"views_readback: unparsed slack line in {path}: {line.strip()}")
             name, direction, setup, hold = (word.strip("{}") for word in words)
             slacks[name] = (direction, number(setup), number(hold))
+    if set(slacks) != set(ports):
+        missing = sorted(set(ports) - set(slacks))
+        extra = sorted(set(slacks) - set(ports))
+        sys.exit(f"views_readback: {path} does not list the RTL ports (missing {missing[:5]}, extra {extra[:5]})")
     return slacks
+
+
+def free_scan_en(source, target):
+    with open(source) as file:
+        text = file.read()
+    text, count = SCAN_EN_CASE.subn("", text)
+    if count != 1:
+        sys.exit(f"views_readback: {source} holds {count} case analysis lines on scan_en, expected 1")
+    with open(target, "w") as file:
+        file.write(text)
 
 
 def edge(box, width, height):
@@ -128,12 +166,12 @@ def worst(slacks, names, column):
     return min(values) if values else (None, None)
 
 
-def compare(flat, view, corner):
+def compare(flat, view, corner, left_out):
     rows = []
     differences = []
     for direction in ("input", "output"):
         names = sorted(name for name, entry in flat.items()
-                       if entry[0] == direction and name not in CLOCKS | RESETS | CONSTANT | UNLATENCIED)
+                       if entry[0] == direction and name not in CLOCKS | left_out)
         for column, check in ((1, "setup"), (2, "hold")):
             flat_worst, flat_port = worst(flat, names, column)
             view_worst, view_port = worst(view, names, column)
@@ -162,6 +200,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--spef", required=True)
     parser.add_argument("--sdc", required=True, help="project SDC of the functional mode")
+    parser.add_argument("--shift-sdc", required=True, help="project SDC of the shift mode")
     parser.add_argument("--libs", nargs=2, action="append", metavar=("CORNER", "FILES"), required=True)
     parser.add_argument("--openroad", required=True)
     parser.add_argument("--jobs", type=int, default=1)
@@ -178,64 +217,105 @@ def main():
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "views_readback.tcl")
     command = shlex.split(args.openroad) + [script]
 
-    # Time the flat layout and the views at each corner
-    jobs = []
+    # Constraints and view of each read-back at each corner
+    plans = []
     for corner, libs in args.libs:
-        common = {"READBACK_CORNER": corner, "READBACK_LIBS": libs}
-        jobs.append((dict(common, READBACK_ROLE="flat", READBACK_LEFS=args.lefs, FINAL_DEF=args.def_file,
-                          FINAL_SPEF=args.spef, READBACK_SDC=args.sdc,
-                          READBACK_SLACKS=os.path.join(args.out, f"flat_{corner}.slacks")),
-                     os.path.join(args.out, f"flat_{corner}.log")))
-        jobs.append((dict(common, READBACK_ROLE="handoff", READBACK_LEFS=args.lefs, FINAL_DEF=args.def_file,
-                          FINAL_SPEF=args.spef, READBACK_SDC=os.path.join(args.views, "sdc", f"nlf_func_{corner}.sdc"),
-                          READBACK_SLACKS=os.path.join(args.out, f"handoff_{corner}.slacks")),
-                     os.path.join(args.out, f"handoff_{corner}.log")))
-        jobs.append((dict(common, READBACK_ROLE="view", READBACK_TECH_LEF=args.tech_lef,
-                          READBACK_VIEW_LEF=os.path.join(args.views, "nlf.lef"),
-                          READBACK_VIEW_LIB=os.path.join(args.views, f"nlf_{corner}.lib"),
-                          READBACK_WRAPPER=wrapper, READBACK_MODEL_DERATE=args.model_derate,
-                          READBACK_SDC=os.path.join(args.views, "sdc", f"nlf_func_{corner}.sdc"),
-                          READBACK_PINS=os.path.join(args.out, f"pins_{corner}.txt"),
-                          READBACK_SLACKS=os.path.join(args.out, f"view_{corner}.slacks")),
-                     os.path.join(args.out, f"view_{corner}.log")))
+        func_handoff = os.path.join(args.views, "sdc", f"nlf_func_{corner}.sdc")
+        shift_handoff = os.path.join(args.views, "sdc", f"nlf_shift_{corner}.sdc")
+        for path in (func_handoff, shift_handoff):
+            if not os.path.isfile(path):
+                sys.exit(f"views_readback: no hand-off SDC {path}, run make views_sdc")
+        free_handoff = os.path.join(args.out, f"nlf_shift_scan_en_{corner}.sdc")
+        free_scan_en(shift_handoff, free_handoff)
+        plans += [("func", corner, libs, args.sdc, func_handoff, f"nlf_{corner}.lib"),
+                  ("shift", corner, libs, args.shift_sdc, shift_handoff, None),
+                  ("shift_scan_en", corner, libs, None, free_handoff, f"nlf_shift_{corner}.lib")]
+
+    # Time the flat layout and the views
+    jobs = []
+    for mode, corner, libs, project, handoff, view in plans:
+        common = {"READBACK_CORNER": corner, "READBACK_LIBS": libs, "READBACK_MODE": mode}
+        name = f"{mode}_{corner}"
+        roles = READBACKS[mode]["roles"]
+        for role, sdc in (("flat", project), ("handoff", handoff)):
+            if role in roles:
+                jobs.append((dict(common, READBACK_ROLE=role, READBACK_LEFS=args.lefs, FINAL_DEF=args.def_file,
+                                  FINAL_SPEF=args.spef, READBACK_SDC=sdc,
+                                  READBACK_SLACKS=os.path.join(args.out, f"{role}_{name}.slacks")),
+                             os.path.join(args.out, f"{role}_{name}.log")))
+        if "view" in roles:
+            view_lib = os.path.join(args.views, view)
+            if not os.path.isfile(view_lib):
+                sys.exit(f"views_readback: no timing view {view_lib}, run make views_timing")
+            jobs.append((dict(common, READBACK_ROLE="view", READBACK_TECH_LEF=args.tech_lef,
+                              READBACK_VIEW_LEF=os.path.join(args.views, "nlf.lef"), READBACK_VIEW_LIB=view_lib,
+                              READBACK_WRAPPER=wrapper, READBACK_MODEL_DERATE=args.model_derate,
+                              READBACK_SDC=handoff, READBACK_PINS=os.path.join(args.out, f"pins_{name}.txt"),
+                              READBACK_SLACKS=os.path.join(args.out, f"view_{name}.slacks")),
+                         os.path.join(args.out, f"view_{name}.log")))
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for future in [pool.submit(run, command, environment, log) for environment, log in jobs]:
             future.result()
 
     # Check the abstract's pins against the RTL
     width, height, count, placement, supplies, faults = check_pins(
-        os.path.join(args.out, f"pins_{args.libs[0][0]}.txt"), ports)
+        os.path.join(args.out, f"pins_func_{args.libs[0][0]}.txt"), ports)
     lines = [f"Abstract: {width} x {height} um, {count} signal pins for {len(ports)} RTL port bits"]
     lines += [f"  {layer} {side}: {number} pins" for (layer, side), number in sorted(placement.items())]
     lines += [f"  {name} on {', '.join(layers)}" for name, layers in supplies.items()]
 
-    # Compare the port slacks: the flat layout under the hand-off SDC, then the views, against the project SDC
-    for other, title in (("handoff", "flat layout under the hand-off SDC"),
-                         ("view", f"views, model derate {args.model_derate}")):
-        lines.append("")
-        lines.append(f"Port slack (ps), flat layout under the project SDC against the {title}")
-        lines.append(f"{'corner':6} {'ports':6} {'check':5} {'flat':>8} {other:>8} {'diff':>6}  largest port difference")
-        for corner, _ in args.libs:
-            flat = read_slacks(os.path.join(args.out, f"flat_{corner}.slacks"))
-            view = read_slacks(os.path.join(args.out, f"{other}_{corner}.slacks"))
-            rows, differences = compare(flat, view, corner)
-            faults += differences
-            for corner_name, direction, check, flat_worst, _, view_worst, _, largest, largest_port in rows:
-                gap = None if flat_worst is None or view_worst is None else view_worst - flat_worst
-                lines.append(f"{corner_name:6} {direction:6} {check:5} {figure(flat_worst):>8} {figure(view_worst):>8} "
-                             f"{figure(gap):>6}  {largest:+.1f} at {largest_port}")
-                if abs(largest) > args.tolerance:
-                    faults.append(f"{other} {corner_name} {direction} {check}: {largest_port} differs by {largest:+.1f} ps")
+    # Compare the port slacks of each read-back
+    slacks = {}
+    for mode, corner, *_ in plans:
+        for role in READBACKS[mode]["roles"]:
+            slacks[role, mode, corner] = read_slacks(os.path.join(args.out, f"{role}_{mode}_{corner}.slacks"), ports)
+    corners = [corner for corner, _ in args.libs]
+    for mode, readback in READBACKS.items():
+        for other, reference in readback["compare"]:
+            title = ROLE_TITLES.get(other, f"views, model derate {args.model_derate}")
+            lines.append("")
+            lines.append(f"Port slack (ps) in the {readback['title']}, {ROLE_TITLES[reference]} against the {title}")
+            lines.append(f"{'corner':6} {'ports':6} {'check':5} {reference:>8} {other:>8} {'diff':>6}  "
+                         f"largest port difference")
+            for corner in corners:
+                rows, differences = compare(slacks[reference, mode, corner], slacks[other, mode, corner], corner,
+                                            LEFT_OUT[mode])
+                faults += [f"{mode} {other} {difference}" for difference in differences]
+                for corner_name, direction, check, flat_worst, _, view_worst, _, largest, largest_port in rows:
+                    gap = None if flat_worst is None or view_worst is None else view_worst - flat_worst
+                    lines.append(f"{corner_name:6} {direction:6} {check:5} {figure(flat_worst):>8} "
+                                 f"{figure(view_worst):>8} {figure(gap):>6}  {largest:+.1f} at {largest_port}")
+                    if abs(largest) > args.tolerance:
+                        faults.append(f"{mode} {other} {corner_name} {direction} {check}: {largest_port} differs by "
+                                      f"{largest:+.1f} ps")
+
+    # Judge the resets, which may read pessimistic but never optimistic
+    lines.append("")
+    lines.append("Resets (ps): setup slack of the reference, then the other's, and the difference")
+    for mode, readback in READBACKS.items():
+        for other, reference in readback["compare"]:
+            for corner in corners:
+                for name in sorted(RESETS):
+                    first, second = slacks[reference, mode, corner][name][1], slacks[other, mode, corner][name][1]
+                    if first is None or second is None:
+                        faults.append(f"{mode} {other} {corner} {name}: reset untimed (reference {first}, {second})")
+                        continue
+                    lines.append(f"{mode:13} {other:7} {corner:6} {name:10} {first:+9.1f} {second:+9.1f} "
+                                 f"{second - first:+6.1f}")
+                    if second - first > args.tolerance:
+                        faults.append(f"{mode} {other} {corner} {name}: reads {second - first:+.1f} ps optimistic")
 
     # Show the ports left out above
     lines.append("")
-    lines.append("Ports left out (ps): flat setup and hold slack, then the views'")
-    for corner, _ in args.libs:
-        flat = read_slacks(os.path.join(args.out, f"flat_{corner}.slacks"))
-        view = read_slacks(os.path.join(args.out, f"view_{corner}.slacks"))
-        for name in sorted(RESETS | CONSTANT | UNLATENCIED):
-            lines.append(f"{corner:6} {name:14} {figure(flat[name][1]):>8} {figure(flat[name][2]):>8}"
-                         f"   {figure(view[name][1]):>8} {figure(view[name][2]):>8}")
+    lines.append("Ports left out (ps): setup and hold slack of the reference, then the other's")
+    for mode, readback in READBACKS.items():
+        for other, reference in readback["compare"]:
+            for corner in corners:
+                first, second = slacks[reference, mode, corner], slacks[other, mode, corner]
+                for name in sorted(LEFT_OUT[mode] - RESETS):
+                    lines.append(f"{mode:13} {other:7} {corner:6} {name:14} {figure(first[name][1]):>8} "
+                                 f"{figure(first[name][2]):>8}   {figure(second[name][1]):>8} "
+                                 f"{figure(second[name][2]):>8}")
 
     lines.append("")
     lines += [f"FAIL {fault}" for fault in faults] or ["PASS views agree with the flat layout"]

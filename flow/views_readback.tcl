@@ -55,4 +55,4 @@ foreach port [concat [all_inputs] [all_outputs]] {
     puts $out [list $name [get_property $port direction] [get_property $port slack_max] [get_property $port slack_min]]
 }
 close $out
-puts "views_readback: $role at $corner, [llength [concat [all_inputs] [all_outputs]]] ports in $::env(READBACK_SLACKS)"
+puts "views_readback: $role in $::env(READBACK_MODE) at $corner, [llength [concat [all_inputs] [all_outputs]]] ports in $::env(READBACK_SLACKS)"
