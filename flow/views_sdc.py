@@ -2,11 +2,15 @@
 """NLF hand-off constraints"""
 
 import argparse
+import os
 import re
 import sys
 
 DELAY = re.compile(r"^(set_input_delay|set_output_delay) (-?[0-9.]+) (.*)$")
 REFERENCE = re.compile(r" -reference_pin \[get_pins \{([^}]+)\}\]")
+PORT = re.compile(r"\[get_ports \{([^}]+)\}\]$")
+CLOCK_BOUND = re.compile(r"^set_max_delay -ignore_clock_latency -from \[get_clocks \{([^}]+)\}\] "
+                         r"-to \[get_clocks \{([^}]+)\}\] (-?[0-9.]+)$")
 
 
 def read_references(path):
@@ -19,6 +23,22 @@ def read_references(path):
             name, clock, early, late = (word.strip("{}") for word in words)
             arrivals[name] = (clock, float(early), float(late))
     return arrivals
+
+
+def read_bounds(path):
+    bounds = {}
+    try:
+        file = open(path)
+    except OSError as error:
+        sys.exit(f"views_sdc: no list of ports under the crossing bounds: {error}")
+    with file:
+        for line in file:
+            words = re.findall(r"\{[^}]*\}|\S+", line)
+            if len(words) != 3:
+                sys.exit(f"views_sdc: unparsed bound line: {line.strip()}")
+            port, start, end = (word.strip("{}") for word in words)
+            bounds.setdefault((start, end), []).append(port)
+    return bounds
 
 
 def commands(path):
@@ -56,6 +76,36 @@ def resolve(line, arrivals):
     return f"{command} {delay:.4f} {rest}", found.group(1)
 
 
+def port_bounds(line, bounds, resolved):
+    """Bounds of their own for the ports under a crossing bound that ignores clock latency"""
+    match = CLOCK_BOUND.match(line)
+    if not match:
+        if "-ignore_clock_latency" in line and any(f"[get_ports {{{port}}}]" in line for _, port in resolved):
+            sys.exit(f"views_sdc: a bound that ignores clock latency names a port with a reference pin: {line}")
+        if line.startswith("set_min_delay") and "-ignore_clock_latency" in line:
+            sys.exit(f"views_sdc: no rule for a lower bound that ignores clock latency: {line}")
+        return []
+    start, end, value = match.group(1), match.group(2), float(match.group(3))
+    lines = []
+    for port in sorted(bounds.pop((start, end), [])):
+        # An output is captured that much later, and an input launched that much later
+        if ("set_output_delay", port) in resolved:
+            clock, late = resolved[("set_output_delay", port)]
+            expected, ends, bound = end, f"-from [get_clocks {{{start}}}] -to [get_ports {{{port}}}]", value - late
+        elif ("set_input_delay", port) in resolved:
+            clock, late = resolved[("set_input_delay", port)]
+            expected, ends, bound = start, f"-from [get_ports {{{port}}}] -to [get_clocks {{{end}}}]", value + late
+        else:
+            sys.exit(f"views_sdc: {port} is under the {start} to {end} bound but has no resolved -max delay")
+        if clock != expected:
+            sys.exit(f"views_sdc: {port} is under the {start} to {end} bound but its delay is against {clock}")
+        lines.append(f"set_max_delay -ignore_clock_latency {ends} {bound:.4f}")
+    if lines:
+        lines.insert(0, "# The bound above ignores clock latency, so it also drops the reference arrival that the port delays"
+                        " hold.\n# Each port on a path under it gets a bound of its own, corrected by that arrival.")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("resolved", help="SDC written in a session of one mode and corner")
@@ -66,15 +116,28 @@ def main():
     args = parser.parse_args()
 
     arrivals = read_references(args.references)
+    bounds = read_bounds(os.path.splitext(args.references)[0] + ".bounds")
     lines = []
     used = set()
+    resolved = {}
     for line in commands(args.resolved):
         line, pin = resolve(line, arrivals)
         lines.append(line)
         if pin:
             used.add(pin)
+            if " -max " in line:
+                clock, _, late = arrivals[pin]
+                port = PORT.search(line)
+                if not port:
+                    sys.exit(f"views_sdc: no single port in the delay: {line}")
+                resolved[(line.split()[0], port.group(1))] = (clock, late)
     if not used:
         sys.exit("views_sdc: no port delay with a reference pin, so nothing was resolved")
+
+    # Keep the crossing bounds on the ports that the reference arrival moved
+    lines = [added for line in lines for added in [line] + port_bounds(line, bounds, resolved)]
+    if bounds:
+        sys.exit(f"views_sdc: no crossing bound in the SDC for {sorted(bounds)}")
 
     # Sort the library cell derates, which the writer gives in no fixed order
     places = [index for index, line in enumerate(lines)
