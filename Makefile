@@ -236,6 +236,20 @@ views_readback:
 		$(foreach corner,$(view_corners),--libs $(corner) "$(call corner_libs,$(corner))") \
 		--openroad "openroad -no_init -exit -threads 1" --jobs $(NUM_CORES) --out $(views_out)/readback $(READBACK_ARGS)
 
+# Hand-off SDCs against the project SDC, port by port, on the final netlist with its SPEF
+# Each mode at each corner is timed twice, under each SDC, in sessions of their own. HANDOFF_SDC can name another
+# folder of hand-off SDCs, such as an earlier release's, and HANDOFF_COMPARE_OUT the folder for the report.
+.PHONY: views_sdc_compare
+HANDOFF_SDC ?= $(views_out)/sdc
+HANDOFF_COMPARE_OUT ?= $(views_out)/sdc_compare
+
+views_sdc_compare:
+	python3 flow/views_sdc_compare.py --handoff $(HANDOFF_SDC) \
+		$(foreach mode,$(view_modes),--project $(mode) constraints/nlf_$(mode).sdc) \
+		$(foreach corner,$(view_corners),--libs $(corner) "$(call corner_libs,$(corner))") \
+		--lefs "$(tech_lef) $(cell_lefs) $(macro_lefs)" --netlist $(FINAL_NETLIST) --spef $(FINAL_SPEF) \
+		--openroad "openroad -no_init -exit -threads 1" --jobs $(NUM_CORES) --out $(abspath $(HANDOFF_COMPARE_OUT))
+
 # Clock tree report and hold buffer census of the final database
 # Both read the final files as they stand and never rebuild them. CLOCK_RESULTS and CLOCK_LOGS can name another
 # run's results and logs, and CLOCK_OUT the folder for the two reports.

@@ -1,0 +1,23 @@
+# NLF port slack under one SDC at one corner
+
+# Read the final netlist with its parasitics
+foreach lef $::env(COMPARE_LEFS) { read_lef $lef }
+foreach lib $::env(COMPARE_LIBS) { read_liberty $lib }
+read_verilog $::env(FINAL_NETLIST)
+link_design nlf
+read_spef $::env(FINAL_SPEF)
+
+# Take the SDC on the built tree, as sign-off does
+set ::clock_tree_built 1
+source $::env(COMPARE_SDC)
+
+# Write each port's worst setup and hold slack, then the count as an end mark
+set ports [concat [all_inputs] [all_outputs]]
+set out [open $::env(COMPARE_SLACKS) w]
+foreach port $ports {
+    puts $out [list [get_full_name $port] [get_property $port direction] \
+        [get_property $port slack_max] [get_property $port slack_min]]
+}
+puts $out [list end [llength $ports]]
+close $out
+puts "views_sdc_compare: [llength $ports] ports in $::env(COMPARE_SLACKS)"
