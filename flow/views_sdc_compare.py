@@ -27,7 +27,7 @@ def run(command, environment, log):
     with open(log) as out:
         text = out.read()
     if result.returncode:
-        tail = "".join(text.splitlines(keepends=True)[-20:])
+        tail = "".join([line for line in text.splitlines(keepends=True) if "STA-1212" not in line][-20:])
         raise Unreadable(f"{log} ended with {result.returncode}\n{tail}")
     if "views_sdc_compare: " not in text:
         raise Unreadable(f"{log} has no closing line")
