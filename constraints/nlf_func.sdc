@@ -59,6 +59,10 @@ set_output_delay {*}$cfg_outside -max 2250 $csr_out
 set_output_delay {*}$cfg_outside -min 0 $csr_out
 
 # Scan ports
+# The scan outputs carry data only in shift, yet they keep the budget that the specification's limits give every
+# port in this mode too. The top then times them as the block was signed off, with their hold check, whether it
+# ties them to pins or to another block's scan inputs. In this mode scan_out[15] is launched by a cfg_clk flop
+# and falls under the register-port crossing bound below.
 set test_budget [expr {0.4 * $core_period}]
 set test_in [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core_outside -max $test_budget $test_in
