@@ -182,6 +182,13 @@ core_rst_n                            -         283.6 ps to the first register, 
 cfg_rst_n                             -         2,000 ps to the first register, no hold  in
 ====================================  ========  =======================================  =========
 
+Chain 15 ends on a ``cfg_clk`` flop, so in the functional mode
+``scan_out[15]`` also falls under the register-port crossing bound, which
+ignores clock latency. The hand-off SDC of each corner gives the port a bound
+of its own for it (``set_max_delay -ignore_clock_latency`` of 374.8 ps from
+``cfg_clk`` at SS, run r17), and gives every budget of this table as a number
+against the clock at the block's pin.
+
 The budgets assume a BUFx4_ASAP7_75t_R driving each input and a load of
 4 fF on each output (10 fF on ``out_valid``, ``out_last`` and ``out_data``).
 The uncertainty inside the block is 21 ps for setup on core_clk, 150 ps on
@@ -296,15 +303,18 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the final layout. The LEF abstract and the
-Liberty views at SS, TT and FF are committed under ``views/``. The GDS, the
-netlist, the SPEF and an SDC for each mode (functional and shift) at each
-corner stay in the build folder. ``views/README.rst`` tells how you derate the
-timing views and which constraints they do not carry. The SRAM cells in the GDS are empty because the PDK has no SRAM
-layout, so you must merge an SRAM layout at the top before you run DRC or
-LVS there.
+Liberty views of the functional and shift modes at SS, TT and FF are committed
+under ``views/``. The GDS, the netlist, the SPEF and an SDC for each mode at
+each corner stay in the build folder. ``views/README.rst`` tells how you
+derate the timing views and how the reset arcs and the hand-off SDCs fit
+together. The SRAM cells in the GDS are empty because the PDK has no SRAM
+layout, so you must merge an SRAM layout at the top before you run DRC or LVS
+there.
 
-Run r10 compares the views with the layout when they are read back, and
-gives the differences that remain.
+``make views_sdc_compare`` shows that each hand-off SDC times every port of
+the flat layout as the project SDC does, within 0.5 ps (run r17). Runs r10
+and r18 read the timing views back against the flat layout and give the
+differences that remain.
 
 What was not checked
 --------------------
@@ -325,7 +335,9 @@ These points hold for the views and the figures above:
   another grid was not analysed.
 * No top-level placement, routing, DRC, LVS or antenna check was made with
   these views.
-* The timing views carry no reset bounds, no bounds of the register-port
-  crossing and no shift-mode arcs, and the functional hand-off SDC times
-  ``scan_out[15]`` more loosely than the block's own constraints
-  (``views/README.rst``, run r10).
+* The hand-off SDCs were compared with the project SDC on the flat netlist
+  only, and the timing views were read back in OpenROAD only. The shift
+  view was read back with ``scan_en`` free on both sides, against the
+  hand-off SDC (run r18). No crossing bound was read back on a timing view.
+* The reset arcs of the timing views read up to 5.4 ps pessimistic against
+  the flat layout (``cfg_rst_n`` at SS, run r18).
