@@ -303,7 +303,7 @@ signoff: final
 	$(MAKE) --no-print-directory views_abstract views_timing views_sdc views_copies || status=1; \
 	signoff run signoff/nlf.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory views_power || status=1; \
-	for check in scan_shift reset_check equiv; do $(MAKE) $$check || status=1; done; \
+	for check in views_sdc_compare scan_shift reset_check equiv; do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
 # Tests
