@@ -28,4 +28,5 @@ r16    ca1f0b8   release      +19.9      0         +8.7  0         0    256.77 x
 r17    c6fa9d5   views        -          -         -     -         -    -                   ``r17_handoff_sdc.rst`` (compare PASS)
 r18    ca1f0b8   views        -          -         -     -         -    -                   ``r18_shift_views.rst`` (read-back PASS)
 r24    4f45484   sign-off     +19.9      0         +8.7  0         0    256.77 x 171.18     ``r24_signoff.rst`` (SIGNOFF PASS)
+r25    500b0bf   release      +19.9      0         +8.7  0         0    256.77 x 171.18     ``r25_release.rst`` (SIGNOFF PASS)
 =====  ========  ===========  =========  ========  ====  ========  ===  ==================  ======================================
