@@ -43,8 +43,14 @@ set_memory_limit 16384
 # Infer clock gates below the instantiated unit gates, for sets of 8 bits or more to limit the gated branches of the tree
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
 
-# Read the design
-read_rtl -top nlf {*}$rtl_files
+# Read the design, with the speed grade's defines
+set defines [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : {}}]
+puts "synth: defines \"$defines\""
+set define_options {}
+foreach define $defines {
+    lappend define_options -define $define
+}
+read_rtl -top nlf {*}$define_options {*}$rtl_files
 link_design nlf
 
 # Keep the instantiated clock gates, also those that are always enabled

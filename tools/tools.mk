@@ -4,7 +4,7 @@ NUM_CORES ?= 4
 
 # Synthesis
 SYNTH := gatesyn
-SYNTH_RUN = NUM_CORES=$(NUM_CORES) $(SYNTH) tools/synth.tcl
+SYNTH_RUN = NUM_CORES=$(NUM_CORES) SYNTH_DEFINES="$(SYNTH_DEFINES)" $(SYNTH) tools/synth.tcl
 
 # Place and route, run by the ORFS flow as its OpenROAD
 PNR := /usr/local/bin/laypnr
