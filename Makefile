@@ -2,11 +2,30 @@
 
 include tools/tools.mk
 
-build := $(abspath $(or $(FLOW_BUILD),build/flow))
+# Speed grade: nlf (P = 5, release 1.0) or p8 (P = 8), each with its own build folder and flow settings
+GRADE ?= nlf
+ifeq ($(GRADE),nlf)
+level := nlf
+grade_out := build
+flow_config := flow/config.mk
+floorplan_tcl := flow/floorplan.tcl
+grade_defines :=
+else ifeq ($(GRADE),p8)
+level := nlf_p8
+grade_out := build/p8
+flow_config := flow/config_p8.mk
+floorplan_tcl := flow/floorplan_p8.tcl
+grade_defines := NLF_LANES=8
+else
+$(error GRADE is nlf or p8, not $(GRADE))
+endif
+SYNTH_DEFINES := $(grade_defines)
+
+build := $(abspath $(or $(FLOW_BUILD),$(grade_out)/flow))
 results := $(build)/results/asap7/nlf/base
 rtl_files := rtl/nlf_pkg.sv $(filter-out rtl/nlf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 func_sdc := constraints/nlf_func.sdc
-flow := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+flow := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(flow_config)) \
 	WORK_HOME=$(build) NUM_CORES=$(NUM_CORES) SYNTH_NETLIST_FILES=$(build)/synth/nlf.v $(FLOW_TOOLS)
 picture = LAYOUT_DEF=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl
 
@@ -24,14 +43,14 @@ $(build)/synth/nlf.v: $(rtl_files) tools/synth.tcl $(func_sdc)
 		|| { tail -20 $(build)/synth/synth.log; exit 1; }
 	@grep -E 'FLOW-040|synth:' $(build)/synth/synth.log
 
-$(results)/1_synth.odb: $(build)/synth/nlf.v flow/config.mk
+$(results)/1_synth.odb: $(build)/synth/nlf.v flow/config.mk $(flow_config)
 	mkdir -p $(results)
 	cp $(build)/synth/nlf.v $(results)/1_2_yosys.v
 	cp $(func_sdc) $(results)/1_2_yosys.sdc
 	$(flow) do-1_synth
 
 # Floorplan, scan flops and power grid
-$(results)/2_floorplan.odb: $(results)/1_synth.odb flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
+$(results)/2_floorplan.odb: $(results)/1_synth.odb flow/outline.tcl $(floorplan_tcl) flow/scan_swap.tcl flow/pdn.tcl
 	$(flow) clean_floorplan
 	$(flow) do-floorplan
 
@@ -112,7 +131,7 @@ ir_early:
 # None of them rebuilds its netlist, so that a check never starts the flow.
 .PHONY: scan_shift reset_check equiv
 
-checks := $(abspath build/checks)
+checks := $(abspath $(grade_out)/checks)
 
 scan_shift:
 	SIM_RUN="$(SIM_RUN)" NUM_CORES=$(NUM_CORES) python3 tests/scan_shift/run_scan_shift.py \
@@ -138,7 +157,7 @@ survivors:
 # Both read the final files as they stand and never rebuild them, so that a report never starts the flow.
 .PHONY: vt_mix idle_ratio
 
-power := $(abspath build/power)
+power := $(abspath $(grade_out)/power)
 platform := $(FLOW_HOME)/platforms/asap7
 cell_lefs := $(foreach vt,R L SL,$(platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 macro_lefs := $(foreach name,fakeram_256x64 fakeram_256x128,$(platform)/lef/$(name).lef)
@@ -165,7 +184,7 @@ idle_ratio:
 # and each mode's constraints at each corner are written in a session of their own, with that corner alone loaded.
 .PHONY: views views_abstract views_timing views_sdc views_copies views_power views_readback
 
-views_out := $(abspath build/views)
+views_out := $(abspath $(grade_out)/views)
 view_corners := SS TT FF
 view_modes := func shift
 corner_libs = $(filter-out %_250407.lib.gz,$(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
@@ -280,14 +299,14 @@ SIGNOFF_ARGS ?=
 signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory views_abstract views_timing views_sdc views_copies || status=1; \
-	signoff run signoff/nlf.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(level).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory views_power || status=1; \
 	for check in scan_shift reset_check equiv; do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
 # Tests
 bench:
-	bash tests/run_bench.sh
+	NLF_BENCH_BUILD=$(grade_out)/tb/bench NLF_BENCH_DEFINES="$(grade_defines)" bash tests/run_bench.sh
 
 lanes:
 	bash tests/run_lanes.sh
@@ -303,7 +322,7 @@ clean:
 # Liberty is the typical view at every corner. corner_libs is defined with the views above.
 .PHONY: integration
 INTEGRATION_CORNERS ?= SS TT FF
-integration_out := $(abspath build/integration)
+integration_out := $(abspath $(grade_out)/integration)
 corner_log = $(integration_out)/clock_$(1).log
 corner_run = echo "integration: clock arrival at $(1)"; \
 	CORNER=$(1) CORNER_LIBS="$(call corner_libs,$(1))" CORNER_NETLIST=$(FINAL_NETLIST) CORNER_SPEF="$(FINAL_SPEF)" \

@@ -28,7 +28,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
 
 # Floorplan
+# The outline was fixed at RTL freeze: a core of 634 rows of 4,755 sites.
 export PRE_FLOORPLAN_TCL = $(flow_dir)/outline.tcl
+export OUTLINE_ROWS = 634
+export OUTLINE_SITES = 4755
 export FOOTPRINT_TCL = $(flow_dir)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(flow_dir)/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2

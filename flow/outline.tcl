@@ -35,9 +35,11 @@ set rows [expr {2 * round($height / $row_height / 2)}]
 set sites [expr {round($width_over_height * $rows * $row_height / $site_width)}]
 puts [format "outline: 62%% of the synthesized area gives %d rows of %d sites" $rows $sites]
 
-# Keep the outline that was fixed at RTL freeze
-set rows 634
-set sites 4755
+# Keep the outline that the grade's settings fix, if any
+if {[info exists ::env(OUTLINE_ROWS)]} {
+    set rows $::env(OUTLINE_ROWS)
+    set sites $::env(OUTLINE_SITES)
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 

@@ -1,7 +1,12 @@
 // NLF top level
 
+// Take the lane count from the build, five by default
+`ifndef NLF_LANES
+`define NLF_LANES 5
+`endif
+
 module nlf #(
-  parameter int P = 5
+  parameter int P = `NLF_LANES
 ) (
   input  logic          core_clk,
   input  logic          cfg_clk,

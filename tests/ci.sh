@@ -109,6 +109,7 @@ run_step() {
     model) step model python3 -m pytest -q tests/test_model.py ;;
     vectors) step vectors vectors ;;
     function) step function signoff_run build/signoff/ci-function --only lock,design,bench,coverage,mutants ;;
+    bench_p8) step bench_p8 signoff run signoff/nlf_p8.toml --only design,bench,goals --out build/signoff/ci-p8-bench ;;
     lanes) step lanes env NUM_CORES="$check_cores" bash tests/run_lanes.sh ;;
     place) step place make place NUM_CORES="$flow_cores" ;;
     floorplan) step floorplan env PLACED_DEF=build/flow/nlf_placed.def openroad -no_init -exit flow/check_floorplan.tcl ;;
@@ -127,6 +128,7 @@ function_lane() {
   run_step lanes &
   run_step function
   wait
+  run_step bench_p8
 }
 
 # The placed checks run beside detailed routing, and the final checks beside each other
@@ -158,7 +160,7 @@ if [ $# -gt 0 ]; then
     run_step "$name" || echo failed > "$logs/$name.status"
   done
 else
-  names=(model vectors function lanes place floorplan early final route_drc layout equiv)
+  names=(model vectors function lanes bench_p8 place floorplan early final route_drc layout equiv)
   for name in "${names[@]}"; do rm -f "$logs/$name.status"; done
   function_lane &
   flow_lane &

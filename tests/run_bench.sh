@@ -5,8 +5,8 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=${NLF_BENCH_BUILD:-build/tb/bench}
-top_source=${NLF_TOP_SOURCE:-rtl/nlf.sv}
 budget=${NLF_BENCH_BUDGET:-40}
+read -r -a defines <<< "${NLF_BENCH_DEFINES:-}"
 period_ns=0.709
 
 runs=("$@")
@@ -35,11 +35,16 @@ for file in rtl/*.sv; do
     *) sources+=("$file") ;;
   esac
 done
-sources+=("$top_source")
+sources+=(rtl/nlf.sv)
 for file in models/*.sv; do
   [ -e "$file" ] && sources+=("$file")
 done
 sources+=(tb/nlf_tb_pkg.sv tb/nlf_tb_csr_master.sv tb/nlf_tb_source.sv tb/nlf_tb_sink.sv tb/nlf_tb.sv)
+define_options=()
+for define in "${defines[@]}"; do
+  define_options+=("-D$define")
+done
+stamp="${define_options[*]} ${sources[*]}"
 for file in "${sources[@]}"; do
   if [ ! -f "$file" ]; then
     echo "run_bench: missing source $file"
@@ -52,22 +57,22 @@ mkdir -p "$build/logs"
 binary="$build/obj/nlf_tb"
 stale=1
 if [ -x "$binary" ] && [ -f "$build/sources.txt" ] && \
-   [ "$(cat "$build/sources.txt")" = "${sources[*]}" ] && \
+   [ "$(cat "$build/sources.txt")" = "$stamp" ] && \
    [ -z "$(find "${sources[@]}" -newer "$binary")" ]; then
   stale=0
 fi
 if [ $stale -eq 1 ]; then
-  echo "run_bench: building in $build from ${#sources[@]} files"
+  echo "run_bench: building in $build from ${#sources[@]} files, defines: ${defines[*]:-none}"
   start=$EPOCHREALTIME
   rm -f "$binary"
-  if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal \
+  if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal "${define_options[@]}" \
          --top-module nlf_tb -Mdir "$build/obj" -o nlf_tb "${sources[@]}" \
          > "$build/logs/build.log" 2>&1; then
     grep -E '%Error' "$build/logs/build.log" | head -20
     echo "run_bench: build failed, see $build/logs/build.log"
     exit 1
   fi
-  echo "${sources[*]}" > "$build/sources.txt"
+  echo "$stamp" > "$build/sources.txt"
   echo "run_bench: built in $(awk -v a="$start" -v b="$EPOCHREALTIME" 'BEGIN { printf "%.0f", b - a }') s"
 else
   echo "run_bench: $binary is up to date"

@@ -9,17 +9,8 @@ for lanes in 4 10; do
   build=build/tb/lanes_$lanes
   mkdir -p "$build"
 
-  # Change only the default of P in a copy of the top, since the testbench
-  # never overrides parameters.
-  sed -E "s/^(\s*parameter\s+int\s+P\s*=\s*)[0-9]+/\1$lanes/" rtl/nlf.sv > "$build/nlf.sv"
-  if ! grep -q -E "^\s*parameter\s+int\s+P\s*=\s*$lanes\b" "$build/nlf.sv"; then
-    echo "run_lanes: could not set P = $lanes in a copy of rtl/nlf.sv"
-    status=1
-    continue
-  fi
-
   echo "run_lanes: P = $lanes"
-  NLF_BENCH_BUILD=$build NLF_TOP_SOURCE=$build/nlf.sv NLF_BENCH_BUDGET=1000 \
+  NLF_BENCH_BUILD=$build NLF_BENCH_DEFINES="NLF_LANES=$lanes" NLF_BENCH_BUDGET=1000 \
     tests/run_bench.sh "+test=smoke" | sed 's/^/  /'
   log="$build/logs/test=smoke.log"
 
