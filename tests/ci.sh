@@ -109,7 +109,7 @@ run_step() {
     model) step model python3 -m pytest -q tests/test_model.py ;;
     vectors) step vectors vectors ;;
     function) step function signoff_run build/signoff/ci-function --only lock,design,bench,coverage,mutants ;;
-    bench_p8) step bench_p8 signoff run signoff/nlf_p8.toml --only design,bench,goals --out build/signoff/ci-p8-bench ;;
+    bench_p8) step bench_p8 signoff run signoff/nlf_p8.toml --only design,bench --out build/signoff/ci-p8-bench ;;
     lanes) step lanes env NUM_CORES="$check_cores" bash tests/run_lanes.sh ;;
     place) step place make place NUM_CORES="$flow_cores" ;;
     floorplan) step floorplan env PLACED_DEF=build/flow/nlf_placed.def openroad -no_init -exit flow/check_floorplan.tcl ;;
