@@ -3,7 +3,8 @@
 include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/config.mk
 
 # Floorplan
-# Take the outline that outline.tcl derives by the 62% rule until the first placement fixes one
-undefine OUTLINE_ROWS
-undefine OUTLINE_SITES
+# The outline was fixed at the first placement by the 62% rule: a core of 692 rows of 5,190 sites,
+# 280.26 x 186.84 um, in a die of 282.42 x 189.00 um (53,377 um2).
+export OUTLINE_ROWS = 692
+export OUTLINE_SITES = 5190
 export FOOTPRINT_TCL = $(flow_dir)/floorplan_p8.tcl

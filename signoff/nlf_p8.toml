@@ -3,13 +3,14 @@
 include = ["signoff/nlf_p8.limits.toml"]
 design = "design_p8.json"
 
-# Flow build folder, moved with -D flow=DIR for a trial layout
+# Flow build folder, moved with -D flow=DIR for a trial layout, and the layout read, -D layout=placed for the placement
 [vars]
 flow = "build/p8/flow"
+layout = "final"
 
 [files]
 synth = "$flow/synth/nlf.v"
-def = "$flow/nlf_final.def"
+def = "$flow/nlf_$layout.def"
 gds = "$flow/nlf_final.gds"
 
 # Modes
@@ -80,3 +81,8 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where chain 15 passes from core_clk to cfg_clk flops"
+
+# Outline of the first placement, 1.5:1 at 62% of the synthesized area with scan twins and macros
+[[goal]]
+figure = "die_area_um2"
+max = 53378
