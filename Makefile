@@ -110,7 +110,7 @@ check_floorplan: $(build)/nlf_placed.def
 
 # Small copy of the layout picture for the documents
 picture: $(build)/nlf_placed.def
-	convert $(build)/nlf_placed.png -resize 640x -colors 16 doc/nlf_placed.png
+	convert $(build)/nlf_placed.png -resize 640x -colors 16 doc/$(level)_placed.png
 
 # Bump feed points and early static drop
 # Both read the placed DEF as it stands and never rebuild it, so that a changed RTL does not start a
@@ -118,7 +118,7 @@ picture: $(build)/nlf_placed.def
 .PHONY: sources ir_early
 
 sources:
-	python3 flow/bumps.py $(build)/nlf_placed.def --toml signoff/nlf.sources.toml --vsrc $(build)/nlf_bumps
+	python3 flow/bumps.py $(build)/nlf_placed.def --toml signoff/$(level).sources.toml --vsrc $(build)/nlf_bumps
 
 ir_early:
 	python3 flow/bumps.py $(build)/nlf_placed.def --vsrc $(build)/nlf_bumps
@@ -133,15 +133,20 @@ ir_early:
 
 checks := $(abspath $(grade_out)/checks)
 
+# Stop the checks that read the RTL without the grade's defines, which would check P = 5 in place of P = 8
+rtl_grade_check = @test -z "$(grade_defines)" || { echo "$@: reads the RTL without $(grade_defines), so it runs for GRADE=nlf only"; exit 1; }
+
 scan_shift:
 	SIM_RUN="$(SIM_RUN)" NUM_CORES=$(NUM_CORES) python3 tests/scan_shift/run_scan_shift.py \
 		--netlist $(build)/nlf_final.v --chains $(build)/nlf_scan_chains.txt --build $(checks)/scan_shift
 
 reset_check:
+	$(rtl_grade_check)
 	SIM_RUN="$(SIM_RUN)" NUM_CORES=$(NUM_CORES) python3 tests/reset_check/run_reset_check.py \
 		--netlist $(build)/synth/nlf.v --build $(checks)/reset_check
 
 equiv:
+	$(rtl_grade_check)
 	$(EQUIV_RUN) --final $(build)/nlf_final.v --synth $(build)/synth/nlf.v --hints $(build)/synth/hints \
 		--build $(checks)/equiv $(rtl_files)
 
@@ -150,6 +155,7 @@ equiv:
 SURVIVORS ?= --prove-open 25 95 111 16 --fails-open 0 1 2 3 4 5 6 --simulate 13 --test workload --control
 
 survivors:
+	$(rtl_grade_check)
 	EQUIV_RUN="$(EQUIV_RUN)" SIM_RUN="$(SIM_RUN)" python3 tests/mutants/run_survivors.py \
 		--build $(checks)/mutants --synth $(build)/synth/nlf.v --hints $(build)/synth/hints $(SURVIVORS)
 
@@ -286,7 +292,7 @@ hold_buffers:
 congestion_picture: $(build)/nlf_final.def
 	GRT_ODB=$(results)/5_1_grt.odb SEGMENTS_FILE=$(build)/route_segments.txt $(PNR_RUN) flow/route_segments.tcl \
 		> $(build)/route_segments.log 2>&1 || { tail -20 $(build)/route_segments.log; exit 1; }
-	python3 flow/congestion_picture.py $< $(build)/route_segments.txt doc/nlf_congestion.png \
+	python3 flow/congestion_picture.py $< $(build)/route_segments.txt doc/$(level)_congestion.png \
 		$(addprefix --lef ,$(macro_lefs))
 
 # Whole sign-off of the final layout, then the project's own checks
