@@ -129,6 +129,8 @@ def main():
     parser.add_argument("--keep-scan-flops", action="store_true",
                         help="compare the scan flops as they are, which the checker leaves undecided")
     parser.add_argument("--budget", type=int, default=BUDGET_S, help="wall-clock budget of the proof in seconds")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="macro for the RTL read, repeated, as synthesis got it")
     parser.add_argument("rtl", type=Path, nargs="+")
     args = parser.parse_args()
 
@@ -138,7 +140,7 @@ def main():
     netlist = args.synth
     if args.final.is_file() and args.final.stat().st_mtime >= args.synth.stat().st_mtime:
         netlist = args.final
-    print(f"equiv: comparing {netlist} with the RTL")
+    print(f"equiv: comparing {netlist} with the RTL, defines: {' '.join(args.define) or 'none'}")
     for path in [args.hints, *args.rtl]:
         if not path.exists():
             fail(f"missing {path}")
@@ -161,6 +163,8 @@ def main():
                str(inputs / "findings.txt"), "-o", str(inputs / "ref.v")]
     for library in reference_libraries:
         command += ["--lib", str(library)]
+    for define in args.define:
+        command += ["-D", define]
     command += [str(path.resolve()) for path in args.rtl]
     if run(command, work / "ref.log", 600) != 0 or not (inputs / "ref.v").is_file():
         fail(f"the reference was not written, see {work / 'ref.log'}")
