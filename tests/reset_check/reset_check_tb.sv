@@ -38,6 +38,7 @@ module reset_check_tb;
   int   high_in_reset = 0;
   int   checks_passed = 0;
   int   checks_failed = 0;
+  int   lanes = 0;
 
   nlf dut (
     .core_clk(core_clk),
@@ -201,6 +202,11 @@ module reset_check_tb;
   initial begin
     logic [31:0] read_data;
 
+    // Take the lane count of the build, which the ID register must show
+    if (!$value$plusargs("lanes=%d", lanes) || lanes < 1) begin
+      $fatal(1, "reset_check: no +lanes= given");
+    end
+
     // Start from an unknown state and assert both resets before the first clock edge
     // The RTL takes an unknown reset pin at a clock edge for a released one, so the pins fall before any edge.
     $display("reset_check: both resets asserted from an unknown state");
@@ -228,7 +234,7 @@ module reset_check_tb;
 
     // Read ID, set CTRL.run and read it back
     access(1'b0, 16'h0000, 32'd0, read_data);
-    report("ID value", read_data[31:8] !== 24'h4E4C01, $sformatf("0x%08h", read_data));
+    report("ID value", read_data !== {24'h4E4C01, 8'(lanes)}, $sformatf("0x%08h", read_data));
     access(1'b1, 16'h0001, 32'd1, read_data);
     repeat (20) @(posedge core_clk);
     report("in_ready after CTRL.run", in_ready !== 1'b1, $sformatf("in_ready %b", in_ready));

@@ -25,7 +25,7 @@ def rtl_sources():
     return packages + others + sorted((PROJECT / "models").glob("*.sv"))
 
 
-def simulate(sim_run, build, name, sources, timeout_s):
+def simulate(sim_run, build, name, sources, options, timeout_s):
     """Run the testbench on one design and return its passed and failed counts"""
     run_dir = build / name
     run_dir.mkdir(parents=True, exist_ok=True)
@@ -34,7 +34,7 @@ def simulate(sim_run, build, name, sources, timeout_s):
     if missing:
         print(f"reset_check: {name}: missing {missing[0]}")
         return 0, 1
-    command = shlex.split(sim_run) + ["reset_check_tb"] + [str(path) for path in sources]
+    command = shlex.split(sim_run) + ["reset_check_tb"] + [str(path) for path in sources] + options
     print(f"reset_check: {name}: simulating {len(sources)} files, log {log}")
     start = time.monotonic()
     try:
@@ -68,6 +68,9 @@ def main():
     parser.add_argument("--build", type=Path, required=True)
     parser.add_argument("--netlist", type=Path, help="synthesized netlist, simulated after the RTL")
     parser.add_argument("--rtl", type=Path, nargs="*", help="RTL files in place of rtl/")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="macro for the RTL, repeated, as synthesis got it")
+    parser.add_argument("--lanes", type=int, required=True, help="lane count that the ID register must show")
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
 
@@ -80,9 +83,12 @@ def main():
     build.mkdir(parents=True, exist_ok=True)
     models = sorted((PROJECT / "models").glob("*.sv"))
 
-    # RTL
+    # RTL, with the build's defines
+    print(f"reset_check: P = {args.lanes}, defines: {' '.join(args.define) or 'none'}")
     sources = [path.resolve() for path in args.rtl] + models if args.rtl else rtl_sources()
-    passed, failed = simulate(sim_run, build, "rtl", sources + [TESTBENCH], args.timeout)
+    plusargs = [f"+lanes={args.lanes}"]
+    rtl_options = [f"+define+{define}" for define in args.define] + plusargs
+    passed, failed = simulate(sim_run, build, "rtl", sources + [TESTBENCH], rtl_options, args.timeout)
 
     # Synthesized netlist, with the platform's cell models
     if args.netlist:
@@ -90,7 +96,7 @@ def main():
         cell_models.write_models(cells)
         memories = [path for path in models if path.name.startswith("fakeram_")]
         run_passed, run_failed = simulate(sim_run, build, "netlist", [cells, *memories, args.netlist.resolve(),
-                                                                      TESTBENCH], args.timeout)
+                                                                      TESTBENCH], plusargs, args.timeout)
         passed += run_passed
         failed += run_failed
 
