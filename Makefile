@@ -6,12 +6,16 @@ include tools/tools.mk
 GRADE ?= nlf
 ifeq ($(GRADE),nlf)
 level := nlf
+lanes := 5
+design := design.json
 grade_out := build
 flow_config := flow/config.mk
 floorplan_tcl := flow/floorplan.tcl
 grade_defines :=
 else ifeq ($(GRADE),p8)
 level := nlf_p8
+lanes := 8
+design := design_p8.json
 grade_out := build/p8
 flow_config := flow/config_p8.mk
 floorplan_tcl := flow/floorplan_p8.tcl
@@ -128,34 +132,38 @@ ir_early:
 	@cat $(build)/ir_early.rpt
 
 # Project checks: scan shift of the final netlist, four-state reset, equivalence
-# None of them rebuilds its netlist, so that a check never starts the flow.
+# None of them rebuilds its netlist, so that a check never starts the flow. The RTL checks read the RTL with the
+# grade's defines, as synthesis does.
 .PHONY: scan_shift reset_check equiv
 
 checks := $(abspath $(grade_out)/checks)
 
-# Stop the checks that read the RTL without the grade's defines, which would check P = 5 in place of P = 8
-rtl_grade_check = @test -z "$(grade_defines)" || { echo "$@: reads the RTL without $(grade_defines), so it runs for GRADE=nlf only"; exit 1; }
+# Final files that the checks and reports read, or another layout's
+FINAL_DEF ?= $(build)/nlf_final.def
+FINAL_NETLIST ?= $(build)/nlf_final.v
+FINAL_SPEF ?= $(wildcard $(results)/6_final.spef)
+SCAN_CHAINS ?= $(build)/nlf_scan_chains.txt
 
 scan_shift:
 	SIM_RUN="$(SIM_RUN)" NUM_CORES=$(NUM_CORES) python3 tests/scan_shift/run_scan_shift.py \
-		--netlist $(build)/nlf_final.v --chains $(build)/nlf_scan_chains.txt --build $(checks)/scan_shift
+		--netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --build $(checks)/scan_shift
 
 reset_check:
-	$(rtl_grade_check)
 	SIM_RUN="$(SIM_RUN)" NUM_CORES=$(NUM_CORES) python3 tests/reset_check/run_reset_check.py \
-		--netlist $(build)/synth/nlf.v --build $(checks)/reset_check
+		--netlist $(build)/synth/nlf.v --build $(checks)/reset_check --lanes $(lanes) \
+		$(addprefix --define ,$(grade_defines))
 
 equiv:
-	$(rtl_grade_check)
-	$(EQUIV_RUN) --final $(build)/nlf_final.v --synth $(build)/synth/nlf.v --hints $(build)/synth/hints \
-		--build $(checks)/equiv $(rtl_files)
+	$(EQUIV_RUN) --final $(FINAL_NETLIST) --synth $(build)/synth/nlf.v --hints $(build)/synth/hints \
+		--build $(checks)/equiv $(addprefix --define ,$(grade_defines)) $(rtl_files)
 
 # Surviving mutants: open proofs and four-state runs by default, or SURVIVORS="--prove 13" and the like
 .PHONY: survivors
 SURVIVORS ?= --prove-open 25 95 111 16 --fails-open 0 1 2 3 4 5 6 --simulate 13 --test workload --control
 
+# The survivors' lemmas name P = 5 signals and widths, so the proofs run for GRADE=nlf alone.
 survivors:
-	$(rtl_grade_check)
+	@test "$(GRADE)" = nlf || { echo "survivors: the lemmas are written for P = 5, so they run for GRADE=nlf only"; exit 1; }
 	EQUIV_RUN="$(EQUIV_RUN)" SIM_RUN="$(SIM_RUN)" python3 tests/mutants/run_survivors.py \
 		--build $(checks)/mutants --synth $(build)/synth/nlf.v --hints $(build)/synth/hints $(SURVIVORS)
 
@@ -170,9 +178,6 @@ macro_lefs := $(foreach name,fakeram_256x64 fakeram_256x128,$(platform)/lef/$(na
 typical_libs := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
 	$(wildcard $(platform)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))) \
 	$(foreach name,fakeram_256x64 fakeram_256x128,$(platform)/lib/NLDM/$(name).lib)
-FINAL_DEF ?= $(build)/nlf_final.def
-FINAL_NETLIST ?= $(build)/nlf_final.v
-FINAL_SPEF ?= $(wildcard $(results)/6_final.spef)
 
 vt_mix:
 	mkdir -p $(power)
@@ -183,7 +188,8 @@ idle_ratio:
 	python3 flow/idle_ratio.py --netlist $(FINAL_NETLIST) --spef "$(FINAL_SPEF)" --def $(FINAL_DEF) \
 		--rc $(platform)/setRC.tcl --sdc $(func_sdc) $(addprefix --lib ,$(typical_libs)) \
 		$(addprefix --lef ,$(platform)/lef/asap7_tech_1x_201209.lef $(cell_lefs) $(macro_lefs)) \
-		--cell-models $(platform)/verilog/stdcell --sim "$(GATE_SIM)" --build $(power) $(IDLE_RATIO_FLAGS)
+		--cell-models $(platform)/verilog/stdcell --sim "$(GATE_SIM)" --design $(design) --lanes $(lanes) \
+		--build $(power) $(IDLE_RATIO_FLAGS)
 
 # Hand-off views of the final database
 # Like the reports above, the views read the final files as they stand and never rebuild them. Each timing view

@@ -64,6 +64,8 @@ parser.add_argument("--lib", action="append", required=True)
 parser.add_argument("--lef", action="append", required=True)
 parser.add_argument("--cell-models", required=True, help="folder of the kit's RVT cell models")
 parser.add_argument("--sim", required=True, help="gate-level run command")
+parser.add_argument("--design", required=True, help="design file of the speed grade, for the bench and macros")
+parser.add_argument("--lanes", type=int, required=True, help="lane count that the workload run must report")
 parser.add_argument("--power", default="openroad -no_init -exit -threads 2")
 parser.add_argument("--build", default="build/power")
 parser.add_argument("--seed", type=int, default=1)
@@ -92,9 +94,11 @@ else:
     need(arguments.def_file, "DEF for the wire estimate")
     need(arguments.rc, "layer RC script")
     say("idle_ratio: no SPEF given, wire loads are estimated from placement")
-with open("design.json") as design_file:
+with open(need(arguments.design, "design file")) as design_file:
     design = json.load(design_file)
 bench = design["bench"]
+defines = [f"+define+{name}={value}" for name, value in design.get("defines", {}).items()]
+say(f"idle_ratio: P = {arguments.lanes}, design {arguments.design}, defines: {' '.join(defines) or 'none'}")
 macro_models = [need(f"models/{name}.sv", "macro model") for name in design["macros"]]
 build = arguments.build
 
@@ -109,11 +113,12 @@ with open(cells_path, "w") as cells:
             with open(source) as model:
                 cells.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{suffix}", model.read()))
 
-# List the sources with the bench first, so that the cell models' timescale stays with them
+# List the grade's defines, then the sources with the bench first, so that the cell models' timescale stays
+# with them
 file_list = os.path.join(build, "files.f")
 sources = bench["files"] + macro_models + [arguments.netlist, cells_path]
 with open(file_list, "w") as listing:
-    listing.write("\n".join(os.path.abspath(path) for path in sources) + "\n")
+    listing.write("\n".join(defines + [os.path.abspath(path) for path in sources]) + "\n")
 workload = [word for entry in bench["plusargs"] if "workload" in entry for word in entry.split()]
 if not workload:
     fail("no workload run among the bench's plusargs")
@@ -125,9 +130,12 @@ if arguments.reuse_activity:
     # Take the windows and activity of the last run, when they are newer than the netlist
     try:
         with open(windows_path) as windows_file:
-            spans = {window: tuple(span) for window, span in json.load(windows_file).items()}
-    except (OSError, ValueError) as error:
+            saved = json.load(windows_file)
+        spans = {window: tuple(saved[window]) for window in WINDOWS}
+    except (OSError, ValueError, KeyError, TypeError) as error:
         fail(f"no earlier windows to reuse: {error}")
+    if saved.get("lanes") != arguments.lanes:
+        fail(f"the earlier windows come from a run at P = {saved.get('lanes')}, not {arguments.lanes}")
     for window in WINDOWS:
         saif = os.path.join(build, f"{window}_nets.saif")
         if not os.path.isfile(saif) or os.path.getmtime(saif) < os.path.getmtime(arguments.netlist):
@@ -148,9 +156,11 @@ else:
         match = re.match(r"^FIGURE (\w+) (-?\d+)$", line)
         if match:
             figures[match.group(1)] = int(match.group(2))
-    for name in ("load_start_ns", "load_end_ns", "idle_start_ns", "idle_end_ns"):
+    for name in ("lanes", "load_start_ns", "load_end_ns", "idle_start_ns", "idle_end_ns"):
         if name not in figures:
             fail(f"no FIGURE {name} in {full_log}")
+    if figures["lanes"] != arguments.lanes:
+        fail(f"the netlist has P = {figures['lanes']}, the grade {arguments.lanes}")
     spans = {window: (figures[f"{window}_start_ns"], figures[f"{window}_end_ns"]) for window in WINDOWS}
     for window, (begin, end) in spans.items():
         say(f"idle_ratio: {window} window {begin} to {end} ns, {(end - begin) / arguments.period_ns:.0f} core_clk cycles")
@@ -166,7 +176,7 @@ else:
         runs.append(start(command, os.path.join(build, f"{window}_sim.log")))
     finish(runs, "a window run")
     with open(windows_path, "w") as windows_file:
-        json.dump(spans, windows_file)
+        json.dump(dict(spans, lanes=arguments.lanes), windows_file)
 
 # Spread each net's activity onto the pins of its cells, and check the clock and the window length
 for window, (begin, end) in spans.items():
