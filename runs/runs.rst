@@ -27,4 +27,5 @@ r15    a48681c   sign-off     +19.9      0         +8.7  0         0    256.77 x
 r16    ca1f0b8   release      +19.9      0         +8.7  0         0    256.77 x 171.18     ``r16_release.rst`` (SIGNOFF PASS)
 r19    8346166   bench        -          -         -     -         -    -                   ``r19_schedule_p8.rst`` (P = 8)
 r20    8346166   placement    -62.6      -345      -     -         -    280.26 x 186.84     ``r20_outline_p8.rst`` (P = 8)
+r23    092bd33   checks       -          -         -     -         -    -                   ``r23_checks_p8.rst`` (P = 8)
 =====  ========  ===========  =========  ========  ====  ========  ===  ==================  ======================================
