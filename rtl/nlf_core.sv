@@ -81,12 +81,14 @@ module nlf_core #(
 
   // operand stage
   logic        operand_load;
-  logic [1:0]  operand_layer;
-  logic [1:0]  operand_buf;
-  logic [1:0]  operand_row;
-  logic [1:0]  operand_column;
-  logic [2:0]  operand_channel;
-  logic [3:0]  operand_split;
+  logic [1:0]  select_layer;
+  logic [1:0]  select_buf;
+  logic [1:0]  select_row;
+  logic [1:0]  select_column;
+  logic [2:0]  select_channel;
+  logic [3:0]  select_split;
+  logic [2:0]  layer_pick;
+  logic [7:0]  channel_pick;
   logic        weight_macro;
   logic [8*SLOTS-1:0]  l1_row;
   logic [64*SLOTS-1:0] l2_row;
@@ -209,12 +211,12 @@ module nlf_core #(
     .wt_rd_ce(wt_rd_ce),
     .wt_rd_addr(wt_rd_addr),
     .operand_load(operand_load),
-    .operand_layer(operand_layer),
-    .operand_buf(operand_buf),
-    .operand_row(operand_row),
-    .operand_column(operand_column),
-    .operand_channel(operand_channel),
-    .operand_split(operand_split),
+    .select_layer(select_layer),
+    .select_buf(select_buf),
+    .select_row(select_row),
+    .select_column(select_column),
+    .select_channel(select_channel),
+    .select_split(select_split),
     .weight_macro(weight_macro),
     .product_load(product_load),
     .bias_load(bias_load),
@@ -294,8 +296,8 @@ module nlf_core #(
     .claim(l1_claim),
     .release_valid(l1_release),
     .release_buf(l1_release_buf),
-    .select_buf(operand_buf),
-    .select_row(operand_row),
+    .select_buf(select_buf),
+    .select_row(select_row),
     .row_bytes(l1_row),
     .centre_request(centre_request),
     .centre_copy(centre_copy),
@@ -341,8 +343,8 @@ module nlf_core #(
     .release_valid(l2_release),
     .release_buf(l2_release_buf),
     .low(l2_low),
-    .select_buf(operand_buf[0]),
-    .select_row(operand_row),
+    .select_buf(select_buf[0]),
+    .select_row(select_row),
     .row_words(l2_row),
     .store_enable(l2_store_enable)
   );
@@ -378,20 +380,35 @@ module nlf_core #(
     .release_valid(l3_release),
     .release_buf(l3_release_buf),
     .low(l3_low),
-    .select_buf(operand_buf[0]),
-    .select_row(operand_row),
+    .select_buf(select_buf[0]),
+    .select_row(select_row),
     .row_words(l3_row),
     .store_enable(l3_store_enable)
   );
 
+  // layer and channel of the next operand load, decoded a cycle ahead
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++) begin
+      layer_pick[i] <= select_layer == 2'(i + 1);
+    end
+    for (int c = 0; c < 8; c++) begin
+      channel_pick[c] <= select_channel == 3'(c);
+    end
+  end
+
   // operand row of the step's layer
+  // A copy group leaves layer_pick zero, and the lanes then load a zero row that no MAC step uses.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      case (operand_layer)
-        2'd1: operand_row_words[64 * s +: 64] = {56'd0, l1_row[8 * s +: 8]};
-        2'd2: operand_row_words[64 * s +: 64] = {56'd0, l2_row[64 * s + 8 * 32'(operand_channel) +: 8]};
-        default: operand_row_words[64 * s +: 64] = l3_row[64 * s +: 64];
-      endcase
+      operand_row_words[64 * s +: 64] = l3_row[64 * s +: 64] & {64{layer_pick[2]}};
+      if (layer_pick[0]) begin
+        operand_row_words[64 * s +: 8] = l1_row[8 * s +: 8];
+      end
+      for (int c = 0; c < 8; c++) begin
+        if (layer_pick[1] && channel_pick[c]) begin
+          operand_row_words[64 * s +: 8] = l2_row[64 * s + 8 * c +: 8];
+        end
+      end
     end
   end
 
@@ -427,15 +444,25 @@ module nlf_core #(
 
   for (genvar l = 0; l < P; l++) begin : g_lane
     logic [2:0] slot_select;
+    logic [4:0] slot_pick;
+    logic       wide;
 
-    assign slot_select = 3'(operand_column) + ((4'(l) >= operand_split) ? 3'd2 : 3'd0);
+    // decode the lane's window slot a cycle ahead, one register set a lane
+    assign slot_select = 3'(select_column) + ((4'(l) >= select_split) ? 3'd2 : 3'd0);
+
+    always_ff @(posedge clk) begin
+      for (int s = 0; s < 5; s++) begin
+        slot_pick[s] <= slot_select == 3'(s);
+      end
+      wide <= select_layer == 2'd3;
+    end
 
     nlf_mac_lane u_mac_lane (
       .clk(mac_clk),
       .operand_load(operand_load),
       .slots(operand_row_words[64 * l +: 320]),
-      .slot_select(slot_select),
-      .wide(operand_layer == 2'd3),
+      .slot_pick(slot_pick),
+      .wide(wide),
       .weight_word(weight_word),
       .product_load(product_load),
       .product_first(product_first),

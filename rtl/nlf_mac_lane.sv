@@ -6,7 +6,7 @@ module nlf_mac_lane (
   // operand and weight stage
   input  logic          operand_load,
   input  logic [319:0]  slots,
-  input  logic [2:0]    slot_select,
+  input  logic [4:0]    slot_pick,
   input  logic          wide,
   input  logic [63:0]   weight_word,
 
@@ -28,9 +28,9 @@ module nlf_mac_lane (
 
   // select the lane's window slot
   always_comb begin
-    slot_word = slots[63:0];
-    for (int s = 1; s < 5; s++) begin
-      if (slot_select == 3'(s)) begin
+    slot_word = '0;
+    for (int s = 0; s < 5; s++) begin
+      if (slot_pick[s]) begin
         slot_word = slots[64 * s +: 64];
       end
     end

@@ -91,6 +91,7 @@ module nlf_ring_window #(
   logic [63:0] ram_rdata;
 
   logic [63:0] store [2][3][SLOTS];
+  logic        row_pick [2][3];
 
   // lanes of the group at the position
   assign row_left = 7'(OUT_WIDTH) - x;
@@ -288,12 +289,20 @@ module nlf_ring_window #(
     end
   end
 
-  // operand row
+  // operand row, decoded a cycle ahead
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      for (int r = 0; r < 3; r++) begin
+        row_pick[b][r] <= (select_buf == 1'(b)) && (select_row == 2'(r));
+      end
+    end
+  end
+
   always_comb begin
     row_words = '0;
     for (int b = 0; b < 2; b++) begin
       for (int r = 0; r < 3; r++) begin
-        if ((select_buf == 1'(b)) && (select_row == 2'(r))) begin
+        if (row_pick[b][r]) begin
           for (int s = 0; s < SLOTS; s++) begin
             row_words[64 * s +: 64] = store[b][r][s];
           end

@@ -56,14 +56,14 @@ module nlf_sequencer #(
   output logic [1:0]  wt_rd_ce,
   output logic [7:0]  wt_rd_addr,
 
-  // operand and weight stage
+  // operand and weight stage, with the operand selects a cycle ahead
   output logic        operand_load,
-  output logic [1:0]  operand_layer,
-  output logic [1:0]  operand_buf,
-  output logic [1:0]  operand_row,
-  output logic [1:0]  operand_column,
-  output logic [2:0]  operand_channel,
-  output logic [3:0]  operand_split,
+  output logic [1:0]  select_layer,
+  output logic [1:0]  select_buf,
+  output logic [1:0]  select_row,
+  output logic [1:0]  select_column,
+  output logic [2:0]  select_channel,
+  output logic [3:0]  select_split,
   output logic        weight_macro,
 
   // MAC stages
@@ -182,10 +182,10 @@ module nlf_sequencer #(
   logic [3:0]  stage_count [1:5];
   logic        stage_last [1:5];
   logic        stage_first [1:3];
-  logic [3:0]  stage_tap [1:2];
-  logic [2:0]  stage_channel [1:2];
+  logic [3:0]  stage_tap [1:1];
+  logic [2:0]  stage_channel [1:1];
   logic [1:0]  stage_buf [1:2];
-  logic [3:0]  stage_split [1:2];
+  logic [3:0]  stage_split [1:1];
   logic        load;
   logic        spacing_ok;
 
@@ -520,11 +520,11 @@ module nlf_sequencer #(
       for (int i = 1; i <= 3; i++) begin
         stage_first[i] <= 1'b0;
       end
+      stage_tap[1] <= 4'd0;
+      stage_channel[1] <= 3'd0;
+      stage_split[1] <= 4'd0;
       for (int i = 1; i <= 2; i++) begin
-        stage_tap[i] <= 4'd0;
-        stage_channel[i] <= 3'd0;
         stage_buf[i] <= 2'd0;
-        stage_split[i] <= 4'd0;
       end
     end else begin
       stage_mac[1] <= step_valid & (step_layer != COPY);
@@ -547,21 +547,22 @@ module nlf_sequencer #(
       for (int i = 2; i <= 3; i++) begin
         stage_first[i] <= stage_first[i - 1];
       end
-      stage_tap[2] <= stage_tap[1];
-      stage_channel[2] <= stage_channel[1];
       stage_buf[2] <= stage_buf[1];
-      stage_split[2] <= stage_split[1];
     end
   end
 
+  // S1: operand selects, which the windows and lanes register for S2
+  // Every select register near the lanes loads from these in every cycle, so that
+  // the tap decode and its fan-out sit a cycle ahead of the operand registers.
+  assign select_layer = stage_layer[1];
+  assign select_buf = stage_buf[1];
+  assign select_row = (stage_tap[1] >= 4'd6) ? 2'd2 : ((stage_tap[1] >= 4'd3) ? 2'd1 : 2'd0);
+  assign select_column = 2'(stage_tap[1] - 4'(3 * select_row));
+  assign select_channel = stage_channel[1];
+  assign select_split = stage_split[1];
+
   // S2: window operands and weight word into the lanes, windows freed after the last step
   assign operand_load = stage_mac[2];
-  assign operand_layer = stage_layer[2];
-  assign operand_buf = stage_buf[2];
-  assign operand_row = (stage_tap[2] >= 4'd6) ? 2'd2 : ((stage_tap[2] >= 4'd3) ? 2'd1 : 2'd0);
-  assign operand_column = 2'(stage_tap[2] - 4'(3 * operand_row));
-  assign operand_channel = stage_channel[2];
-  assign operand_split = stage_split[2];
   assign weight_macro = stage_set[2][1];
 
   assign l1_release = stage_mac[2] & stage_last[2] & (stage_layer[2] == 2'd1);

@@ -108,6 +108,7 @@ module nlf_tile_window #(
   logic [9:0]  chunk [24];
   logic [7:0]  slot_value [SLOTS];
   logic [7:0]  store [3][3][SLOTS];
+  logic        row_pick [3][3];
 
   // centre position, x + 3 = 12 k + o
   logic        centre_block;
@@ -400,11 +401,20 @@ module nlf_tile_window #(
     end
   end
 
+  // decode the row of the next operand load a cycle ahead
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 3; b++) begin
+      for (int r = 0; r < 3; r++) begin
+        row_pick[b][r] <= (select_buf == 2'(b)) && (select_row == 2'(r));
+      end
+    end
+  end
+
   always_comb begin
     row_bytes = '0;
     for (int b = 0; b < 3; b++) begin
       for (int r = 0; r < 3; r++) begin
-        if ((select_buf == 2'(b)) && (select_row == 2'(r))) begin
+        if (row_pick[b][r]) begin
           for (int s = 0; s < SLOTS; s++) begin
             row_bytes[8 * s +: 8] = store[b][r][s];
           end
