@@ -127,11 +127,6 @@ module nlf_core #(
   logic [3:0]  queue_count;
   logic [20:0] scale_next;
   logic [20:0] scale_q;
-  logic [4:0]  shift2_q;
-  logic [41:0] round_q;
-  logic [4:0]  shift3_q;
-  logic [4:0]  shift4_q;
-  logic [4:0]  shift5_q;
   logic [64*P-1:0] packed_words;
 
   // write queue
@@ -473,7 +468,7 @@ module nlf_core #(
     );
   end
 
-  // requantization parameters of the entry, picked a stage ahead, M to each lane and S along the stages
+  // requantization parameters of the entry, picked a stage ahead, M and S to each lane
   nlf_clock_gate u_requant_gate (
     .clk(clk),
     .rst(rst),
@@ -494,19 +489,6 @@ module nlf_core #(
     if (sum_load) begin
       scale_q <= scale_next;
     end
-    if (add_load) begin
-      shift2_q <= scale_q[20:16];
-    end
-    if (partial_load) begin
-      round_q <= (shift2_q == 5'd0) ? 42'd0 : (42'd1 << (shift2_q - 5'd1));
-      shift3_q <= shift2_q;
-    end
-    if (compress_load) begin
-      shift4_q <= shift3_q;
-    end
-    if (final_load) begin
-      shift5_q <= shift4_q;
-    end
   end
 
   // requantization and residual lanes
@@ -518,13 +500,11 @@ module nlf_core #(
       .sum_all(sum_all),
       .sum_channel(sum_channel),
       .add_load(add_load),
-      .multiplier(scale_q[15:0]),
+      .scale(scale_q),
       .product_load(partial_load),
       .compress_load(compress_load),
-      .round_row(round_q),
       .final_load(final_load),
       .shift_load(shift_load),
-      .shift(shift5_q),
       .wide_range(wide_range),
       .pack_load(pack_load),
       .pack_channel(pack_channel),

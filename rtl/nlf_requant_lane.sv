@@ -9,15 +9,13 @@ module nlf_requant_lane (
   input  logic          sum_all,
   input  logic [2:0]    sum_channel,
   input  logic          add_load,
-  input  logic [15:0]   multiplier,
+  input  logic [20:0]   scale,
 
   // requantization
   input  logic          product_load,
   input  logic          compress_load,
-  input  logic [41:0]   round_row,
   input  logic          final_load,
   input  logic          shift_load,
-  input  logic [4:0]    shift,
   input  logic          wide_range,
 
   // line-buffer word
@@ -46,6 +44,11 @@ module nlf_requant_lane (
   logic [23:0] add_carry;
   logic [23:0] acc_q;
   logic [15:0] multiplier_q;
+  logic [4:0]  shift2_q;
+  logic [4:0]  shift3_q;
+  logic [4:0]  shift4_q;
+  logic [4:0]  shift5_q;
+  logic [41:0] round_row;
 
   logic [41:0] acc_wide;
   logic [41:0] rows [16];
@@ -119,7 +122,7 @@ module nlf_requant_lane (
     end
   end
 
-  // accumulator value, modulo 2^24, and the lane's own copy of M
+  // accumulator value, modulo 2^24, and the lane's own copy of M and S
   // The last 3:2 row of the reduction sits here, ahead of the adder, to balance the two stages.
   always_comb begin
     {add_carry, add_sum} = compress24(sum_q, carry_q, third_q);
@@ -128,7 +131,8 @@ module nlf_requant_lane (
   always_ff @(posedge clk) begin
     if (add_load) begin
       acc_q <= add_sum + add_carry;
-      multiplier_q <= multiplier;
+      multiplier_q <= scale[15:0];
+      shift2_q <= scale[20:16];
     end
   end
 
@@ -163,10 +167,13 @@ module nlf_requant_lane (
       for (int i = 0; i < 4; i++) begin
         partial_q[i] <= level4[i];
       end
+      shift3_q <= shift2_q;
     end
   end
 
-  // compress to 2 rows with the rounding row
+  // compress to 2 rows with the rounding row, half an LSB of the shift
+  assign round_row = (shift3_q == 5'd0) ? 42'd0 : (42'd1 << (shift3_q - 5'd1));
+
   always_comb begin
     {level5[1], level5[0]} = compress42(partial_q[0], partial_q[1], partial_q[2]);
     level5[2] = partial_q[3];
@@ -180,6 +187,7 @@ module nlf_requant_lane (
     if (compress_load) begin
       final_sum_q <= final_sum;
       final_carry_q <= final_carry;
+      shift4_q <= shift3_q;
     end
   end
 
@@ -187,11 +195,12 @@ module nlf_requant_lane (
   always_ff @(posedge clk) begin
     if (final_load) begin
       scaled_q <= final_sum_q + final_carry_q;
+      shift5_q <= shift4_q;
     end
   end
 
   // arithmetic shift and saturation, with ReLU for layers 1 and 2
-  assign shifted = 42'($signed(scaled_q) >>> shift);
+  assign shifted = 42'($signed(scaled_q) >>> shift5_q);
 
   always_comb begin
     if (wide_range) begin
