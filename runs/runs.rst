@@ -25,4 +25,5 @@ r05b   fd54a21   function     -          -         -     -         -    -       
 r14    48359d6   reports      -          -         -     -         -    256.77 x 171.18     ``r14_integration.rst`` (r12 layout)
 r15    a48681c   sign-off     +19.9      0         +8.7  0         0    256.77 x 171.18     ``r15_signoff.rst`` (SIGNOFF PASS)
 r16    ca1f0b8   release      +19.9      0         +8.7  0         0    256.77 x 171.18     ``r16_release.rst`` (SIGNOFF PASS)
+r21    1dca452   synthesis    -          -         -     -         -    -                   ``r21_rtl_timing_p8.rst`` (P = 8 estimate)
 =====  ========  ===========  =========  ========  ====  ========  ===  ==================  ======================================
