@@ -117,19 +117,17 @@ foreach {left right} $macros(halo) {
 }
 set halo_east $x
 
-# Place the weights above the centre of the lanes, and the rings west of them
+# Place the line-buffer rings next to the halo store, above the window former that reads them
+# Next to the weights the rings drew the sequencer and the second ring window east, away from the tile
+# window, and its control paths to the sequencer were 130 ps worse at placement.
+set x [place_fixed [lindex $macros(rings) 0] $halo_east $north_y MY $small_channel]
+set rings_east [place_fixed [lindex $macros(rings) 1] $x $north_y R0 0.54]
+
+# Place the weights above the centre of the lanes
 # The lanes fill the core between the tile buffers and the packer, so their centre sets the weight pair.
-# The rings feed the lanes' operands and take their results, so they stand next to the weights
-# rather than next to the halo store, and the window former gathers between them and the band.
 set pair_width [expr {2 * $small_width + $small_channel + 0.54}]
 set lane_centre [expr {($tile_east + $core_x1 - $packer_band) / 2}]
-set weights_x [site_x [expr {$lane_centre - $pair_width / 2 - $core_x0}]]
-set rings_x [site_x [expr {$weights_x - 4.32 - $pair_width - $core_x0}]]
-if {$rings_x < $halo_east + 4.32} {
-    error [format "floorplan_p8: the rings at %.2f um overlap the halo store, which ends at %.2f um" $rings_x $halo_east]
-}
-set x [place_fixed [lindex $macros(rings) 0] $rings_x $north_y MY $small_channel]
-place_fixed [lindex $macros(rings) 1] $x $north_y R0 0.54
+set weights_x [site_x [expr {max($lane_centre - $pair_width / 2, $rings_east + 4.32) - $core_x0}]]
 set x [place_fixed [lindex $macros(weights) 0] $weights_x $north_y MY $small_channel]
 set weights_east [place_fixed [lindex $macros(weights) 1] $x $north_y R0 0.54]
 
