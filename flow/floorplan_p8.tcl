@@ -92,14 +92,18 @@ set packer_band 21.6
 # pixels, and the store's row output to the lanes' operand registers. Traced through the synthesized
 # netlists these cones have 4,306 nets at P = 5 (2,729 and 1,577) and 5,521 at P = 8 (3,291 and 2,230),
 # 1.282 times as many. At P = 5 the 25.92 um band filled 94% of its tracks at global route with a 30%
-# reserve, so P = 8 needs 25.92 x 1.282 x 94 / 95 = 32.9 um for 95%. The band is rounded up to the
-# 2.16 um step at which row edges and M4 tracks meet.
+# reserve, so P = 8 needs 25.92 x 1.282 x 94 / 95 = 32.9 um for 95%, rounded up to the 2.16 um step at
+# which row edges and M4 tracks meet. Wider bands (38.88 and 43.2 um) gained nothing at global route.
 set tile_band 34.56
 
-# Place the tile buffers along the south edge around the band
+# Place the tile buffers in a row near the south edge, around the band
 # Buffer 0 faces east and buffer 1 west, so macros 1 and 2 open onto the band and macros 0 and 3 onto
-# their own channels.
-set tile_y [pin_aligned_y fakeram_256x128 $core_y0]
+# their own channels. The read pins take the lowest 37 um of each macro edge, and at P = 8 the band's
+# south end ran out of horizontal tracks, where M6 alone crosses the macros: 105% at global route with the
+# row on the south edge, whatever the band width. The row therefore stands 17.28 um above the edge, so
+# that the read bits and the window rows can also pass under the macros on M2 and M4 (101% at 8.64 um).
+set tile_lift 17.28
+set tile_y [pin_aligned_y fakeram_256x128 [expr {$core_y0 + $tile_lift}]]
 set x [site_x $west_clearance]
 set x [place_fixed [lindex $macros(tile) 0] $x $tile_y MY $tile_channel]
 set band_x0 [expr {$x + $tile_width}]
