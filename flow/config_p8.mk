@@ -7,3 +7,6 @@ include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/config.mk
 undefine OUTLINE_ROWS
 undefine OUTLINE_SITES
 export FOOTPRINT_TCL = $(flow_dir)/floorplan_p8.tcl
+
+# Power grid
+export PDN_TCL = $(flow_dir)/pdn_p8.tcl
