@@ -9,13 +9,19 @@ level := nlf
 grade_out := build
 flow_config := flow/config.mk
 floorplan_tcl := flow/floorplan.tcl
+pdn_tcl := flow/pdn.tcl
 grade_defines :=
+tile_band := 56.14 2.16 82.06 86.16
+sources_command := make sources
 else ifeq ($(GRADE),p8)
 level := nlf_p8
 grade_out := build/p8
 flow_config := flow/config_p8.mk
 floorplan_tcl := flow/floorplan_p8.tcl
+pdn_tcl := flow/pdn.tcl flow/pdn_p8.tcl
 grade_defines := NLF_LANES=8
+tile_band := 56.14 1.08 90.70 103.44
+sources_command := make sources GRADE=p8
 else
 $(error GRADE is nlf or p8, not $(GRADE))
 endif
@@ -50,7 +56,7 @@ $(results)/1_synth.odb: $(build)/synth/nlf.v flow/config.mk $(flow_config)
 	$(flow) do-1_synth
 
 # Floorplan, scan flops and power grid
-$(results)/2_floorplan.odb: $(results)/1_synth.odb flow/outline.tcl $(floorplan_tcl) flow/scan_swap.tcl flow/pdn.tcl
+$(results)/2_floorplan.odb: $(results)/1_synth.odb flow/outline.tcl $(floorplan_tcl) flow/scan_swap.tcl $(pdn_tcl)
 	$(flow) clean_floorplan
 	$(flow) do-floorplan
 
@@ -108,9 +114,14 @@ $(build)/nlf_final.%: $(results)/6_final.gds
 check_floorplan: $(build)/nlf_placed.def
 	PLACED_DEF=$< openroad -no_init -exit flow/check_floorplan.tcl
 
+# Where the registers of each unit stand on the placed DEF, which it reads as it stands
+.PHONY: units
+units:
+	python3 flow/unit_places.py $(build)/nlf_placed.def
+
 # Small copy of the layout picture for the documents
 picture: $(build)/nlf_placed.def
-	convert $(build)/nlf_placed.png -resize 640x -colors 16 doc/nlf_placed.png
+	convert $(build)/nlf_placed.png -resize 640x -colors 16 doc/$(level)_placed.png
 
 # Bump feed points and early static drop
 # Both read the placed DEF as it stands and never rebuild it, so that a changed RTL does not start a
@@ -118,7 +129,8 @@ picture: $(build)/nlf_placed.def
 .PHONY: sources ir_early
 
 sources:
-	python3 flow/bumps.py $(build)/nlf_placed.def --toml signoff/nlf.sources.toml --vsrc $(build)/nlf_bumps
+	python3 flow/bumps.py $(build)/nlf_placed.def --toml signoff/$(level).sources.toml --vsrc $(build)/nlf_bumps \
+		--command "$(sources_command)"
 
 ir_early:
 	python3 flow/bumps.py $(build)/nlf_placed.def --vsrc $(build)/nlf_bumps
@@ -282,12 +294,35 @@ hold_buffers:
 		|| { tail -20 $(build)/logs/asap7/nlf/base/6_hold_buffers.log; exit 1; }
 	@cat $(clock_out)/hold_buffers.rpt
 
-# Picture of the global route's horizontal demand over the tracks, on the final layout
-congestion_picture: $(build)/nlf_final.def
+# Picture of the global route's demand over the tracks
+# It reads the global route and the placed DEF alone, so that the speed grade can be judged before any
+# detailed route. The macros are fixed from the floorplan on, so the placed DEF draws them as the final one.
+congestion_picture: $(build)/nlf_placed.def
+	@test -f $(results)/5_1_grt.odb || { echo "congestion_picture: no global route $(results)/5_1_grt.odb"; exit 1; }
 	GRT_ODB=$(results)/5_1_grt.odb SEGMENTS_FILE=$(build)/route_segments.txt $(PNR_RUN) flow/route_segments.tcl \
 		> $(build)/route_segments.log 2>&1 || { tail -20 $(build)/route_segments.log; exit 1; }
-	python3 flow/congestion_picture.py $< $(build)/route_segments.txt doc/nlf_congestion.png \
-		$(addprefix --lef ,$(macro_lefs))
+	python3 flow/congestion_picture.py $< $(build)/route_segments.txt doc/$(level)_congestion.png \
+		$(addprefix --lef ,$(macro_lefs)) --window $(tile_band)
+
+# Global route, and global route again with a wider reserve on the vertical layers
+# The second route keeps VERTICAL_RESERVE of the M3, M5 and M7 tracks free and reports the tile band's worst
+# bin against what is left, so that the band's margin is judged before any detailed route.
+.PHONY: groute groute_reserve
+VERTICAL_RESERVE ?= 0.30
+reserve_out := $(build)/reserve
+
+groute: $(results)/5_1_grt.odb
+
+groute_reserve: $(build)/nlf_placed.def
+	@test -f $(results)/5_1_grt.odb || { echo "groute_reserve: no global route $(results)/5_1_grt.odb"; exit 1; }
+	mkdir -p $(reserve_out)
+	rm -f $(reserve_out)/congestion.rpt
+	GRT_ODB=$(results)/5_1_grt.odb VERTICAL_RESERVE=$(VERTICAL_RESERVE) CONGESTION_REPORT=$(reserve_out)/congestion.rpt \
+		SEGMENTS_FILE=$(reserve_out)/route_segments.txt $(PNR_RUN) flow/groute_reserve.tcl > $(reserve_out)/groute.log 2>&1 \
+		|| { tail -20 $(reserve_out)/groute.log; exit 1; }
+	@echo "groute_reserve: $$(cat $(reserve_out)/congestion.rpt 2>/dev/null | grep -c 'violation type') gcell edges over capacity"
+	python3 flow/congestion_picture.py $< $(reserve_out)/route_segments.txt $(reserve_out)/congestion.png \
+		$(addprefix --lef ,$(macro_lefs)) --vertical-adjustment $(VERTICAL_RESERVE) --window $(tile_band)
 
 # Whole sign-off of the final layout, then the project's own checks
 # Every check runs, so that one report shows all that is open.

@@ -100,7 +100,7 @@ def read_segments(path, scale):
     return demand
 
 
-def capacity(direction, column, row, macros):
+def capacity(direction, column, row, macros, adjustment):
     # Count the tracks of one direction that a bin keeps after the router's layer adjustment
     x = (column + 0.5) * BIN
     y = (row + 0.5) * BIN
@@ -109,7 +109,7 @@ def capacity(direction, column, row, macros):
     for layer, pitch in PITCHES[direction].items():
         if over_macro and layer in MACRO_LAYERS:
             continue
-        tracks += BIN / pitch * (1 - ADJUSTMENT)
+        tracks += BIN / pitch * (1 - adjustment[direction])
     return tracks * BIN
 
 
@@ -126,7 +126,12 @@ def main():
     parser.add_argument("segments")
     parser.add_argument("png")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--vertical-adjustment", type=float, default=ADJUSTMENT,
+                        help="reserve of the vertical layers, as the router was given it")
+    parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="also report the worst bin inside this area, in um")
     arguments = parser.parse_args()
+    adjustment = {"horizontal": ADJUSTMENT, "vertical": arguments.vertical_adjustment}
 
     # Read the layout and the global route
     die, macros = read_macros(arguments.def_path, arguments.lef)
@@ -136,11 +141,21 @@ def main():
     for direction, lengths in demand.items():
         if not lengths:
             fail(f"no {direction} segment in {arguments.segments}")
-        direction_ratios = {key: length / capacity(direction, *key, macros) for key, length in lengths.items()}
+        direction_ratios = {key: length / capacity(direction, *key, macros, adjustment)
+                            for key, length in lengths.items()}
         worst = max(direction_ratios, key=direction_ratios.get)
         over = sum(1 for ratio in direction_ratios.values() if ratio >= 1.0)
         print(f"congestion_picture: {direction} worst bin at {worst[0] * BIN:.1f} {worst[1] * BIN:.1f} um, "
               f"{100 * direction_ratios[worst]:.0f}% of its tracks; {over} bins at 100% or more")
+        if arguments.window:
+            x0, y0, x1, y1 = arguments.window
+            inside = {key: ratio for key, ratio in direction_ratios.items()
+                      if x0 <= key[0] * BIN and (key[0] + 1) * BIN <= x1 and y0 <= key[1] * BIN and (key[1] + 1) * BIN <= y1}
+            if not inside:
+                fail(f"no {direction} bin with wire lies inside the window {x0} {y0} {x1} {y1}")
+            worst = max(inside, key=inside.get)
+            print(f"congestion_picture: {direction} worst bin in the window at {worst[0] * BIN:.1f} "
+                  f"{worst[1] * BIN:.1f} um, {100 * inside[worst]:.0f}% of its tracks, {len(inside)} bins")
         for key, ratio in direction_ratios.items():
             ratios[key] = max(ratio, ratios.get(key, 0.0))
     print(f"congestion_picture: {len(macros)} macros, {len(ratios)} bins of {BIN} um with wire")

@@ -1,6 +1,6 @@
 # NLF speed grade P = 8 sign-off configuration, following the implementation
 
-include = ["signoff/nlf_p8.limits.toml"]
+include = ["signoff/nlf_p8.limits.toml", "signoff/nlf_p8.sources.toml"]
 design = "design_p8.json"
 
 # Flow build folder, moved with -D flow=DIR for a trial layout
