@@ -8,3 +8,6 @@ include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/config.mk
 export OUTLINE_ROWS = 692
 export OUTLINE_SITES = 5190
 export FOOTPRINT_TCL = $(flow_dir)/floorplan_p8.tcl
+
+# Power grid
+export PDN_TCL = $(flow_dir)/pdn_p8.tcl
