@@ -26,4 +26,5 @@ r14    48359d6   reports      -          -         -     -         -    256.77 x
 r15    a48681c   sign-off     +19.9      0         +8.7  0         0    256.77 x 171.18     ``r15_signoff.rst`` (SIGNOFF PASS)
 r16    ca1f0b8   release      +19.9      0         +8.7  0         0    256.77 x 171.18     ``r16_release.rst`` (SIGNOFF PASS)
 r19    8346166   bench        -          -         -     -         -    -                   ``r19_schedule_p8.rst`` (P = 8)
+r22    e15498e   placement    -53.9      -290      -     0         -    280.26 x 186.84     ``r22_floorplan_p8.rst`` (P = 8, placed)
 =====  ========  ===========  =========  ========  ====  ========  ===  ==================  ======================================
