@@ -145,15 +145,20 @@ ir_early:
 
 checks := $(abspath $(grade_out)/checks)
 
+# Stop the checks that read the RTL without the grade's defines, which would check P = 5 in place of P = 8
+rtl_grade_check = @test -z "$(grade_defines)" || { echo "$@: reads the RTL without $(grade_defines), so it runs for GRADE=nlf only"; exit 1; }
+
 scan_shift:
 	SIM_RUN="$(SIM_RUN)" NUM_CORES=$(NUM_CORES) python3 tests/scan_shift/run_scan_shift.py \
 		--netlist $(build)/nlf_final.v --chains $(build)/nlf_scan_chains.txt --build $(checks)/scan_shift
 
 reset_check:
+	$(rtl_grade_check)
 	SIM_RUN="$(SIM_RUN)" NUM_CORES=$(NUM_CORES) python3 tests/reset_check/run_reset_check.py \
 		--netlist $(build)/synth/nlf.v --build $(checks)/reset_check
 
 equiv:
+	$(rtl_grade_check)
 	$(EQUIV_RUN) --final $(build)/nlf_final.v --synth $(build)/synth/nlf.v --hints $(build)/synth/hints \
 		--build $(checks)/equiv $(rtl_files)
 
@@ -162,6 +167,7 @@ equiv:
 SURVIVORS ?= --prove-open 25 95 111 16 --fails-open 0 1 2 3 4 5 6 --simulate 13 --test workload --control
 
 survivors:
+	$(rtl_grade_check)
 	EQUIV_RUN="$(EQUIV_RUN)" SIM_RUN="$(SIM_RUN)" python3 tests/mutants/run_survivors.py \
 		--build $(checks)/mutants --synth $(build)/synth/nlf.v --hints $(build)/synth/hints $(SURVIVORS)
 
