@@ -71,7 +71,7 @@ through the clock tree to global route:
 ==================================  =========  ==========  ================
 Trial                               Overflow   Tightest    Placed WNS, SS
 ==================================  =========  ==========  ================
-P = 5 floorplan (run r20)          -          -           -62.6 ps
+P = 5 floorplan (run r20)           -          -           -62.6 ps
 34.56 um, rings beside the weights  -          -           -227.3 ps
 34.56 um, on the edge               1 edge     105%        -94.3 ps
 38.88 um, on the edge               1 edge     102%        -
