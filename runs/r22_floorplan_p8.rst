@@ -101,7 +101,9 @@ of ``nlf``, is unchanged.
 Results
 -------
 
-Synthesis took 18 s, the floorplan 13 s, placement with its report 70 s,
+``make check_floorplan GRADE=p8`` passed all its checks on the placed DEF
+(utilization 63.7%, every macro's pin edge facing its channel, 16 scan
+chains). Synthesis took 18 s, the floorplan 13 s, placement with its report 70 s,
 the clock tree 117 s, global route 45 s (``make groute`` 165 s in all), the
 route with the wider reserve 4 s and the early drop 7 min 11 s.
 
@@ -210,7 +212,8 @@ registers stand at x = 101 to 151 um near the south edge, not at the east
 edge, and its output registers are pulled towards the east pins, which
 gives the worst placed path. A trial that fenced the packer's registers into
 a 10.8 um strip at the east edge read -72.0 ps and -9,494 ps of TNS at
-placement, so it was not kept. No guide was tried for the lanes.
+placement, and global route ended with 6 edges over and its tightest area at
+96%, so it was not kept. No guide was tried for the lanes.
 
 Not run: detailed routing, the clock tree's own report, hold, and any
 sign-off group of ``signoff/nlf_p8.toml``. The drop is the early estimate
