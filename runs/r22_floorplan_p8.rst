@@ -34,7 +34,8 @@ The floorplan follows the data flow from west to east:
 * The line-buffer rings follow the halo store on the north edge, above the
   window former.
 * The weight pair stands above the centre of the lane array, which lies
-  between the tile buffers and the 21.6 um packer strip at the east edge.
+  between the tile buffers and the 21.6 um strip at the east edge that is
+  meant for the packer.
 * The output pins are on the east edge, and clocks, resets, the register
   port and scan on the north edge east of the weights, as in ``nlf``.
 
