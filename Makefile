@@ -227,18 +227,25 @@ views_abstract:
 		> $(views_out)/logs/abstract.log 2>&1 || { tail -20 $(views_out)/logs/abstract.log; exit 1; }
 	@grep 'views_abstract:' $(views_out)/logs/abstract.log
 
-# The timing views come from the functional constraints less their driving cells.
+# The timing views come from each mode's constraints less their driving cells. The shift mode's also leave scan_en
+# free, so that its view holds the scan enable's setup and hold arcs.
+shift_sdc := constraints/nlf_shift.sdc
+view_name = nlf_$(if $(filter shift,$(1)),shift_)$(2)
+
 views_timing: views_abstract
 	@test -f "$(FINAL_SPEF)" || { echo "views: no final SPEF in $(results)"; exit 1; }
 	mkdir -p $(views_out)/timing
 	grep -q '^set_driving_cell' $(func_sdc)
 	grep -v '^set_driving_cell' $(func_sdc) > $(views_out)/timing/nlf_func_model.sdc
-	$(foreach corner,$(view_corners),\
-		VIEWS_CORNER=$(corner) VIEWS_LIBS="$(call corner_libs,$(corner))" VIEWS_LIB=$(views_out)/nlf_$(corner).lib \
-		FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) VIEWS_MODEL_SDC=$(views_out)/timing/nlf_func_model.sdc \
-		$(PNR_RUN) flow/views_timing.tcl > $(views_out)/logs/timing_$(corner).log 2>&1 \
-		|| { tail -20 $(views_out)/logs/timing_$(corner).log; exit 1; }; \
-		grep 'views_timing:' $(views_out)/logs/timing_$(corner).log;)
+	grep -q '^set_case_analysis 1 \[get_ports scan_en\]' $(shift_sdc)
+	grep -v '^set_driving_cell\|^set_case_analysis 1 \[get_ports scan_en\]' $(shift_sdc) > $(views_out)/timing/nlf_shift_model.sdc
+	$(foreach mode,$(view_modes),$(foreach corner,$(view_corners),\
+		VIEWS_MODE=$(mode) VIEWS_CORNER=$(corner) VIEWS_LIBS="$(call corner_libs,$(corner))" \
+		VIEWS_LIB=$(views_out)/$(call view_name,$(mode),$(corner)).lib FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) \
+		VIEWS_MODEL_SDC=$(views_out)/timing/nlf_$(mode)_model.sdc \
+		$(PNR_RUN) flow/views_timing.tcl > $(views_out)/logs/timing_$(mode)_$(corner).log 2>&1 \
+		|| { tail -20 $(views_out)/logs/timing_$(mode)_$(corner).log; exit 1; }; \
+		grep 'views_timing:' $(views_out)/logs/timing_$(mode)_$(corner).log;))
 
 # Sign-off resolves each reference pin of the project SDC in an OpenROAD session of one mode and corner, so the
 # hand-off constraints are resolved the same way.
@@ -275,9 +282,23 @@ READBACK_ARGS ?=
 
 views_readback:
 	python3 flow/views_readback.py --views $(views_out) --rtl rtl/nlf.sv --tech-lef $(tech_lef) \
-		--lefs "$(tech_lef) $(cell_lefs) $(macro_lefs)" --def $(FINAL_DEF) --spef $(FINAL_SPEF) --sdc $(func_sdc) \
+		--lefs "$(tech_lef) $(cell_lefs) $(macro_lefs)" --def $(FINAL_DEF) --spef $(FINAL_SPEF) --sdc $(func_sdc) --shift-sdc $(shift_sdc) \
 		$(foreach corner,$(view_corners),--libs $(corner) "$(call corner_libs,$(corner))") \
 		--openroad "openroad -no_init -exit -threads 1" --jobs $(NUM_CORES) --out $(views_out)/readback $(READBACK_ARGS)
+
+# Hand-off SDCs against the project SDC, port by port, on the final netlist with its SPEF
+# Each mode at each corner is timed twice, under each SDC, in sessions of their own. HANDOFF_SDC can name another
+# folder of hand-off SDCs, such as an earlier release's, and HANDOFF_COMPARE_OUT the folder for the report.
+.PHONY: views_sdc_compare
+HANDOFF_SDC ?= $(views_out)/sdc
+HANDOFF_COMPARE_OUT ?= $(views_out)/sdc_compare
+
+views_sdc_compare:
+	python3 flow/views_sdc_compare.py --handoff $(HANDOFF_SDC) \
+		$(foreach mode,$(view_modes),--project $(mode) constraints/nlf_$(mode).sdc) \
+		$(foreach corner,$(view_corners),--libs $(corner) "$(call corner_libs,$(corner))") \
+		--lefs "$(tech_lef) $(cell_lefs) $(macro_lefs)" --netlist $(FINAL_NETLIST) --spef $(FINAL_SPEF) \
+		--openroad "openroad -no_init -exit -threads 1" --jobs $(NUM_CORES) --out $(abspath $(HANDOFF_COMPARE_OUT))
 
 # Clock tree report and hold buffer census of the final database
 # Both read the final files as they stand and never rebuild them. CLOCK_RESULTS and CLOCK_LOGS can name another
@@ -348,7 +369,7 @@ signoff: final
 	$(MAKE) --no-print-directory views_abstract views_timing views_sdc views_copies || status=1; \
 	signoff run signoff/$(level).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory views_power || status=1; \
-	for check in scan_shift reset_check equiv; do $(MAKE) $$check || status=1; done; \
+	for check in views_sdc_compare scan_shift reset_check equiv; do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
 # Tests
@@ -381,3 +402,11 @@ integration:
 	mkdir -p $(integration_out)
 	python3 flow/pin_table.py $(FINAL_DEF)
 	@$(foreach corner,$(INTEGRATION_CORNERS),$(call corner_run,$(corner)))
+
+# Digests of the final DEF, GDS and netlist, compared with another flow build when LAYOUT_REFERENCE names one
+# The GDS digest leaves out its time stamps, which differ between runs of the same layout.
+.PHONY: layout_digest
+LAYOUT_REFERENCE ?=
+
+layout_digest:
+	python3 flow/layout_digest.py $(build) $(if $(LAYOUT_REFERENCE),--against $(abspath $(LAYOUT_REFERENCE)))
