@@ -416,6 +416,15 @@ the first routed run r04 had called for their changes. A later change to
 ``rtl/`` needs a reason from a report, a review finding or a failing test,
 recorded in ``runs/``. The outline in `Floorplan`_ is fixed with it.
 
+The review finding DR15 then changed ``rtl/`` for the speed grade
+``nlf_p8``: the operand selects are registered a cycle ahead in the windows
+and lanes, and each requant lane keeps its own scale and shift (run r21).
+The speed grade's RTL is frozen at commit 1dca452, which holds these changes
+and which the first full pass of the speed grade (runs r22 and r26) built
+and signed off. The same commit is the RTL of ``nlf`` from then on, with its
+netlist at P = 5 changed by these registers, and the same rule holds for
+later changes.
+
 Sizing
 ------
 
