@@ -2,11 +2,40 @@
 
 include tools/tools.mk
 
-build := $(abspath $(or $(FLOW_BUILD),build/flow))
+# Speed grade: nlf (P = 5, release 1.0) or p8 (P = 8), each with its own build folder and flow settings
+GRADE ?= nlf
+ifeq ($(GRADE),nlf)
+level := nlf
+lanes := 5
+design := design.json
+grade_out := build
+flow_config := flow/config.mk
+floorplan_tcl := flow/floorplan.tcl
+pdn_tcl := flow/pdn.tcl
+grade_defines :=
+tile_band := 56.14 2.16 82.06 86.16
+sources_command := make sources
+else ifeq ($(GRADE),p8)
+level := nlf_p8
+lanes := 8
+design := design_p8.json
+grade_out := build/p8
+flow_config := flow/config_p8.mk
+floorplan_tcl := flow/floorplan_p8.tcl
+pdn_tcl := flow/pdn.tcl flow/pdn_p8.tcl
+grade_defines := NLF_LANES=8
+tile_band := 56.14 1.08 90.70 103.44
+sources_command := make sources GRADE=p8
+else
+$(error GRADE is nlf or p8, not $(GRADE))
+endif
+SYNTH_DEFINES := $(grade_defines)
+
+build := $(abspath $(or $(FLOW_BUILD),$(grade_out)/flow))
 results := $(build)/results/asap7/nlf/base
 rtl_files := rtl/nlf_pkg.sv $(filter-out rtl/nlf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 func_sdc := constraints/nlf_func.sdc
-flow := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+flow := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(flow_config)) \
 	WORK_HOME=$(build) NUM_CORES=$(NUM_CORES) SYNTH_NETLIST_FILES=$(build)/synth/nlf.v $(FLOW_TOOLS)
 picture = LAYOUT_DEF=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl
 
@@ -24,14 +53,14 @@ $(build)/synth/nlf.v: $(rtl_files) tools/synth.tcl $(func_sdc)
 		|| { tail -20 $(build)/synth/synth.log; exit 1; }
 	@grep -E 'FLOW-040|synth:' $(build)/synth/synth.log
 
-$(results)/1_synth.odb: $(build)/synth/nlf.v flow/config.mk
+$(results)/1_synth.odb: $(build)/synth/nlf.v flow/config.mk $(flow_config)
 	mkdir -p $(results)
 	cp $(build)/synth/nlf.v $(results)/1_2_yosys.v
 	cp $(func_sdc) $(results)/1_2_yosys.sdc
 	$(flow) do-1_synth
 
 # Floorplan, scan flops and power grid
-$(results)/2_floorplan.odb: $(results)/1_synth.odb flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
+$(results)/2_floorplan.odb: $(results)/1_synth.odb flow/outline.tcl $(floorplan_tcl) flow/scan_swap.tcl $(pdn_tcl)
 	$(flow) clean_floorplan
 	$(flow) do-floorplan
 
@@ -89,9 +118,14 @@ $(build)/nlf_final.%: $(results)/6_final.gds
 check_floorplan: $(build)/nlf_placed.def
 	PLACED_DEF=$< openroad -no_init -exit flow/check_floorplan.tcl
 
+# Where the registers of each unit stand on the placed DEF, which it reads as it stands
+.PHONY: units
+units:
+	python3 flow/unit_places.py $(build)/nlf_placed.def
+
 # Small copy of the layout picture for the documents
 picture: $(build)/nlf_placed.def
-	convert $(build)/nlf_placed.png -resize 640x -colors 16 doc/nlf_placed.png
+	convert $(build)/nlf_placed.png -resize 640x -colors 16 doc/$(level)_placed.png
 
 # Bump feed points and early static drop
 # Both read the placed DEF as it stands and never rebuild it, so that a changed RTL does not start a
@@ -99,7 +133,8 @@ picture: $(build)/nlf_placed.def
 .PHONY: sources ir_early
 
 sources:
-	python3 flow/bumps.py $(build)/nlf_placed.def --toml signoff/nlf.sources.toml --vsrc $(build)/nlf_bumps
+	python3 flow/bumps.py $(build)/nlf_placed.def --toml signoff/$(level).sources.toml --vsrc $(build)/nlf_bumps \
+		--command "$(sources_command)"
 
 ir_early:
 	python3 flow/bumps.py $(build)/nlf_placed.def --vsrc $(build)/nlf_bumps
@@ -109,28 +144,38 @@ ir_early:
 	@cat $(build)/ir_early.rpt
 
 # Project checks: scan shift of the final netlist, four-state reset, equivalence
-# None of them rebuilds its netlist, so that a check never starts the flow.
+# None of them rebuilds its netlist, so that a check never starts the flow. The RTL checks read the RTL with the
+# grade's defines, as synthesis does.
 .PHONY: scan_shift reset_check equiv
 
-checks := $(abspath build/checks)
+checks := $(abspath $(grade_out)/checks)
+
+# Final files that the checks and reports read, or another layout's
+FINAL_DEF ?= $(build)/nlf_final.def
+FINAL_NETLIST ?= $(build)/nlf_final.v
+FINAL_SPEF ?= $(wildcard $(results)/6_final.spef)
+SCAN_CHAINS ?= $(build)/nlf_scan_chains.txt
 
 scan_shift:
 	SIM_RUN="$(SIM_RUN)" NUM_CORES=$(NUM_CORES) python3 tests/scan_shift/run_scan_shift.py \
-		--netlist $(build)/nlf_final.v --chains $(build)/nlf_scan_chains.txt --build $(checks)/scan_shift
+		--netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --build $(checks)/scan_shift
 
 reset_check:
 	SIM_RUN="$(SIM_RUN)" NUM_CORES=$(NUM_CORES) python3 tests/reset_check/run_reset_check.py \
-		--netlist $(build)/synth/nlf.v --build $(checks)/reset_check
+		--netlist $(build)/synth/nlf.v --build $(checks)/reset_check --lanes $(lanes) \
+		$(addprefix --define ,$(grade_defines))
 
 equiv:
-	$(EQUIV_RUN) --final $(build)/nlf_final.v --synth $(build)/synth/nlf.v --hints $(build)/synth/hints \
-		--build $(checks)/equiv $(rtl_files)
+	$(EQUIV_RUN) --final $(FINAL_NETLIST) --synth $(build)/synth/nlf.v --hints $(build)/synth/hints \
+		--build $(checks)/equiv $(addprefix --define ,$(grade_defines)) $(rtl_files)
 
 # Surviving mutants: open proofs and four-state runs by default, or SURVIVORS="--prove 13" and the like
 .PHONY: survivors
 SURVIVORS ?= --prove-open 25 95 111 16 --fails-open 0 1 2 3 4 5 6 --simulate 13 --test workload --control
 
+# The survivors' lemmas name P = 5 signals and widths, so the proofs run for GRADE=nlf alone.
 survivors:
+	@test "$(GRADE)" = nlf || { echo "survivors: the lemmas are written for P = 5, so they run for GRADE=nlf only"; exit 1; }
 	EQUIV_RUN="$(EQUIV_RUN)" SIM_RUN="$(SIM_RUN)" python3 tests/mutants/run_survivors.py \
 		--build $(checks)/mutants --synth $(build)/synth/nlf.v --hints $(build)/synth/hints $(SURVIVORS)
 
@@ -138,16 +183,13 @@ survivors:
 # Both read the final files as they stand and never rebuild them, so that a report never starts the flow.
 .PHONY: vt_mix idle_ratio
 
-power := $(abspath build/power)
+power := $(abspath $(grade_out)/power)
 platform := $(FLOW_HOME)/platforms/asap7
 cell_lefs := $(foreach vt,R L SL,$(platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 macro_lefs := $(foreach name,fakeram_256x64 fakeram_256x128,$(platform)/lef/$(name).lef)
 typical_libs := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
 	$(wildcard $(platform)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))) \
 	$(foreach name,fakeram_256x64 fakeram_256x128,$(platform)/lib/NLDM/$(name).lib)
-FINAL_DEF ?= $(build)/nlf_final.def
-FINAL_NETLIST ?= $(build)/nlf_final.v
-FINAL_SPEF ?= $(wildcard $(results)/6_final.spef)
 
 vt_mix:
 	mkdir -p $(power)
@@ -158,14 +200,15 @@ idle_ratio:
 	python3 flow/idle_ratio.py --netlist $(FINAL_NETLIST) --spef "$(FINAL_SPEF)" --def $(FINAL_DEF) \
 		--rc $(platform)/setRC.tcl --sdc $(func_sdc) $(addprefix --lib ,$(typical_libs)) \
 		$(addprefix --lef ,$(platform)/lef/asap7_tech_1x_201209.lef $(cell_lefs) $(macro_lefs)) \
-		--cell-models $(platform)/verilog/stdcell --sim "$(GATE_SIM)" --build $(power) $(IDLE_RATIO_FLAGS)
+		--cell-models $(platform)/verilog/stdcell --sim "$(GATE_SIM)" --design $(design) --lanes $(lanes) \
+		--build $(power) $(IDLE_RATIO_FLAGS)
 
 # Hand-off views of the final database
 # Like the reports above, the views read the final files as they stand and never rebuild them. Each timing view
 # and each mode's constraints at each corner are written in a session of their own, with that corner alone loaded.
 .PHONY: views views_abstract views_timing views_sdc views_copies views_power views_readback
 
-views_out := $(abspath build/views)
+views_out := $(abspath $(grade_out)/views)
 view_corners := SS TT FF
 view_modes := func shift
 corner_libs = $(filter-out %_250407.lib.gz,$(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
@@ -284,12 +327,35 @@ hold_buffers:
 		|| { tail -20 $(build)/logs/asap7/nlf/base/6_hold_buffers.log; exit 1; }
 	@cat $(clock_out)/hold_buffers.rpt
 
-# Picture of the global route's horizontal demand over the tracks, on the final layout
-congestion_picture: $(build)/nlf_final.def
+# Picture of the global route's demand over the tracks
+# It reads the global route and the placed DEF alone, so that the speed grade can be judged before any
+# detailed route. The macros are fixed from the floorplan on, so the placed DEF draws them as the final one.
+congestion_picture: $(build)/nlf_placed.def
+	@test -f $(results)/5_1_grt.odb || { echo "congestion_picture: no global route $(results)/5_1_grt.odb"; exit 1; }
 	GRT_ODB=$(results)/5_1_grt.odb SEGMENTS_FILE=$(build)/route_segments.txt $(PNR_RUN) flow/route_segments.tcl \
 		> $(build)/route_segments.log 2>&1 || { tail -20 $(build)/route_segments.log; exit 1; }
-	python3 flow/congestion_picture.py $< $(build)/route_segments.txt doc/nlf_congestion.png \
-		$(addprefix --lef ,$(macro_lefs))
+	python3 flow/congestion_picture.py $< $(build)/route_segments.txt doc/$(level)_congestion.png \
+		$(addprefix --lef ,$(macro_lefs)) --window $(tile_band)
+
+# Global route, and global route again with a wider reserve on the vertical layers
+# The second route keeps VERTICAL_RESERVE of the M3, M5 and M7 tracks free and reports the tile band's worst
+# bin against what is left, so that the band's margin is judged before any detailed route.
+.PHONY: groute groute_reserve
+VERTICAL_RESERVE ?= 0.30
+reserve_out := $(build)/reserve
+
+groute: $(results)/5_1_grt.odb
+
+groute_reserve: $(build)/nlf_placed.def
+	@test -f $(results)/5_1_grt.odb || { echo "groute_reserve: no global route $(results)/5_1_grt.odb"; exit 1; }
+	mkdir -p $(reserve_out)
+	rm -f $(reserve_out)/congestion.rpt
+	GRT_ODB=$(results)/5_1_grt.odb VERTICAL_RESERVE=$(VERTICAL_RESERVE) CONGESTION_REPORT=$(reserve_out)/congestion.rpt \
+		SEGMENTS_FILE=$(reserve_out)/route_segments.txt $(PNR_RUN) flow/groute_reserve.tcl > $(reserve_out)/groute.log 2>&1 \
+		|| { tail -20 $(reserve_out)/groute.log; exit 1; }
+	@echo "groute_reserve: $$(cat $(reserve_out)/congestion.rpt 2>/dev/null | grep -c 'violation type') gcell edges over capacity"
+	python3 flow/congestion_picture.py $< $(reserve_out)/route_segments.txt $(reserve_out)/congestion.png \
+		$(addprefix --lef ,$(macro_lefs)) --vertical-adjustment $(VERTICAL_RESERVE) --window $(tile_band)
 
 # Whole sign-off of the final layout, then the project's own checks
 # Every check runs, so that one report shows all that is open.
@@ -301,14 +367,14 @@ SIGNOFF_ARGS ?=
 signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory views_abstract views_timing views_sdc views_copies || status=1; \
-	signoff run signoff/nlf.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(level).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory views_power || status=1; \
 	for check in views_sdc_compare scan_shift reset_check equiv; do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
 # Tests
 bench:
-	bash tests/run_bench.sh
+	NLF_BENCH_BUILD=$(grade_out)/tb/bench NLF_BENCH_DEFINES="$(grade_defines)" bash tests/run_bench.sh
 
 lanes:
 	bash tests/run_lanes.sh
@@ -324,7 +390,7 @@ clean:
 # Liberty is the typical view at every corner. corner_libs is defined with the views above.
 .PHONY: integration
 INTEGRATION_CORNERS ?= SS TT FF
-integration_out := $(abspath build/integration)
+integration_out := $(abspath $(grade_out)/integration)
 corner_log = $(integration_out)/clock_$(1).log
 corner_run = echo "integration: clock arrival at $(1)"; \
 	CORNER=$(1) CORNER_LIBS="$(call corner_libs,$(1))" CORNER_NETLIST=$(FINAL_NETLIST) CORNER_SPEF="$(FINAL_SPEF)" \

@@ -27,6 +27,11 @@ r15    a48681c   sign-off     +19.9      0         +8.7  0         0    256.77 x
 r16    ca1f0b8   release      +19.9      0         +8.7  0         0    256.77 x 171.18     ``r16_release.rst`` (SIGNOFF PASS)
 r17    c6fa9d5   views        -          -         -     -         -    -                   ``r17_handoff_sdc.rst`` (compare PASS)
 r18    ca1f0b8   views        -          -         -     -         -    -                   ``r18_shift_views.rst`` (read-back PASS)
+r19    8346166   bench        -          -         -     -         -    -                   ``r19_schedule_p8.rst`` (P = 8)
+r20    8346166   placement    -62.6      -345      -     -         -    280.26 x 186.84     ``r20_outline_p8.rst`` (P = 8)
+r21    1dca452   synthesis    -          -         -     -         -    -                   ``r21_rtl_timing_p8.rst`` (P = 8 estimate)
+r22    e15498e   placement    -53.9      -290      -     0         -    280.26 x 186.84     ``r22_floorplan_p8.rst`` (P = 8, placed)
+r23    092bd33   checks       -          -         -     -         -    -                   ``r23_checks_p8.rst`` (P = 8)
 r24    4f45484   sign-off     +19.9      0         +8.7  0         0    256.77 x 171.18     ``r24_signoff.rst`` (SIGNOFF PASS)
 r25    500b0bf   release      +19.9      0         +8.7  0         0    256.77 x 171.18     ``r25_release.rst`` (SIGNOFF PASS)
 =====  ========  ===========  =========  ========  ====  ========  ===  ==================  ======================================

@@ -1,0 +1,13 @@
+# NLF speed grade P = 8 flow settings
+
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/config.mk
+
+# Floorplan
+# The outline was fixed at the first placement by the 62% rule: a core of 692 rows of 5,190 sites,
+# 280.26 x 186.84 um, in a die of 282.42 x 189.00 um (53,377 um2).
+export OUTLINE_ROWS = 692
+export OUTLINE_SITES = 5190
+export FOOTPRINT_TCL = $(flow_dir)/floorplan_p8.tcl
+
+# Power grid
+export PDN_TCL = $(flow_dir)/pdn_p8.tcl
