@@ -246,6 +246,55 @@ set lengths [lmap members $chains { llength $members }]
 puts "scan_stitch: $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $lockups lockup latch"
 puts "scan_stitch: chain order written to $order_file"
 
+# Split any net of the scan enable tree that drives more than 64 pins
+# The placer's buffering of scan_en usually stays within 64 pins a net, but not always. The east half of the
+# loads moves to a new buffer of the same cell beside them, so that the shift-mode slew stays bounded.
+set enable_limit 64
+proc enable_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            lappend nets {*}[enable_nets [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $nets
+}
+set splits 0
+foreach net [enable_nets [[$block findBTerm scan_en] getNet]] {
+    set loads {}
+    set driver_master $buffer_master
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver_master [[$iterm getInst] getMaster]
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y $iterm]
+    }
+    if {[llength $loads] <= $enable_limit} continue
+    if {![regexp {^BUF} [$driver_master getName]]} { set driver_master $buffer_master }
+    set moved [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
+    incr splits
+    set name "scan_en_split_$splits"
+    set split_net [odb::dbNet_create $block ${name}_net]
+    set buffer [odb::dbInst_create $block $driver_master $name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $split_net
+    set sum_x 0
+    set sum_y 0
+    foreach load $moved {
+        lassign $load x y iterm
+        $iterm disconnect
+        $iterm connect $split_net
+        incr sum_x $x
+        incr sum_y $y
+    }
+    place_cell $buffer [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+}
+puts "scan_stitch: $splits scan_en nets over $enable_limit pins split"
+
 # Report the scan enable tree
 proc enable_tree {net level} {
     set loads 0
@@ -266,7 +315,6 @@ set ::scan_enable_fanout 0
 set ::scan_enable_levels 0
 enable_tree [[$block findBTerm scan_en] getNet] 0
 puts "scan_stitch: scan_en tree of $::scan_enable_buffers buffers and inverters, $::scan_enable_levels levels, fanout up to $::scan_enable_fanout"
-set enable_limit 64
 if {$::scan_enable_fanout > $enable_limit} {
     error "scan_stitch: a scan_en net drives $::scan_enable_fanout pins, over $enable_limit"
 }
