@@ -68,7 +68,7 @@ DR15    high      The tap select, scale and weight broadcasts to eight   Operand
                                                                          its own scale and shift; the weight word is   P = 8 with unchanged cycle counts
                                                                          left as it is (no failing path at layout)
 DR16    medium    The routed P = 8 block is near the sign-off            The first whole sign-off of the speed grade   the first whole sign-off of ``nlf_p8`` and its
-                  machine's memory                                       runs alone with 4 jobs and its peak memory    peak memory (run r24 of the speed grade)
+                  machine's memory                                       runs alone with 4 jobs and its peak memory    peak memory (run r26)
                                                                          sets the job count of later runs
 DR17    medium    The tile-window band is sized for five lanes           A floorplan of its own: 34.56 um band sized   global route: 0 overflow, tightest area 94%
                                                                          from the P = 8 net count, tile row lifted     (93% with the 30% reserve) and the congestion

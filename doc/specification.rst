@@ -420,10 +420,11 @@ The review finding DR15 then changed ``rtl/`` for the speed grade
 ``nlf_p8``: the operand selects are registered a cycle ahead in the windows
 and lanes, and each requant lane keeps its own scale and shift (run r21).
 The speed grade's RTL is frozen at commit 1dca452, which holds these changes
-and which the first full pass of the speed grade (runs r22 and r26) built
-and signed off. The same commit is the RTL of ``nlf`` from then on, with its
-netlist at P = 5 changed by these registers, and the same rule holds for
-later changes.
+and which the first full pass of the speed grade built and took through a
+whole sign-off (run r26). The same RTL is that of ``nlf`` from then on. Its
+netlist at P = 5 is changed by these registers, so ``nlf`` at this RTL is
+signed off apart from release 1.0.1 (run r27). The same rule holds for later
+changes.
 
 Sizing
 ------
