@@ -293,6 +293,7 @@ foreach net [enable_nets [[$block findBTerm scan_en] getNet]] {
     }
     place_cell $buffer [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
 }
+global_connect
 puts "scan_stitch: $splits scan_en nets over $enable_limit pins split"
 
 # Report the scan enable tree
