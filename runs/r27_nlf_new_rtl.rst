@@ -20,6 +20,16 @@ passed::
    scan_stitch: 1 scan_en nets over 64 pins split
    scan_stitch: scan_en tree of 1055 buffers and inverters, 16 levels, fanout up to 64
 
+A rehearsal of CI on that commit then failed its floorplan step, on the
+split buffer, because it was created after the supplies were connected::
+
+   check_floorplan: FAIL scan_en_split_1/VDD is not on a POWER net
+   check_floorplan: FAIL scan_en_split_1/VSS is not on a GROUND net
+
+Commit ab6e165 connects the supplies again after the split. On a build of
+that commit ``check_floorplan`` passed every check, and the final layout and
+the slack figures below come from it.
+
 The speed grade's layout is unchanged by the split: rebuilt at commit 10e7aa2
 with ``make final GRADE=p8 NUM_CORES=3``, its final DEF, GDS and netlist have
 the digests of the build that run r26 signed off (no net was over 64 there).

@@ -34,5 +34,5 @@ r22    e15498e   placement    -53.9      -290      -     0         -    280.26 x
 r23    092bd33   checks       -          -         -     -         -    -                   ``r23_checks_p8.rst`` (P = 8)
 r24    4f45484   sign-off     +19.9      0         +8.7  0         0    256.77 x 171.18     ``r24_signoff.rst`` (SIGNOFF PASS)
 r25    500b0bf   release      +19.9      0         +8.7  0         0    256.77 x 171.18     ``r25_release.rst`` (SIGNOFF PASS)
-r27    10e7aa2   final        +17.8      0         +9.0  -         0    256.77 x 171.18     ``r27_nlf_new_rtl.rst`` (slack only)
+r27    ab6e165   final        +17.8      0         +9.0  -         0    256.77 x 171.18     ``r27_nlf_new_rtl.rst`` (slack only)
 =====  ========  ===========  =========  ========  ====  ========  ===  ==================  ======================================
