@@ -34,5 +34,6 @@ r22    e15498e   placement    -53.9      -290      -     0         -    280.26 x
 r23    092bd33   checks       -          -         -     -         -    -                   ``r23_checks_p8.rst`` (P = 8)
 r24    4f45484   sign-off     +19.9      0         +8.7  0         0    256.77 x 171.18     ``r24_signoff.rst`` (SIGNOFF PASS)
 r25    500b0bf   release      +19.9      0         +8.7  0         0    256.77 x 171.18     ``r25_release.rst`` (SIGNOFF PASS)
+r26    916e501   sign-off     +32.2      0         +6.2  0         0    280.26 x 186.84     ``r26_signoff_p8.rst`` (P = 8, FAIL: record)
 r27    ab6e165   final        +17.8      0         +9.0  -         0    256.77 x 171.18     ``r27_nlf_new_rtl.rst`` (slack only)
 =====  ========  ===========  =========  ========  ====  ========  ===  ==================  ======================================
