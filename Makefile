@@ -12,6 +12,7 @@ grade_out := build
 flow_config := flow/config.mk
 floorplan_tcl := flow/floorplan.tcl
 pdn_tcl := flow/pdn.tcl
+place_tcl :=
 grade_defines :=
 tile_band := 56.14 2.16 82.06 86.16
 sources_command := make sources
@@ -23,6 +24,7 @@ grade_out := build/p8
 flow_config := flow/config_p8.mk
 floorplan_tcl := flow/floorplan_p8.tcl
 pdn_tcl := flow/pdn.tcl flow/pdn_p8.tcl
+place_tcl := flow/place_repair.tcl
 grade_defines := NLF_LANES=8
 tile_band := 56.14 1.08 90.70 103.44
 sources_command := make sources GRADE=p8
@@ -68,7 +70,7 @@ $(build)/nlf_floorplan.def: $(results)/2_floorplan.odb
 	ODB_FILE=$< DEF_FILE=$@ $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl
 
 # Placement
-$(results)/3_place.odb: $(results)/2_floorplan.odb flow/scan_stitch.tcl
+$(results)/3_place.odb: $(results)/2_floorplan.odb flow/scan_stitch.tcl $(place_tcl)
 	$(flow) clean_place
 	$(flow) do-place
 

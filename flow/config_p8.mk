@@ -11,3 +11,7 @@ export FOOTPRINT_TCL = $(flow_dir)/floorplan_p8.tcl
 
 # Power grid
 export PDN_TCL = $(flow_dir)/pdn_p8.tcl
+
+# Placement
+# Setup is repaired after the placement's design repair, with ideal clocks (reason in the script).
+export POST_RESIZE_TCL = $(flow_dir)/place_repair.tcl
