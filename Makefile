@@ -24,7 +24,7 @@ grade_out := build/p8
 flow_config := flow/config_p8.mk
 floorplan_tcl := flow/floorplan_p8.tcl
 pdn_tcl := flow/pdn.tcl flow/pdn_p8.tcl
-place_tcl := flow/place_repair.tcl
+place_tcl := flow/band_density_p8.tcl flow/place_repair.tcl
 grade_defines := NLF_LANES=8
 tile_band := 56.14 1.08 90.70 103.44
 sources_command := make sources GRADE=p8

@@ -13,5 +13,7 @@ export FOOTPRINT_TCL = $(flow_dir)/floorplan_p8.tcl
 export PDN_TCL = $(flow_dir)/pdn_p8.tcl
 
 # Placement
-# Setup is repaired after the placement's design repair, with ideal clocks (reason in the script).
+# The tile band's south end is capped at 45% density during global placement, and setup is repaired after the
+# placement's design repair, with ideal clocks (reasons in the scripts).
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/band_density_p8.tcl
 export POST_RESIZE_TCL = $(flow_dir)/place_repair.tcl

@@ -112,17 +112,6 @@ set x [place_fixed [lindex $macros(tile) 2] $x $tile_y R0 $tile_channel]
 set tile_east [place_fixed [lindex $macros(tile) 3] $x $tile_y R0 0.54]
 puts [format "floorplan_p8: tile window band from %.2f to %.2f um" $band_x0 [expr {$band_x0 + $tile_band}]]
 
-# Keep the band's south end at 45% cell density
-# The read bits of macro 0 pass under macro 1 and turn north into the band beside the lowest read pins of macro 1.
-# With the setup repair at placement the band's tightest area there read 97% at global route and 96% with the
-# 30% reserve (run r29). A soft blockage over the whole band width, from the core's south edge to 15.12 um above
-# the tile row, caps the cells there at 45%: 93% and 92%. Over the band's west half alone at 35%, the tightest
-# area only moved east of it (97%). It is soft, so taps and fixed cells under it stay legal.
-set band_south [odb::dbBlockage_create $block [expr {round($band_x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
-    [expr {round(($band_x0 + $tile_band) * $dbu)}] [expr {round(($tile_y + 15.12) * $dbu)}]]
-$band_south setMaxDensity 45
-$band_south setSoft
-puts [format "floorplan_p8: band south end at 45%% density from %.2f to %.2f um" $core_y0 [expr {$tile_y + 15.12}]]
 
 # Place the halo row store in the north-west corner, above the loader
 set north_y [pin_aligned_y fakeram_256x64 [expr {$core_y1 - $small_height - 2.16}]]
