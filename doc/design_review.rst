@@ -63,16 +63,20 @@ Ref     Severity  Finding                                                Resolut
 DR14    high      The P = 8 schedule has 0.65% of margin and had never   The workload was run at P = 8 first: 49,050   ``workload`` at P = 8 (run r19) and the goals
                   been run                                               cycles a block, exactly the MAC count, and    ``bench_lanes`` and ``frames_per_second_1080p``
                                                                          56.4 frames a second                          of the speed grade; CI runs the testbench at P = 8
-DR15    high      The tap select, scale and weight broadcasts to eight   Operand selects registered a cycle ahead in   synthesis estimate (run r21) and placed timing
-                  lanes miss 709 ps                                      each window and lane; each requant lane has   at SS at P = 8; the testbench at P = 5 and
-                                                                         its own scale and shift; the weight word is   P = 8 with unchanged cycle counts
-                                                                         left as it is (no failing path at layout)
+DR15    high      The tap select, scale and weight broadcasts to eight   Operand selects registered a cycle ahead in   synthesis estimate (run r21); placed timing
+                  lanes miss 709 ps                                      each window and lane; each requant lane has   at SS at P = 8, -14.5 ps, 2.0% of the period
+                                                                         its own scale and shift; the weight word is   (run r29); the testbench at P = 5 and P = 8
+                                                                         left as it is (no failing path at layout);    with unchanged cycle counts; ``nlf`` signed
+                                                                         setup repaired at the speed grade's           off again at the new RTL (runs r28, r31)
+                                                                         placement for the paths of x1 cells left
 DR16    medium    The routed P = 8 block is near the sign-off            The first whole sign-off of the speed grade   the first whole sign-off of ``nlf_p8`` and its
                   machine's memory                                       runs alone with 4 jobs and its peak memory    peak memory (run r26)
                                                                          sets the job count of later runs
 DR17    medium    The tile-window band is sized for five lanes           A floorplan of its own: 34.56 um band sized   global route: 0 overflow, tightest area 94%
                                                                          from the P = 8 net count, tile row lifted     (93% with the 30% reserve) and the congestion
-                                                                         17.28 um off the south edge                   picture (run r22)
+                                                                         17.28 um off the south edge; the band's       picture (run r22); with the placement repair
+                                                                         south end capped at 45% density during        93% and 92% (run r29)
+                                                                         global placement
 DR18    medium    The speed grade's outline is not bounded               Outline set by the 1.0 rule at the first      goal ``die_area_um2`` of the speed grade's
                                                                          placement: 692 rows of 5,190 sites, die       configuration (run r20)
                                                                          282.42 x 189.00 um (53,377 um2)
