@@ -160,3 +160,18 @@ global route and 92% with the 30% reserve, within the 95% of DR17. The
 sign-off figures come from ``--only slack,electrical -j 4`` on the final
 layout, which passed. Run r30 is the whole sign-off of this build. The
 flow of ``nlf`` is unchanged, so its layout of run r28 stands.
+
+Checks in the scripts
+---------------------
+
+``flow/place_repair.tcl`` stops the flow when it finds other than one density
+cap to remove, or when a port stays without a buffer of its own after being
+buffered again. The first was seen to fail once: sourced on the placed
+database of this build (``3_4_place_resized.odb``, whose cap is already
+removed), it stopped with::
+
+   Error: neg_place_repair.tcl, 3 place_repair: found 0 soft partial blockages, expected the band's one
+
+The second, and ``flow/band_density_p8.tcl``'s stops on a missing tile macro
+or an empty band, were not seen to fail.
+
