@@ -6,18 +6,41 @@ nlf,bench_lanes,5
 nlf,bench_latency_cycles,78839
 nlf,bench_load_end_ns,214827
 nlf,bench_load_start_ns,159179
-nlf,cell_area_um2,17036.6
+nlf,cell_area_um2,17191.5
 nlf,core_area_um2,43953.9
 nlf,die_area_um2,44882.9
 nlf,excepted_endpoints,186
 nlf,exceptions,14
-nlf,hold_slack_ns,0.008743
+nlf,hold_slack_ns,0.008964
 nlf,lane_cycles_per_block,392445
 nlf,latency_over_compute_cycles,439
 nlf,max_delays_ns,11.9926
 nlf,period_ns,0.709
-nlf,power_mw,66.4977
-nlf,setup_slack_ns,0.019853
-nlf,synth_cells,77710
-nlf,timed_endpoints,111768
-nlf,wire_length_um,693092
+nlf,power_mw,67.0524
+nlf,setup_slack_ns,0.017848
+nlf,synth_cells,78360
+nlf,timed_endpoints,112166
+nlf,wire_length_um,676275
+nlf_p8,bench_block_cycles,49050
+nlf_p8,bench_idle_end_ns,190908
+nlf_p8,bench_idle_start_ns,187364
+nlf_p8,bench_lanes,8
+nlf_p8,bench_latency_cycles,49430
+nlf_p8,bench_load_end_ns,152231
+nlf_p8,bench_load_start_ns,117456
+nlf_p8,cell_area_um2,22916.6
+nlf_p8,core_area_um2,52363.8
+nlf_p8,die_area_um2,53377.4
+nlf_p8,excepted_endpoints,186
+nlf_p8,exceptions,14
+nlf_p8,frames_per_second_1080p,56.3651
+nlf_p8,hold_slack_ns,0.008961
+nlf_p8,lane_cycles_per_block,392400
+nlf_p8,latency_over_compute_cycles,430
+nlf_p8,max_delays_ns,11.9926
+nlf_p8,period_ns,0.709
+nlf_p8,power_mw,83.9674
+nlf_p8,setup_slack_ns,0.028043
+nlf_p8,synth_cells,106172
+nlf_p8,timed_endpoints,141730
+nlf_p8,wire_length_um,952847
