@@ -53,18 +53,22 @@ if {![llength $holds]} { fail "no instance named hold<N> in the final database" 
 # Check the count against the repair's own log lines
 # Each stage repairs hold more than once, and its later setup passes can remove some of those buffers again, so the
 # database may hold fewer than the logs count but never more.
+# The speed grade's setup repair at placement can add a few hold buffers too (one in run r30); they stand in the
+# database after the clock tree, so they count with the tree's. Only the placement log may have none.
 set logged [dict create]
-foreach stem {4_1_cts 5_1_grt} {
+foreach stem {3_4_place_resized 4_1_cts 5_1_grt} {
     set log_file [file join $::env(HOLD_LOGS) $stem.log]
     if {![file exists $log_file]} { fail "no log $log_file" }
     set text [read [open $log_file]]
     set counts [regexp -all -inline {Inserted (\d+) hold buffers} $text]
-    if {![llength $counts]} { fail "no hold buffer count in $log_file" }
+    if {![llength $counts] && $stem ne "3_4_place_resized"} { fail "no hold buffer count in $log_file" }
     set total 0
     foreach {line count} $counts { incr total $count }
     dict set logged $stem $total
 }
-set tree_logged [dict get $logged 4_1_cts]
+set place_logged [dict get $logged 3_4_place_resized]
+if {$place_logged} { say "the placement's repair log counts $place_logged, counted with the clock tree's" }
+set tree_logged [expr {$place_logged + [dict get $logged 4_1_cts]}]
 set route_logged [dict get $logged 5_1_grt]
 set route_count [expr {[llength $holds] - [dict size $tree_stage]}]
 if {[dict size $tree_stage] > $tree_logged || $route_count > $route_logged} {
