@@ -31,7 +31,7 @@ class Change:
 # sign-off makes in one instance only gets a parameter that the other instances leave at its default.
 SURVIVORS = {
     13: ("bit 10 of the layer-1 bias index of MAC 2 stuck at 1, past the 768-bit vector", [
-        Change("nlf_core.sv", 419, "l1_bias[24 * (8 * 32'(bias_set) + m) +: 24]",
+        Change("nlf_core.sv", 431, "l1_bias[24 * (8 * 32'(bias_set) + m) +: 24]",
                "l1_bias[(24 * (8 * 32'(bias_set) + m) | ((m == 2) ? 1024 : 0)) +: 24]"),
     ]),
     16: ("read register of tile macro 0 loaded in every cycle", [
@@ -53,9 +53,9 @@ SURVIVORS = {
     111: ("ring 1 macro enabled in every cycle", [
         Change("nlf_ring_window.sv", 8, "parameter int OUT_PIXELS = 4356",
                "parameter int OUT_PIXELS = 4356,\n  parameter bit READ_ALWAYS = 1'b0"),
-        Change("nlf_ring_window.sv", 224, "ram_ce <= write | read_go;",
+        Change("nlf_ring_window.sv", 225, "ram_ce <= write | read_go;",
                "ram_ce <= write | (READ_ALWAYS ? 1'b1 : read_go);"),
-        Change("nlf_core.sv", 327, ".OUT_PIXELS(4356)", ".OUT_PIXELS(4356),\n    .READ_ALWAYS(1'b1)"),
+        Change("nlf_core.sv", 324, ".OUT_PIXELS(4356)", ".OUT_PIXELS(4356),\n    .READ_ALWAYS(1'b1)"),
     ]),
 }
 
@@ -159,13 +159,13 @@ SCOPES[5] = replace(FULL_FLAGS, lemma_on_copy=True)
 
 # Centre reads that start in the wrong buffer after a reset, to see the centre-read lemma fail
 SURVIVORS[6] = ("control: centre reads start in buffer 1, not a survivor", [
-    Change("nlf_tile_window.sv", 425, "centre_block <= 1'b0;", "centre_block <= 1'b1;"),
+    Change("nlf_tile_window.sv", 435, "centre_block <= 1'b0;", "centre_block <= 1'b1;"),
 ])
 SCOPES[6] = replace(TILE_CENTRE, lemma_on_copy=True)
 
 # A ring read one word off, to see the shared-RAM proof fail
 SURVIVORS[1] = ("control: ring reads the word after its index, not a survivor", [
-    Change("nlf_ring_window.sv", 226, "ram_addr <= write ? written[7:0] : index[7:0];",
+    Change("nlf_ring_window.sv", 227, "ram_addr <= write ? written[7:0] : index[7:0];",
            "ram_addr <= write ? written[7:0] : index[7:0] + 8'd1;"),
 ])
 SCOPES[1] = Scope("nlf_ring_window", RING, RING_PARAMETERS, ["nlf_clock_gate", "fakeram_256x64"],
