@@ -13,6 +13,12 @@ corner and the power of the workload windows were read from its build. Run
 r14 read the earlier layout of run r12 for the figures marked r14, which the
 wider tile band of run r13 does not change in kind.
 
+These notes describe the layout of release 1.0 and 1.0.1 (tag ``v1.0.1``).
+The layout that later commits build for the speed grade's RTL keeps the
+outline, pins, grid and clocks, but its timing figures differ (run r28:
+clock latency 303.4 ps, port skew 10.1 ps, hold +9.0 ps at FF), and the
+pin table, clock arrivals and workload power below were not read from it.
+
 Outline and pins
 ----------------
 
