@@ -70,8 +70,8 @@ DR15    high      The tap select, scale and weight broadcasts to eight   Operand
                                                                          setup repaired at the speed grade's           off again at the new RTL (runs r28, r31)
                                                                          placement for the paths of x1 cells left
 DR16    medium    The routed P = 8 block is near the sign-off            The first whole sign-off of the speed grade   the first whole sign-off of ``nlf_p8`` and its
-                  machine's memory                                       runs alone with 4 jobs and its peak memory    peak memory (run r26)
-                                                                         sets the job count of later runs
+                  machine's memory                                       runs alone with 4 jobs and its peak memory    peak memory (run r26); 28.9 GB of machine
+                                                                         sets the job count of later runs (6 jobs)     memory at 6 jobs (run r30)
 DR17    medium    The tile-window band is sized for five lanes           A floorplan of its own: 34.56 um band sized   global route: 0 overflow, tightest area 94%
                                                                          from the P = 8 net count, tile row lifted     (93% with the 30% reserve) and the congestion
                                                                          17.28 um off the south edge; the band's       picture (run r22); with the placement repair
