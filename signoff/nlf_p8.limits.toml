@@ -105,3 +105,9 @@ max = 8
 figure = "frames_per_second_1080p"
 value = "1410000000 / (bench_block_cycles * 510)"
 min = 56
+
+# outline fixed at the speed grade's first placement and RTL freeze: die 282.42 x 189.00 um,
+# a 1.5:1 core of 280.26 x 186.84 um at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 53378

@@ -81,8 +81,3 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where chain 15 passes from core_clk to cfg_clk flops"
-
-# Outline of the first placement, 1.5:1 at 62% of the synthesized area with scan twins and macros
-[[goal]]
-figure = "die_area_um2"
-max = 53378
