@@ -125,6 +125,12 @@ check_floorplan: $(build)/nlf_placed.def
 units:
 	python3 flow/unit_places.py $(build)/nlf_placed.def
 
+# Final placement coloured by unit, from the final DEF as it stands
+.PHONY: unit_picture
+unit_picture:
+	python3 flow/unit_picture.py $(FINAL_DEF) doc/$(level)_units.png $(addprefix --lef ,$(cell_lefs) $(macro_lefs)) \
+		--title "$(level): placed cells by unit"
+
 # Small copy of the layout picture for the documents
 picture: $(build)/nlf_placed.def
 	convert $(build)/nlf_placed.png -resize 640x -colors 16 doc/$(level)_placed.png
