@@ -131,6 +131,8 @@ def read_def(path):
         fail(f"{path} has no UNITS or DIEAREA line")
     if not components:
         fail(f"{path} has no placed components")
+    if not nets:
+        fail(f"{path} has no NETS, so cells without a hierarchical name can't take a unit")
     die = [value / scale for value in die]
     return design, scale, die, components, nets
 
@@ -286,7 +288,7 @@ def draw(arguments, design, scale, die, components, sizes, colour_of, names):
         box = db.DBox(x / scale, y / scale, x / scale + width, y / scale + height)
         if master.startswith("fakeram"):
             top.shapes(macro_layer).insert(box)
-            label = next((text.format(*found.groups()) for pattern, text in MACRO_LABELS
+            label = next((form.format(*found.groups()) for pattern, form in MACRO_LABELS
                           for found in [re.match(pattern, name)] if found), master)
             top.shapes(text_layer).insert(text(db, label, box.center().x, box.center().y, 3.5, box.height() > box.width()))
         else:
@@ -307,8 +309,7 @@ def draw(arguments, design, scale, die, components, sizes, colour_of, names):
 
     view = lay.LayoutView()
     for key, value in (("background-color", "#%02x%02x%02x" % BACKGROUND), ("grid-visible", "false"),
-                       ("text-font", "2"), ("apply-text-trans", "true"), ("text-color", "#ffffff"),
-                       ("no-stipple", "false")):
+                       ("text-font", "2"), ("apply-text-trans", "true"), ("text-color", "#ffffff")):
         view.set_config(key, value)
     view.show_layout(layout, False)
     view.max_hier()
