@@ -5,11 +5,11 @@ Run r30 read a static drop of 2.38% on VSS for ``nlf_p8``, against 1.93% in
 run r26, under the 3% limit in both. This run traced the rise on the drop maps
 of the two whole sign-offs (``VSS.voltage.csv``, ``VDD.voltage.csv`` and the
 ``*.current.csv`` files of the ``ir`` step), with the power of each instance
-as sign-off gave it to the solver, and drew the final placement of both
-grades coloured by unit (``make unit_picture``). No flow step, grid or
-sign-off was run.
+as sign-off gave it to the solver, and drew the final placement of both grades
+coloured by unit (``make unit_picture``). No flow step, grid or sign-off was
+run.
 
-Sign-off's lines::
+The ``ir`` items of the two sign-off reports::
 
    r26  drop/VSS  1.9326 % (at most 3), 13.5 mV at clkbuf_leaf_56__034000_ (273.996, 102.6)
    r26  drop/VDD  1.8404 % (at most 3), 12.9 mV at rebuffer13084 (281.07, 102.87)
@@ -19,47 +19,48 @@ Sign-off's lines::
 Cause
 -----
 
-The grid and the bumps are the same in both runs: the special nets of the two
-final DEFs are identical, and both solves were fed at the same 360 VDD and
-270 VSS points. The rise therefore comes from where the current is drawn.
+The grid and the bumps are the same in both runs. The special nets of the two
+final DEFs are identical, and both solves were fed at the same 360 VDD and 270
+VSS points. The rise therefore comes from where the current is drawn.
 
 Every peak of both runs lies on the last 10 um of a cell row. The M1 and M2
 rails meet the grid only at the M5 straps, which stand 10.8 um apart, and the
 last pair stands at x = 271.38 um (VSS) and 271.57 um (VDD), 9.96 um short of
 the core's east edge at 281.34 um. East of it each rail is fed from its west
-end alone, at about 28 ohm a micron (M1 and M2 in parallel with the
-sign-off's sheet resistances), so that each cell there adds its current times
-its distance from the strap. In run r30 the five worst of these rail ends
-each carry a clock tree leaf buffer, a BUFx12f drawing 38 to 43 uA, 4.0 to
-5.5 um out. At the VSS peak, ``clkbuf_leaf_99__034000_`` draws 40.2 uA with
-its VSS pin 4.7 um out, and the rail climbs from 9.05 mV at the last cell west
-of the strap to 16.66 mV at the row's end. ``_141094_``, the cell that the report names, is a
-lane 4 full adder drawing 1.2 uA that happens to be the last cell on that
-rail. In run r26 the worst rail end held one BUFx16f,
-``clkbuf_leaf_56__034000_`` at 74.1 uA, only 2.6 um out, and its step was
-3.79 mV over 9.74 mV west of the strap.
+end alone, at about 28 ohm a micron (M1 and M2 in parallel with the sign-off's
+sheet resistances), so that each cell there adds its current times its
+distance from the strap. In run r30 the five worst VSS rail ends each carry a
+clock tree leaf buffer, a BUFx12f drawing 38 to 43 uA, 4.0 to 5.5 um out, and
+the five worst VDD rail ends carry the same five buffers. At the VSS peak,
+``clkbuf_leaf_99__034000_`` draws 40.2 uA with its VSS pin 4.7 um out, and the
+rail climbs from 9.05 mV at the last cell west of the strap to 16.66 mV at the
+row's end. ``_141094_``, the cell that the report names, is a lane 4 full
+adder drawing 1.2 uA that happens to be the last cell on that rail. In run r26
+the peak's rail end held one BUFx16f, ``clkbuf_leaf_56__034000_`` at 74.1 uA,
+only 2.6 um out, and its step was 3.79 mV over 9.74 mV west of the strap.
 
-The leaf buffers of the lanes' clock (net ``_034000_``) each drive the clock
-gates of one patch of lanes 3 and 4, which stand against the east edge in both
-layouts, and the clock tree puts each buffer among its gates. In run r30 five
-BUFx12f leaves of 10 to 12 gates each landed in the rail ends, where run r26
-had one leaf of that clock there, a BUFx16f of 23 gates. The placement repair and the band's density cap
-of run r29 changed no clock tree setting. They moved the clock gates, and the
-tree's clustering followed them. The rise is therefore the grid's one-ended
-rail ends meeting the clock tree's leaf buffers, and it will move with any new
+The leaf buffers of the MAC clock (net ``_034000_``, from
+``u_core.u_mac_gate``) each drive the clock gates of one patch of lanes 3 and
+4, which stand against the east edge in both layouts, and the clock tree puts
+each buffer among its gates. In run r30 five BUFx12f leaves of 10 to 12 gates
+each landed in the rail ends, where run r26 had one leaf of that clock there,
+a BUFx16f of 23 gates. The placement repair and the band's density cap of run
+r29 changed no clock tree setting. They moved the clock gates, and the tree's
+clustering followed them. The rise is therefore the grid's one-ended rail ends
+meeting the clock tree's leaf buffers, and it will move with any new
 placement.
 
 The spot at (280.26, 45.9) is fed from the VSS bump at (241.21, 44.5), in the
 easternmost VSS column, 39 um west of it. By the grid's geometry the current
 comes from that bump's M9 straps (x = 240.68 and 247.88 um) along the M8 VSS
-straps at y = 40.58 and 53.08 um, down the M7 straps at x = 262.98 and
-273.78 um to the M6 strap at y = 44.79 um, and down the last M5 strap, whose
-via stack at x = 271.38 um passes 78.3 uA into the rail. The VDD bumps reach x = 266.21 um and the VSS bumps only
-241.21 um, so VSS is the worse rail at this edge. The doubled M7 and M9 straps
-of the grid stop at x = 259.7 um, 21.6 um short of the core's edge, because in
-``nlf`` that band holds the packer. In ``nlf_p8`` it holds lanes 3 and 4
-(5.48 mW of cells in run r30, 3.25 mW of it in the two lanes, and 5.21 mW
-in run r26).
+straps at y = 40.58 and 53.08 um, down the M7 straps at x = 262.98 and 273.78
+um to the M6 strap at y = 44.79 um, and down the last M5 strap, whose via
+stack at x = 271.38 um passes 78.3 uA into the rail. The VDD bumps reach x =
+266.21 um and the VSS bumps only 241.21 um, so VSS is the worse rail at this
+edge. The doubled M7 and M9 straps of the grid stop at x = 259.7 um, 21.6 um
+short of the core's edge, because in ``nlf`` that band holds the packer. In
+``nlf_p8`` it holds lanes 3 and 4 (5.48 mW of cells in run r30, 3.25 mW of it
+in the two lanes, and 5.21 mW in run r26).
 
 Cells on the peak rail
 ----------------------
@@ -119,26 +120,26 @@ This puts VSS at x = 280.34 um and VDD at 280.53 um, joined to the M6 straps
 above and to the rails below like the rest. A model of the r30 peak rail alone
 (the rail resistance above, the sign-off's instance currents, strap nodes held
 at their own level) gives 8.8 mV of step as built, against 7.6 mV in the
-solve, and 3.5 mV with the pair. That is an estimate, and no grid was built
-or solved with the pair. The strap must be checked against the north M5 pins,
+solve, and 3.5 mV with the pair. That is an estimate, and no grid was built or
+solved with the pair. The strap must be checked against the north M5 pins,
 which the speed grade's floorplan spreads up to 1.08 um west of the core's
-east edge, and against the east M4 pins. The outline does not move.
-Extending the doubled M7 and M9 straps to the east edge for ``nlf_p8`` might
-lower the level at the strap as well. That was not estimated.
+east edge, and against the east M4 pins. The outline does not move. Extending
+the doubled M7 and M9 straps to the east edge for ``nlf_p8`` might lower the
+level at the strap as well. That was not estimated.
 
 Units in place
 --------------
 
 ``make unit_picture`` (``flow/unit_picture.py``) reads the final DEF and the
-cell LEFs and writes ``doc/nlf_units.png`` and ``doc/nlf_p8_units.png``.
-Cells whose names keep the hierarchy take the unit of their prefix. Cells
-that synthesis left without one (``_NNNNNN_`` and ``clockgate$_N``) take the
-unit of the named cells that they feed, through buffers and other such cells,
-and the picture draws those feeding more than one unit light grey. Buffers
-that the flow added (clock tree, hold, repair, port and scan buffers) stay
-grey whatever they drive, as do synthesized cells that feed no named cell,
-and fill and taps are dark grey. The core's own
-selects and clock gates take the sequencer's colour.
+cell LEFs and writes ``doc/nlf_units.png`` and ``doc/nlf_p8_units.png``. Cells
+whose names keep the hierarchy take the unit of their prefix. Cells that
+synthesis left without one (``_NNNNNN_`` and ``clockgate$_N``) take the unit
+of the named cells that they feed, through buffers and other such cells, and
+the picture draws those feeding more than one unit light grey. Buffers that
+the flow added (clock tree, hold, repair, port and scan buffers) stay grey
+whatever they drive, as do synthesized cells that feed no named cell, and fill
+and taps are dark grey. The core's own selects and clock gates take the
+sequencer's colour.
 
 ::
 
@@ -169,14 +170,14 @@ packer     247.8, 56.7 (241..256)    154.8, 35.6 (141..169)    153.0, 35.3 (140.
 =========  ========================  ========================  ========================
 
 In ``nlf`` the five lanes are mixed in patches over one block east of the
-window former, and the packer stands against the east edge. In ``nlf_p8``
-the lanes run west to east in the order 0, 1, 7, 2, 6, 5, 3, 4 (r30), in
-patches, and the packer stands east of tile macro 3, below the west end of
-the lanes. Run r29's trial C had placed the lanes in strips of 14.9 um
-in the order 0 to 7 from x = 140.4 um, with the packer at the east edge, and
-was dropped after its placed timing read -1,436.2 ps. Lanes 3 and 4 took the
-east edge in both placements of the speed grade, so the band that the grid
-leaves without doubled straps holds MAC lanes there.
+window former, and the packer stands against the east edge. In ``nlf_p8`` the
+lanes run west to east in the order 0, 1, 7, 2, 6, 5, 3, 4 (r30), in patches,
+and the packer stands east of tile macro 3, below the west end of the lanes.
+Run r29's trial C had placed the lanes in strips of 14.9 um in the order 0 to
+7 from x = 140.4 um, with the packer at the east edge, and was dropped after
+its placed timing read -1,436.2 ps. Lanes 3 and 4 took the east edge in both
+placements of the speed grade, so there the band that the grid leaves without
+doubled straps holds MAC lanes, not the packer.
 
 ``flow/unit_picture.py`` stops on a DEF that it can't read, that holds no
 placed component or that has no nets. Each was seen once through ``make
@@ -194,8 +195,8 @@ Not checked
 * The grid change above was not built, placed or solved. Its effect is the
   estimate of a one-rail model, which read 16% above the solve as built
   on that rail.
-* Drop maps of both runs were drawn for this trace (the largest bin per um,
-  and the difference of the two runs) and are not committed, since the table
+* Drop maps of both runs were drawn for this trace (the largest drop in each
+  1 um bin, and the difference of the two runs) and are not committed, since the table
   above says what they show.
 * ``nlf``'s own row ends, 8.07 um east of its last M5 strap at 249.78 um,
   were not traced. The packer stands there.
