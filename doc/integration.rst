@@ -7,17 +7,13 @@ block with its streams on the west and east edges, feed both rails on its M9
 straps, balance your clock tree against its insertion delay, and load its
 weights and parameters through the register port before you set CTRL.run.
 
-Figures name the run that made them. Run r15 is the whole sign-off of
-release 1.0 (SIGNOFF PASS), and the pin table, the clock arrival at each
-corner and the power of the workload windows were read from its build. Run
-r14 read the earlier layout of run r12 for the figures marked r14, which the
-wider tile band of run r13 does not change in kind.
-
-These notes describe the layout of release 1.0 and 1.0.1 (tag ``v1.0.1``).
-The layout that later commits build for the speed grade's RTL keeps the
-outline, pins, grid and clocks, but its timing figures differ (run r28:
-clock latency 303.4 ps, port skew 10.1 ps, hold +9.0 ps at FF), and the
-pin table, clock arrivals and workload power below were not read from it.
+These notes describe the layout of ``nlf`` in release 1.1, that of run r28,
+built at the speed grade's RTL and signed off with its committed views in run
+r31 (SIGNOFF PASS). Figures name the run that made them. The sign-off figures
+come from run r28, and run r37 read the pin table and the clock arrival at
+each corner from the same build. The outline, pins and grid of ``nlf`` are
+those of release 1.0.1, whose notes stand at tag ``v1.0.1``. Run r14 read the
+earlier layout of run r12 for the figures marked r14.
 
 Outline and pins
 ----------------
@@ -27,7 +23,8 @@ it. Every signal pin touches the die edge. The streams use M4 pins of 0.084 x
 0.024 um on the west and east edges, and the clocks, resets, register port and
 scan use M5 pins of 0.024 x 0.084 um on the north edge. Nothing is placed on
 the south edge. ``make integration`` prints the pin table below from the final
-DEF, followed by the clock arrival at each corner (see `Clocks`_).
+DEF, followed by the clock arrival at each corner (see `Clocks`_). Run r37
+printed it from the layout of run r28, and it equals that of run r15.
 
 ============  ======  =====  =========  ========  ==========
 Port          Edge    Layer  From (um)  To (um)   Bits
@@ -99,32 +96,33 @@ pads smaller, the drop must be computed again.
 
 The power of the block is taken from the sustained workload window at the
 typical corner, which is the load window of the testbench's workload run
-(78,487 cycles from 159.18 us, one block at the sustained rate). At P = 5 the
-block never catches up with a 1080p50 stream, so while a stream is decoded it
-runs at this load all the time, and this window gives both the typical and
-the worst load. While no stream is decoded the block is idle (clocks
-running, no block pending, register port quiet).
+(78,487 cycles from 159.18 us, one block at the sustained rate, run r28). At P
+= 5 the block never catches up with a 1080p50 stream, so while a stream is
+decoded it runs at this load all the time, and this window gives both the
+typical and the worst load. While no stream is decoded the block is idle
+(clocks running, no block pending, register port quiet).
 
 ===========================================  ===============  ===
 Figure                                       Value            Run
 ===========================================  ===============  ===
-Power, sustained window                      66.5 mW          r15
-Current at 0.7 V, same window                95.0 mA          r15
-Cell power, same window                      28.9 mW          r15
-SRAM power by the SRAM Liberty, same window  7.9 mW           r15
-Idle power, cells                            3.01 mW (10.4%)  r15
-Idle power, SRAMs by the SRAM Liberty        1.55 mW          r15
-Idle current at 0.7 V                        6.5 mA           r15
-Static drop of the block, VDD                1.86% (13.0 mV)  r15
-Static drop of the block, VSS                1.56% (10.9 mV)  r15
-Share of the 3% limit left, VDD              1.14% (8.0 mV)   r15
-Share of the 3% limit left, VSS              1.44% (10.1 mV)  r15
+Power, sustained window                      67.1 mW          r28
+Current at 0.7 V, same window                95.8 mA          r28
+Cell power, same window                      29.4 mW          r28
+SRAM power by the SRAM Liberty, same window  7.9 mW           r28
+Idle power, cells                            3.17 mW (10.8%)  r28
+Idle power, SRAMs by the SRAM Liberty        1.55 mW          r28
+Idle current at 0.7 V                        6.7 mA           r28
+Static drop of the block, VDD                1.62% (11.3 mV)  r28
+Static drop of the block, VSS                1.68% (11.8 mV)  r28
+Share of the 3% limit left, VDD              1.38% (9.7 mV)   r28
+Share of the 3% limit left, VSS              1.32% (9.2 mV)   r28
 ===========================================  ===============  ===
 
-The sign-off figure of 66.5 mW holds 37.9 mW for the SRAMs above the cell
+The sign-off figure of 67.1 mW holds 37.9 mW for the SRAMs above the cell
 power of the same window, where the SRAM Liberty with the window's activity
 gives 7.9 mW. Both rest on typical-only SRAM models, so they are estimates,
-and you should size your grid for the larger figure (95.0 mA). The static
+and you should size your grid for the larger figure (95.8 mA). The cell power
+is that of ``make idle_ratio``, which also gives the idle figures. The static
 drop takes the SRAM currents as 2.0 mW a 256 x 64 macro and 3.5 mW a
 256 x 128 macro, the specification's figures. The drop of the top adds to
 that of the block, so your grid and bumps may take at most the share that is
@@ -134,39 +132,41 @@ Clocks
 ------
 
 Both clocks enter on the north edge. In the functional mode core_clk runs at
-709 ps and cfg_clk at 5 ns, asynchronous to each other. You must balance your tree against the insertion delay of
-the block, which is the mean clock arrival at its registers. The table gives
-the arrival from the clock pin, as the mean of early and late arrival at each
-clock pin with the 5% OCV derates. Each corner was timed alone, on the final
-netlist and its extracted parasitics, with the functional constraints and
-propagated clocks (run r15).
+709 ps and cfg_clk at 5 ns, asynchronous to each other. You must balance your
+tree against the insertion delay of the block, which is the mean clock arrival
+at its registers. The table gives the arrival from the clock pin, as the mean
+of early and late arrival at each clock pin with the 5% OCV derates. Each
+corner was timed alone, on the final netlist and its extracted parasitics,
+with the functional constraints and propagated clocks (run r37, on the layout
+of run r28).
 
 ==========  =========  ======  =====  =====  =====  =====  =====
 Clock       Pins       Corner  Min    Mean   Max    Skew   Run
 ==========  =========  ======  =====  =====  =====  =====  =====
-core_clk    registers  SS      287.8  306.9  318.5  30.7   r15
-core_clk    registers  TT      216.3  228.8  238.1  21.8   r15
-core_clk    registers  FF      176.4  186.2  195.3  18.9   r15
-core_clk    SRAMs      SS      216.1  263.9  326.3  110.2  r15
-core_clk    SRAMs      TT      158.7  194.5  241.9  83.2   r15
-core_clk    SRAMs      FF      127.0  156.6  196.3  69.4   r15
-cfg_clk     registers  SS      314.4  316.6  318.0  3.5    r15
-cfg_clk     registers  TT      231.4  232.8  233.8  2.4    r15
-cfg_clk     registers  FF      184.2  185.1  185.8  1.7    r15
+core_clk    registers  SS      272.0  287.4  300.9  28.8   r37
+core_clk    registers  TT      203.2  213.2  226.0  22.8   r37
+core_clk    registers  FF      164.4  173.0  185.2  20.8   r37
+core_clk    SRAMs      SS      208.7  251.1  312.9  104.2  r37
+core_clk    SRAMs      TT      151.4  184.5  231.3  80.0   r37
+core_clk    SRAMs      FF      119.7  148.2  187.1  67.4   r37
+cfg_clk     registers  SS      302.2  304.1  309.8  7.6    r37
+cfg_clk     registers  TT      221.7  223.4  227.8  6.1    r37
+cfg_clk     registers  FF      175.5  177.2  181.0  5.5    r37
 ==========  =========  ======  =====  =====  =====  =====  =====
 
-Times are in ps. core_clk reaches 25,752 registers and 12 SRAM clock pins,
+Times are in ps. core_clk reaches 25,841 registers and 12 SRAM clock pins,
 and cfg_clk 89 registers. The times count from the clock pin driven by a
-BUFx4_ASAP7_75t_R, as in the constraints, whose delay is included. In run
-r14 the edge reached the first buffer 7.9 to 9.4 ps after the pin at TT for
-core_clk and 5.9 to 6.9 ps for cfg_clk. Each clock pin drives one buffer, a
-BUFx12f for core_clk (2.3 to 2.9 fF with its wire at TT in run r14) and a
-BUFx8 for cfg_clk (0.9 to 1.1 fF). The SRAM clock pins arrive early on
-purpose against the registers that launch into them (the tile, ring and
-weight SRAMs), or late (the halo-row SRAMs), to meet hold into the macros.
-They do not concern the top. Sign-off in run r15 read a latency of 309.2 ps
-for core_clk and 316.4 ps for cfg_clk at SS, with 7.9 ps of skew between the
-port registers of core_clk.
+BUFx4_ASAP7_75t_R, as in the constraints, whose delay is included. Each
+clock pin drives one buffer, a BUFx12f for core_clk and a BUFx8 for cfg_clk
+(run r37). On the layout of run r12 these loaded the pins with 2.3 to 2.9 fF
+and 0.9 to 1.1 fF with their wires at TT, and the edge reached them 7.9 to
+9.4 ps and 5.9 to 6.9 ps after the pin (run r14). The SRAM clock pins
+arrive early on purpose against the registers that launch into them (the
+tile, ring and weight SRAMs), or late (the halo-row SRAMs), to meet hold
+into the macros. They do not concern the top. Sign-off in run r28 read a
+latency of 290.3 ps for core_clk and 303.4 ps for cfg_clk at SS, with
+10.1 ps of skew between the port registers of core_clk. Its latency is the
+mean over the port registers alone.
 
 The port budgets count from the mean register arrival, so your registers that
 talk to the block must be clocked at that arrival at each corner. Every budget
@@ -191,9 +191,9 @@ cfg_rst_n                             -         2,000 ps to the first register, 
 Chain 15 ends on a ``cfg_clk`` flop, so in the functional mode
 ``scan_out[15]`` also falls under the register-port crossing bound, which
 ignores clock latency. The hand-off SDC of each corner gives the port a bound
-of its own for it (``set_max_delay -ignore_clock_latency`` of 374.8 ps from
-``cfg_clk`` at SS, run r17), and gives every budget of this table as a number
-against the clock at the block's pin.
+of its own for it (``set_max_delay -ignore_clock_latency`` of 395.5 ps from
+``cfg_clk`` at SS on the layout of run r28), and gives every budget of this
+table as a number against the clock at the block's pin.
 
 The budgets assume a BUFx4_ASAP7_75t_R driving each input and a load of
 4 fF on each output (10 fF on ``out_valid``, ``out_last`` and ``out_data``).
@@ -260,9 +260,9 @@ from one tester clock at 10 ns.
 =======  ======  ================  ==========
 Chains   Flops   Clock             Output
 =======  ======  ================  ==========
-0 to 12  1,615   core_clk          inverted
-13, 14   1,614   core_clk          true
-15       1,614   core_clk, then    true
+0 to 5   1,621   core_clk          inverted
+6 to 14  1,620   core_clk          true
+15       1,620   core_clk, then    true
                  cfg_clk
 =======  ======  ================  ==========
 
@@ -275,8 +275,9 @@ through the high phase of the clock. The four synchronizer flops with an
 asynchronous reset are not in any chain, and no chain ends on the first stage
 of a synchronizer. The scan ports are timed in the functional mode with the
 budgets above and in the shift mode with 40% of 10 ns. The chains and their
-order are written by the flow next to the final netlist. The scan shift
-simulation of the final netlist passed through every chain in run r15.
+order are written by the flow next to the final netlist. The chain lengths
+were counted in run r37, and the scan shift simulation of the final netlist
+passed through every chain in run r28.
 
 Performance
 -----------
@@ -288,8 +289,8 @@ needs 25,500 blocks a second, which is 55,294 cycles a block at 1.41 GHz.
 =====================================  =============  =========================
 Figure                                 Value          Source
 =====================================  =============  =========================
-Cycles a block, sustained, P = 5       78,489         r15 workload run
-Latency of one block from idle         78,839 cycles  r15 workload run
+Cycles a block, sustained, P = 5       78,489         r28 workload run
+Latency of one block from idle         78,839 cycles  r28 workload run
 Blocks a second, one instance          17,964         78,489 cycles at 1.41 GHz
 1080p frames a second, one instance    35.2           510 blocks a frame
 1080p frames a second, four instances  140.9          four streams
@@ -300,27 +301,31 @@ One instance at P = 5 therefore does not keep up with 1080p50. The schedule
 takes about 392,445 / P cycles a block (five times 78,489), so at P = 7 a
 block would take about 56,064 cycles, still 1.4% short. The architecture
 keeps up from P = 8, where a block has 578 x 9 + 545 x 72 + 512 x 9 =
-49,050 MAC cycles, or 28,746 blocks and 56.4 frames a second (12.7% above
-50). The figure at P = 7 is scaled from the built design and the one at P = 8
-is the MAC count of the specification. Both are estimates, since only P = 5
-was built.
+49,050 MAC cycles. The figure at P = 7 is scaled from the built design and
+is an estimate. P = 8 is built as the speed grade, whose workload run gives
+exactly that count.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of the final layout. The LEF abstract and the
-Liberty views of the functional and shift modes at SS, TT and FF are committed
-under ``views/``. The GDS, the netlist, the SPEF and an SDC for each mode at
-each corner stay in the build folder. ``views/README.rst`` tells how you
-derate the timing views and how the reset arcs and the hand-off SDCs fit
-together. The SRAM cells in the GDS are empty because the PDK has no SRAM
-layout, so you must merge an SRAM layout at the top before you run DRC or LVS
-there.
+Liberty views of the functional and shift modes at SS, TT and FF of the layout
+of run r28 are committed under ``views/``. The GDS, the netlist, the SPEF and
+an SDC for each mode at each corner stay in the build folder.
+``views/README.rst`` tells how you derate the timing views and how the reset
+arcs and the hand-off SDCs fit together. The SRAM cells in the GDS are empty
+because the PDK has no SRAM layout, so you must merge an SRAM layout at the
+top before you run DRC or LVS there.
 
 ``make views_sdc_compare`` shows that each hand-off SDC times every port of
-the flat layout as the project SDC does, within 0.5 ps (run r17). Runs r10
-and r18 read the timing views back against the flat layout and give the
-differences that remain.
+the flat layout as the project SDC does, within 0.5 ps. On the layout of run
+r28 it found no difference in the 446 ports of either mode at any corner.
+``make views_readback`` compares the timing views with the flat layout and
+fails where a port differs by more than 5 ps. On the views of run r28 it
+**fails** by 0.1 ps: the hold slack of ``out_ready`` at SS reads 5.1 ps
+lower in the view, in both modes. The view is the pessimistic side, and at
+FF, where hold binds, ``out_ready`` agrees within 0.3 ps. Every other port
+is within 5 ps (``views/README.rst`` has the table).
 
 What was not checked
 --------------------
@@ -344,6 +349,8 @@ These points hold for the views and the figures above:
 * The hand-off SDCs were compared with the project SDC on the flat netlist
   only, and the timing views were read back in OpenROAD only. The shift
   view was read back with ``scan_en`` free on both sides, against the
-  hand-off SDC (run r18). No crossing bound was read back on a timing view.
-* The reset arcs of the timing views read up to 5.4 ps pessimistic against
-  the flat layout (``cfg_rst_n`` at SS, run r18).
+  hand-off SDC. No crossing bound was read back on a timing view.
+* The read-back of run r28 fails on the hold of ``out_ready`` at SS by
+  0.1 ps (see `Hand-off views`_), a listed miss.
+* The reset arcs of the timing views read up to 4.9 ps pessimistic against
+  the flat layout (``core_rst_n`` at SS, run r28).
