@@ -6,14 +6,18 @@ P = 5 pixel lanes at 709 ps (1.41 GHz) at the slow corner. You place it as one
 block with its streams on the west and east edges, feed both rails on its M9
 straps, balance your clock tree against its insertion delay, and load its
 weights and parameters through the register port before you set CTRL.run.
+The speed grade ``nlf_p8`` is the same block at P = 8 in a larger outline,
+and `Speed grade nlf_p8`_ gives what differs for it.
 
-These notes describe the layout of ``nlf`` in release 1.1, that of run r28,
-built at the speed grade's RTL and signed off with its committed views in run
-r31 (SIGNOFF PASS). Figures name the run that made them. The sign-off figures
-come from run r28, and run r37 read the pin table and the clock arrival at
-each corner from the same build. The outline, pins and grid of ``nlf`` are
-those of release 1.0.1, whose notes stand at tag ``v1.0.1``. Run r14 read the
-earlier layout of run r12 for the figures marked r14.
+These notes describe the layouts of release 1.1. For ``nlf`` that is the
+layout of run r28, built at the speed grade's RTL and signed off with its
+committed views in run r31 (SIGNOFF PASS). For ``nlf_p8`` it is the layout of
+run r30, signed off in run r32 (SIGNOFF PASS). Figures name the run that made
+them. The sign-off figures come from runs r28 and r30, and run r37 read the
+pin tables and the clock arrival at each corner from the same two builds. The
+outline, pins and grid of ``nlf`` are those of release 1.0.1, whose notes
+stand at tag ``v1.0.1``. Run r14 read the earlier layout of run r12 for the
+figures marked r14.
 
 Outline and pins
 ----------------
@@ -354,3 +358,187 @@ These points hold for the views and the figures above:
   0.1 ps (see `Hand-off views`_), a listed miss.
 * The reset arcs of the timing views read up to 4.9 ps pessimistic against
   the flat layout (``core_rst_n`` at SS, run r28).
+
+Speed grade nlf_p8
+------------------
+
+``nlf_p8`` is the same RTL built with P = 8 lanes (``GRADE=p8``), at the
+same clocks and with the same constraints, and it keeps up with a 1080p50
+stream. Everything above holds for it except what this section gives. Its
+figures come from the build of run r30, and run r37 read its pin table and
+clock arrivals with ``make integration GRADE=p8``.
+
+Outline and pins of nlf_p8
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 282.42 x 189.00 um (53,377 um2) and the core, 280.26 x 186.84 um,
+lies 1.08 um inside it. The pins have the shapes, edges, layers and order of
+``nlf`` at the offsets below. The data buses step 1.104 or 1.152 um a bit,
+bits 0 to 79 below the three stream control pins and bits 80 to 159 above
+them, and the north pins step 0.48 or 0.528 um.
+
+============  ======  =====  =========  ========  ==========
+Port          Edge    Layer  From (um)  To (um)   Bits
+============  ======  =====  =========  ========  ==========
+in_data       west    M4     1.644      187.356   0 to 159
+in_valid      west    M4     93.372     93.372    -
+in_ready      west    M4     94.524     94.524    -
+in_last       west    M4     95.628     95.628    -
+cfg_clk       north   M5     222.732    222.732   -
+cfg_rst_n     north   M5     223.212    223.212   -
+csr_ack       north   M5     223.692    223.692   -
+csr_addr      north   M5     224.172    231.372   0 to 15
+csr_rdata     north   M5     231.852    246.780   0 to 31
+csr_req       north   M5     247.260    247.260   -
+csr_wdata     north   M5     247.740    262.668   0 to 31
+csr_we        north   M5     263.148    263.148   -
+core_clk      north   M5     263.628    263.628   -
+core_rst_n    north   M5     264.108    264.108   -
+scan_en       north   M5     264.588    264.588   -
+scan_in       north   M5     265.116    272.316   0 to 15
+scan_out      north   M5     272.796    279.996   0 to 15
+out_data      east    M4     1.644      187.356   0 to 159
+out_valid     east    M4     93.372     93.372    -
+out_ready     east    M4     94.524     94.524    -
+out_last      east    M4     95.628     95.628    -
+============  ======  =====  =========  ========  ==========
+
+As in ``nlf``, the block routes signals on M1 to M7 and its grid on M1 to M9
+across the whole outline, so you route no top-level wire over it on any
+layer up to M9.
+
+Power of nlf_p8
+~~~~~~~~~~~~~~~
+
+The grid adds two M5 strap pairs, east of the ring and weight macros of the
+north row (x = 136.9 and 220.1 um), and the straps that the top connects to
+are these:
+
+=====  ===========  ======  ===========================  =====================
+Layer  Direction    Width   Pitch                        Straps a rail
+=====  ===========  ======  ===========================  =====================
+M8     horizontal   1.6 um  12.5 um up to y = 156.3 um,  14
+                            then 25.0 um
+M9     vertical     1.6 um  14.4 um, 7.2 um from         37, the supply pins
+                            x = 17.5 to 265.5 um
+=====  ===========  ======  ===========================  =====================
+
+The M9 straps run from y = 1.07 to 187.93 um (VSS centred from x = 3.08 um,
+VDD from x = 6.28 um). The static drop was computed with the bump grid of
+``nlf`` (50 um pitch on each rail, VSS offset by half a pitch, 16 um pads),
+here with 24 VDD and 15 VSS bumps.
+
+The load window of the workload run is 49,049 cycles from 117.46 us. At
+P = 8 a 1080p50 stream keeps the block busy for 88.7% of the time (50 of
+56.4 frames a second), so this window is the worst load, and the average
+while a stream is decoded lies between it and the idle figures.
+
+===========================================  ===============  ===
+Figure                                       Value            Run
+===========================================  ===============  ===
+Power, sustained window                      84.0 mW          r30
+Current at 0.7 V, same window                120.0 mA         r30
+Cell power, same window                      45.5 mW          r30
+SRAM power by the SRAM Liberty, same window  8.9 mW           r30
+Idle power, cells                            3.45 mW (7.6%)   r30
+Idle power, SRAMs by the SRAM Liberty        1.55 mW          r30
+Idle current at 0.7 V                        7.1 mA           r30
+Static drop of the block, VDD                2.07% (14.5 mV)  r30
+Static drop of the block, VSS                2.38% (16.7 mV)  r30
+Share of the 3% limit left, VDD              0.93% (6.5 mV)   r30
+Share of the 3% limit left, VSS              0.62% (4.3 mV)   r30
+===========================================  ===============  ===
+
+The sign-off figure of 84.0 mW holds 38.9 mW for the SRAMs, so the same
+caution holds as for ``nlf``, and you should size your grid for 120.0 mA.
+The worst drop of both rails lies at the east edge of the core (VSS at
+280.26, 45.9 um, and VDD at a lane 3 register at 278.45, 119.61 um), and it
+leaves your grid and bumps 0.62% of the limit on VSS, less than half of what
+``nlf`` leaves.
+
+Clocks of nlf_p8
+~~~~~~~~~~~~~~~~
+
+===========  =========  ======  =====  =====  =====  =====  =====
+Clock        Pins       Corner  Min    Mean   Max    Skew   Run
+===========  =========  ======  =====  =====  =====  =====  =====
+core_clk     registers  SS      316.9  334.3  352.7  35.8   r37
+core_clk     registers  TT      238.0  251.3  266.0  28.0   r37
+core_clk     registers  FF      194.5  205.7  218.4  23.9   r37
+core_clk     SRAMs      SS      236.1  282.6  347.2  111.1  r37
+core_clk     SRAMs      TT      174.2  210.4  260.9  86.7   r37
+core_clk     SRAMs      FF      139.3  170.2  213.7  74.5   r37
+cfg_clk      registers  SS      343.3  344.1  344.5  1.2    r37
+cfg_clk      registers  TT      252.9  253.4  253.9  1.1    r37
+cfg_clk      registers  FF      201.1  201.8  202.4  1.4    r37
+===========  =========  ======  =====  =====  =====  =====  =====
+
+The times are in ps and are taken as for ``nlf``. core_clk reaches 32,864
+registers and 12 SRAM clock pins, and cfg_clk 89 registers. Each clock pin
+drives one buffer, a BUFx12f for core_clk and a BUFx8 for cfg_clk (run r37).
+Sign-off in run r30 read a latency of 335.3 ps for core_clk and 343.7 ps for
+cfg_clk at SS, with 9.9 ps of skew between the port registers of core_clk.
+The insertion delay is about 47 ps longer than that of ``nlf`` at SS, so a
+top that can take either grade must balance its tree for the one it holds.
+
+The port budgets of `Clocks`_ hold unchanged, since the constraints are the
+same, and they count from this grade's own mean register arrival. No
+hand-off SDC was written for the speed grade, so the budgets stand only as
+the project SDC states them, against a reference register inside the block,
+and ``scan_out[15]`` has no crossing bound worked out as a number.
+
+Bring-up and test of nlf_p8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block is brought up as ``nlf`` is, and ID (0x0000) returns 0x4E4C0108 at
+P = 8 (the reset check of run r30). It has full scan in 16 chains with the
+same structure:
+
+=======  ======  ================  ==========
+Chains   Flops   Clock             Output
+=======  ======  ================  ==========
+0 to 4   2,060   core_clk          true
+5 to 14  2,059   core_clk          inverted
+15       2,059   core_clk, then    inverted
+                 cfg_clk
+=======  ======  ================  ==========
+
+Chain 15 ends on the 87 scan flops of cfg_clk behind the lockup latch
+``scan_lockup_15``, as in ``nlf``. The chain lengths were counted in run r37,
+and the scan shift simulation of the final netlist passed through every
+chain in run r30.
+
+Performance of nlf_p8
+~~~~~~~~~~~~~~~~~~~~~
+
+=====================================  =============  =========================
+Figure                                 Value          Source
+=====================================  =============  =========================
+Cycles a block, sustained, P = 8       49,050         r30 workload run
+Latency of one block from idle         49,430 cycles  r30 workload run
+Blocks a second, one instance          28,746         49,050 cycles at 1.41 GHz
+1080p frames a second, one instance    56.4           510 blocks a frame
+Share of 1080p50, one instance         112.7%         56.4 of 50 frames
+=====================================  =============  =========================
+
+The specification's limits at P = 8 are 49,370 cycles a block sustained and
+54,000 cycles of latency from idle.
+
+What was not checked for nlf_p8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The speed grade has no hand-off views. No LEF abstract, Liberty view or
+  hand-off SDC was written for it, so no views compare or read-back was
+  run. The figures of this section were read from the flat layout, whose
+  final DEF, GDS, netlist with its scan chains and SPEF stand in the build
+  of run r30.
+* The SRAM timing, power and currents are estimates, for the reasons given
+  for ``nlf``. The current was derived at the typical corner only, and no
+  dynamic drop or electromigration check was made.
+* The clock arrival at TT and FF uses the flow's one extraction and assumes
+  the BUFx4 driver of the constraints, as for ``nlf``.
+* The static drop was computed with the bump grid above only.
+* No top-level placement, routing, DRC, LVS or antenna check was made.
+* The sign-off mutant check passed at 90% of all mutants and 80% of those in
+  control logic, above its bars. The proofs that answer the surviving
+  mutants of ``nlf`` are written for P = 5 and were not run at P = 8.
