@@ -3,9 +3,12 @@
 include tools/tools.mk
 
 # Speed grade: nlf (P = 5, release 1.0) or p8 (P = 8), each with its own build folder and flow settings
+# Both builds have the top nlf. block_name is the cell of the grade's hand-off views, so that one chip library
+# can hold both grades.
 GRADE ?= nlf
 ifeq ($(GRADE),nlf)
 level := nlf
+block_name := nlf
 lanes := 5
 design := design.json
 grade_out := build
@@ -18,6 +21,7 @@ tile_band := 56.14 2.16 82.06 86.16
 sources_command := make sources
 else ifeq ($(GRADE),p8)
 level := nlf_p8
+block_name := nlf_p8
 lanes := 8
 design := design_p8.json
 grade_out := build/p8
@@ -225,14 +229,14 @@ views: views_abstract views_timing views_sdc views_copies views_power
 views_abstract:
 	@test -f $(FINAL_ODB) || { echo "views: no final database $(FINAL_ODB), run make final"; exit 1; }
 	mkdir -p $(views_out)/logs
-	FINAL_ODB=$(FINAL_ODB) VIEWS_LEF=$(views_out)/nlf.lef $(PNR_RUN) flow/views_abstract.tcl \
+	FINAL_ODB=$(FINAL_ODB) VIEWS_LEF=$(views_out)/$(block_name).lef VIEWS_CELL=$(block_name) $(PNR_RUN) flow/views_abstract.tcl \
 		> $(views_out)/logs/abstract.log 2>&1 || { tail -20 $(views_out)/logs/abstract.log; exit 1; }
 	@grep 'views_abstract:' $(views_out)/logs/abstract.log
 
 # The timing views come from each mode's constraints less their driving cells. The shift mode's also leave scan_en
 # free, so that its view holds the scan enable's setup and hold arcs.
 shift_sdc := constraints/nlf_shift.sdc
-view_name = nlf_$(if $(filter shift,$(1)),shift_)$(2)
+view_name = $(block_name)_$(if $(filter shift,$(1)),shift_)$(2)
 
 views_timing: views_abstract
 	@test -f "$(FINAL_SPEF)" || { echo "views: no final SPEF in $(results)"; exit 1; }
@@ -242,7 +246,7 @@ views_timing: views_abstract
 	grep -q '^set_case_analysis 1 \[get_ports scan_en\]' $(shift_sdc)
 	grep -v '^set_driving_cell\|^set_case_analysis 1 \[get_ports scan_en\]' $(shift_sdc) > $(views_out)/timing/nlf_shift_model.sdc
 	$(foreach mode,$(view_modes),$(foreach corner,$(view_corners),\
-		VIEWS_MODE=$(mode) VIEWS_CORNER=$(corner) VIEWS_LIBS="$(call corner_libs,$(corner))" \
+		VIEWS_MODE=$(mode) VIEWS_CORNER=$(corner) VIEWS_LIBS="$(call corner_libs,$(corner))" VIEWS_CELL=$(block_name) \
 		VIEWS_LIB=$(views_out)/$(call view_name,$(mode),$(corner)).lib FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) \
 		VIEWS_MODEL_SDC=$(views_out)/timing/nlf_$(mode)_model.sdc \
 		$(PNR_RUN) flow/views_timing.tcl > $(views_out)/logs/timing_$(mode)_$(corner).log 2>&1 \

@@ -15,14 +15,14 @@ set corner $::env(VIEWS_CORNER)
 set mode $::env(VIEWS_MODE)
 set library [file rootname [file tail $::env(VIEWS_LIB)]]
 set raw $::env(VIEWS_LIB).raw
-write_timing_model -library_name $library -cell_name nlf $raw
+write_timing_model -library_name $library -cell_name $::env(VIEWS_CELL) $raw
 
 # Write the model again with ideal clocks, for the reset arcs
 # The resets are bounded by set_max_delay -ignore_clock_latency. Their arcs must then hold the wire and the
 # recovery time alone, without the clock latency inside the block, or the bound reads the latency as slack.
 unset_propagated_clock [all_clocks]
 set ideal $::env(VIEWS_LIB).ideal
-write_timing_model -library_name $library -cell_name nlf $ideal
+write_timing_model -library_name $library -cell_name $::env(VIEWS_CELL) $ideal
 
 proc read_file {path} {
     set file [open $path]
