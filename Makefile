@@ -268,14 +268,14 @@ views_sdc:
 			$(views_out)/sdc/resolved/nlf_$(mode)_$(corner).references --source constraints/nlf_$(mode).sdc \
 			--corner $(corner) --out $(views_out)/sdc/nlf_$(mode)_$(corner).sdc || exit 1;))
 
-# GDS, netlist with its scan chains, and parasitics
+# GDS, netlist with its scan chains, and parasitics, with the top renamed to the views' cell
 # ASAP7 has one set of extraction rules, so sign-off's three corners share the flow's one SPEF.
 views_copies:
 	mkdir -p $(views_out)
-	cp $(build)/nlf_final.gds $(views_out)/nlf.gds
-	cp $(FINAL_NETLIST) $(views_out)/nlf.v
-	cp $(build)/nlf_scan_chains.txt $(views_out)/nlf_scan_chains.txt
-	cp $(FINAL_SPEF) $(views_out)/nlf.spef
+	python3 flow/views_rename.py gds $(build)/nlf_final.gds $(views_out)/$(block_name).gds --from nlf --to $(block_name)
+	python3 flow/views_rename.py verilog $(FINAL_NETLIST) $(views_out)/$(block_name).v --from nlf --to $(block_name)
+	cp $(build)/nlf_scan_chains.txt $(views_out)/$(block_name)_scan_chains.txt
+	python3 flow/views_rename.py spef $(FINAL_SPEF) $(views_out)/$(block_name).spef --from nlf --to $(block_name)
 
 views_power:
 	$(MAKE) --no-print-directory vt_mix idle_ratio
