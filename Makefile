@@ -266,7 +266,7 @@ views_sdc:
 		|| { tail -20 $(views_out)/logs/sdc_$(mode)_$(corner).log; exit 1; }; \
 		python3 flow/views_sdc.py $(views_out)/sdc/resolved/nlf_$(mode)_$(corner).sdc \
 			$(views_out)/sdc/resolved/nlf_$(mode)_$(corner).references --source constraints/nlf_$(mode).sdc \
-			--corner $(corner) --out $(views_out)/sdc/nlf_$(mode)_$(corner).sdc || exit 1;))
+			--corner $(corner) --design $(block_name) --out $(views_out)/sdc/$(block_name)_$(mode)_$(corner).sdc || exit 1;))
 
 # GDS, netlist with its scan chains, and parasitics, with the top renamed to the views' cell
 # ASAP7 has one set of extraction rules, so sign-off's three corners share the flow's one SPEF.
@@ -300,7 +300,8 @@ HANDOFF_SDC ?= $(views_out)/sdc
 HANDOFF_COMPARE_OUT ?= $(views_out)/sdc_compare
 
 views_sdc_compare:
-	python3 flow/views_sdc_compare.py --handoff $(HANDOFF_SDC) \
+	python3 flow/views_sdc_compare.py --handoff $(HANDOFF_SDC) --design $(block_name) \
+		--handoff-netlist $(views_out)/$(block_name).v --handoff-spef $(views_out)/$(block_name).spef \
 		$(foreach mode,$(view_modes),--project $(mode) constraints/nlf_$(mode).sdc) \
 		$(foreach corner,$(view_corners),--libs $(corner) "$(call corner_libs,$(corner))") \
 		--lefs "$(tech_lef) $(cell_lefs) $(macro_lefs)" --netlist $(FINAL_NETLIST) --spef $(FINAL_SPEF) \

@@ -112,6 +112,7 @@ def main():
     parser.add_argument("references", help="reference pins with their clock and early and late arrival")
     parser.add_argument("--source", required=True, help="project SDC of the mode")
     parser.add_argument("--corner", required=True)
+    parser.add_argument("--design", required=True, help="cell name of the hand-off views")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -133,6 +134,12 @@ def main():
                 resolved[(line.split()[0], port.group(1))] = (clock, late)
     if not used:
         sys.exit("views_sdc: no port delay with a reference pin, so nothing was resolved")
+
+    # Name the views' cell as the current design
+    designs = [index for index, line in enumerate(lines) if line.split()[0] == "current_design"]
+    if len(designs) != 1:
+        sys.exit(f"views_sdc: {len(designs)} current_design lines in {args.resolved}, not one")
+    lines[designs[0]] = f"current_design {args.design}"
 
     # Keep the crossing bounds on the ports that the reference arrival moved
     lines = [added for line in lines for added in [line] + port_bounds(line, bounds, resolved)]

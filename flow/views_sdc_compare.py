@@ -100,12 +100,16 @@ def compare(project, handoff, tolerance):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--handoff", required=True, help="folder of the hand-off SDCs, nlf_MODE_CORNER.sdc")
+    parser.add_argument("--handoff", required=True, help="folder of the hand-off SDCs, DESIGN_MODE_CORNER.sdc")
+    parser.add_argument("--design", default="nlf", help="cell name of the hand-off views")
     parser.add_argument("--project", nargs=2, action="append", metavar=("MODE", "SDC"), required=True)
     parser.add_argument("--libs", nargs=2, action="append", metavar=("CORNER", "FILES"), required=True)
     parser.add_argument("--lefs", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True)
+    parser.add_argument("--top", default="nlf", help="top module of the final netlist")
+    parser.add_argument("--handoff-netlist", help="netlist of the hand-off views, the final netlist if not given")
+    parser.add_argument("--handoff-spef", help="parasitics of the hand-off views, the final SPEF if not given")
     parser.add_argument("--openroad", required=True)
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--tolerance", type=float, default=0.5, help="largest slack difference of a port, ps")
@@ -116,15 +120,20 @@ def main():
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "views_sdc_compare.tcl")
     command = shlex.split(args.openroad) + [script]
 
-    # Time the final netlist under both SDCs, one mode and corner a session
+    # Time the final netlist under the project SDC and the views' netlist under the hand-off SDC, one mode and
+    # corner a session
+    designs = {"project": (args.top, args.netlist, args.spef),
+               "handoff": (args.design, args.handoff_netlist or args.netlist, args.handoff_spef or args.spef)}
     jobs = []
     for mode, project_sdc in args.project:
         for corner, libs in args.libs:
-            for role, sdc in (("project", project_sdc), ("handoff", os.path.join(args.handoff, f"nlf_{mode}_{corner}.sdc"))):
+            for role, sdc in (("project", project_sdc),
+                              ("handoff", os.path.join(args.handoff, f"{args.design}_{mode}_{corner}.sdc"))):
                 stem = os.path.join(args.out, f"{role}_{mode}_{corner}")
+                top, netlist, spef = designs[role]
                 environment = {"COMPARE_ROLE": role, "COMPARE_MODE": mode, "COMPARE_CORNER": corner,
-                               "COMPARE_LEFS": args.lefs, "COMPARE_LIBS": libs, "FINAL_NETLIST": args.netlist,
-                               "FINAL_SPEF": args.spef, "COMPARE_SDC": os.path.abspath(sdc),
+                               "COMPARE_LEFS": args.lefs, "COMPARE_LIBS": libs, "FINAL_NETLIST": netlist,
+                               "COMPARE_TOP": top, "FINAL_SPEF": spef, "COMPARE_SDC": os.path.abspath(sdc),
                                "COMPARE_SLACKS": f"{stem}.slacks"}
                 if os.path.exists(f"{stem}.slacks"):
                     os.remove(f"{stem}.slacks")

@@ -4,7 +4,7 @@
 foreach lef $::env(COMPARE_LEFS) { read_lef $lef }
 foreach lib $::env(COMPARE_LIBS) { read_liberty $lib }
 read_verilog $::env(FINAL_NETLIST)
-link_design nlf
+link_design $::env(COMPARE_TOP)
 read_spef $::env(FINAL_SPEF)
 
 # Take the SDC on the built tree, as sign-off does
