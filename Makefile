@@ -212,7 +212,7 @@ idle_ratio:
 # Hand-off views of the final database
 # Like the reports above, the views read the final files as they stand and never rebuild them. Each timing view
 # and each mode's constraints at each corner are written in a session of their own, with that corner alone loaded.
-.PHONY: views views_abstract views_timing views_sdc views_copies views_power views_readback
+.PHONY: views views_abstract views_timing views_sdc views_copies views_rename_check views_power views_readback
 
 views_out := $(abspath $(grade_out)/views)
 view_corners := SS TT FF
@@ -224,6 +224,7 @@ tech_lef := $(platform)/lef/asap7_tech_1x_201209.lef
 FINAL_ODB ?= $(results)/6_final.odb
 
 views: views_abstract views_timing views_sdc views_copies views_power
+	@$(MAKE) --no-print-directory views_rename_check
 	@echo "views: written to $(views_out)"
 
 views_abstract:
@@ -276,6 +277,14 @@ views_copies:
 	python3 flow/views_rename.py verilog $(FINAL_NETLIST) $(views_out)/$(block_name).v --from nlf --to $(block_name)
 	cp $(build)/nlf_scan_chains.txt $(views_out)/$(block_name)_scan_chains.txt
 	python3 flow/views_rename.py spef $(FINAL_SPEF) $(views_out)/$(block_name).spef --from nlf --to $(block_name)
+
+# Renamed views against the signed-off files, which they must equal but for the top's name
+views_rename_check:
+	python3 flow/views_rename_check.py --from nlf --to $(block_name) \
+		--gds $(build)/nlf_final.gds $(views_out)/$(block_name).gds \
+		--netlist $(FINAL_NETLIST) $(views_out)/$(block_name).v --spef $(FINAL_SPEF) $(views_out)/$(block_name).spef \
+		--lef $(views_out)/$(block_name).lef \
+		$(foreach mode,$(view_modes),$(foreach corner,$(view_corners),--lib $(views_out)/$(call view_name,$(mode),$(corner)).lib))
 
 views_power:
 	$(MAKE) --no-print-directory vt_mix idle_ratio
@@ -376,7 +385,7 @@ signoff: final
 	$(MAKE) --no-print-directory views_abstract views_timing views_sdc views_copies || status=1; \
 	signoff run signoff/$(level).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory views_power || status=1; \
-	for check in views_sdc_compare scan_shift reset_check equiv; do $(MAKE) $$check || status=1; done; \
+	for check in views_rename_check views_sdc_compare scan_shift reset_check equiv; do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
 # Tests
