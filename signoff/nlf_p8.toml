@@ -81,3 +81,32 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where chain 15 passes from core_clk to cfg_clk flops"
+
+# Hand-off views, committed from the final layout and written again by make views GRADE=p8
+[[rebuilt]]
+committed = "views/nlf_p8.lef"
+built = "build/p8/views/nlf_p8.lef"
+
+[[rebuilt]]
+committed = "views/nlf_p8_SS.lib"
+built = "build/p8/views/nlf_p8_SS.lib"
+
+[[rebuilt]]
+committed = "views/nlf_p8_TT.lib"
+built = "build/p8/views/nlf_p8_TT.lib"
+
+[[rebuilt]]
+committed = "views/nlf_p8_FF.lib"
+built = "build/p8/views/nlf_p8_FF.lib"
+
+[[rebuilt]]
+committed = "views/nlf_p8_shift_SS.lib"
+built = "build/p8/views/nlf_p8_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/nlf_p8_shift_TT.lib"
+built = "build/p8/views/nlf_p8_shift_TT.lib"
+
+[[rebuilt]]
+committed = "views/nlf_p8_shift_FF.lib"
+built = "build/p8/views/nlf_p8_shift_FF.lib"
