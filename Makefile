@@ -3,9 +3,12 @@
 include tools/tools.mk
 
 # Speed grade: nlf (P = 5, release 1.0) or p8 (P = 8), each with its own build folder and flow settings
+# Both builds have the top nlf. block_name is the cell of the grade's hand-off views, so that one chip library
+# can hold both grades.
 GRADE ?= nlf
 ifeq ($(GRADE),nlf)
 level := nlf
+block_name := nlf
 lanes := 5
 design := design.json
 grade_out := build
@@ -18,6 +21,7 @@ tile_band := 56.14 2.16 82.06 86.16
 sources_command := make sources
 else ifeq ($(GRADE),p8)
 level := nlf_p8
+block_name := nlf_p8
 lanes := 8
 design := design_p8.json
 grade_out := build/p8
@@ -214,7 +218,7 @@ idle_ratio:
 # Hand-off views of the final database
 # Like the reports above, the views read the final files as they stand and never rebuild them. Each timing view
 # and each mode's constraints at each corner are written in a session of their own, with that corner alone loaded.
-.PHONY: views views_abstract views_timing views_sdc views_copies views_power views_readback
+.PHONY: views views_abstract views_timing views_sdc views_copies views_rename_check views_power views_readback
 
 views_out := $(abspath $(grade_out)/views)
 view_corners := SS TT FF
@@ -226,19 +230,20 @@ tech_lef := $(platform)/lef/asap7_tech_1x_201209.lef
 FINAL_ODB ?= $(results)/6_final.odb
 
 views: views_abstract views_timing views_sdc views_copies views_power
+	@$(MAKE) --no-print-directory views_rename_check
 	@echo "views: written to $(views_out)"
 
 views_abstract:
 	@test -f $(FINAL_ODB) || { echo "views: no final database $(FINAL_ODB), run make final"; exit 1; }
 	mkdir -p $(views_out)/logs
-	FINAL_ODB=$(FINAL_ODB) VIEWS_LEF=$(views_out)/nlf.lef $(PNR_RUN) flow/views_abstract.tcl \
+	FINAL_ODB=$(FINAL_ODB) VIEWS_LEF=$(views_out)/$(block_name).lef VIEWS_CELL=$(block_name) $(PNR_RUN) flow/views_abstract.tcl \
 		> $(views_out)/logs/abstract.log 2>&1 || { tail -20 $(views_out)/logs/abstract.log; exit 1; }
 	@grep 'views_abstract:' $(views_out)/logs/abstract.log
 
 # The timing views come from each mode's constraints less their driving cells. The shift mode's also leave scan_en
 # free, so that its view holds the scan enable's setup and hold arcs.
 shift_sdc := constraints/nlf_shift.sdc
-view_name = nlf_$(if $(filter shift,$(1)),shift_)$(2)
+view_name = $(block_name)_$(if $(filter shift,$(1)),shift_)$(2)
 
 views_timing: views_abstract
 	@test -f "$(FINAL_SPEF)" || { echo "views: no final SPEF in $(results)"; exit 1; }
@@ -248,7 +253,7 @@ views_timing: views_abstract
 	grep -q '^set_case_analysis 1 \[get_ports scan_en\]' $(shift_sdc)
 	grep -v '^set_driving_cell\|^set_case_analysis 1 \[get_ports scan_en\]' $(shift_sdc) > $(views_out)/timing/nlf_shift_model.sdc
 	$(foreach mode,$(view_modes),$(foreach corner,$(view_corners),\
-		VIEWS_MODE=$(mode) VIEWS_CORNER=$(corner) VIEWS_LIBS="$(call corner_libs,$(corner))" \
+		VIEWS_MODE=$(mode) VIEWS_CORNER=$(corner) VIEWS_LIBS="$(call corner_libs,$(corner))" VIEWS_CELL=$(block_name) \
 		VIEWS_LIB=$(views_out)/$(call view_name,$(mode),$(corner)).lib FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) \
 		VIEWS_MODEL_SDC=$(views_out)/timing/nlf_$(mode)_model.sdc \
 		$(PNR_RUN) flow/views_timing.tcl > $(views_out)/logs/timing_$(mode)_$(corner).log 2>&1 \
@@ -268,16 +273,24 @@ views_sdc:
 		|| { tail -20 $(views_out)/logs/sdc_$(mode)_$(corner).log; exit 1; }; \
 		python3 flow/views_sdc.py $(views_out)/sdc/resolved/nlf_$(mode)_$(corner).sdc \
 			$(views_out)/sdc/resolved/nlf_$(mode)_$(corner).references --source constraints/nlf_$(mode).sdc \
-			--corner $(corner) --out $(views_out)/sdc/nlf_$(mode)_$(corner).sdc || exit 1;))
+			--corner $(corner) --design $(block_name) --out $(views_out)/sdc/$(block_name)_$(mode)_$(corner).sdc || exit 1;))
 
-# GDS, netlist with its scan chains, and parasitics
+# GDS, netlist with its scan chains, and parasitics, with the top renamed to the views' cell
 # ASAP7 has one set of extraction rules, so sign-off's three corners share the flow's one SPEF.
 views_copies:
 	mkdir -p $(views_out)
-	cp $(build)/nlf_final.gds $(views_out)/nlf.gds
-	cp $(FINAL_NETLIST) $(views_out)/nlf.v
-	cp $(build)/nlf_scan_chains.txt $(views_out)/nlf_scan_chains.txt
-	cp $(FINAL_SPEF) $(views_out)/nlf.spef
+	python3 flow/views_rename.py gds $(build)/nlf_final.gds $(views_out)/$(block_name).gds --from nlf --to $(block_name)
+	python3 flow/views_rename.py verilog $(FINAL_NETLIST) $(views_out)/$(block_name).v --from nlf --to $(block_name)
+	cp $(build)/nlf_scan_chains.txt $(views_out)/$(block_name)_scan_chains.txt
+	python3 flow/views_rename.py spef $(FINAL_SPEF) $(views_out)/$(block_name).spef --from nlf --to $(block_name)
+
+# Renamed views against the signed-off files, which they must equal but for the top's name
+views_rename_check:
+	python3 flow/views_rename_check.py --from nlf --to $(block_name) \
+		--gds $(build)/nlf_final.gds $(views_out)/$(block_name).gds \
+		--netlist $(FINAL_NETLIST) $(views_out)/$(block_name).v --spef $(FINAL_SPEF) $(views_out)/$(block_name).spef \
+		--lef $(views_out)/$(block_name).lef \
+		$(foreach mode,$(view_modes),$(foreach corner,$(view_corners),--lib $(views_out)/$(call view_name,$(mode),$(corner)).lib))
 
 views_power:
 	$(MAKE) --no-print-directory vt_mix idle_ratio
@@ -302,7 +315,8 @@ HANDOFF_SDC ?= $(views_out)/sdc
 HANDOFF_COMPARE_OUT ?= $(views_out)/sdc_compare
 
 views_sdc_compare:
-	python3 flow/views_sdc_compare.py --handoff $(HANDOFF_SDC) \
+	python3 flow/views_sdc_compare.py --handoff $(HANDOFF_SDC) --design $(block_name) \
+		--handoff-netlist $(views_out)/$(block_name).v --handoff-spef $(views_out)/$(block_name).spef \
 		$(foreach mode,$(view_modes),--project $(mode) constraints/nlf_$(mode).sdc) \
 		$(foreach corner,$(view_corners),--libs $(corner) "$(call corner_libs,$(corner))") \
 		--lefs "$(tech_lef) $(cell_lefs) $(macro_lefs)" --netlist $(FINAL_NETLIST) --spef $(FINAL_SPEF) \
@@ -377,7 +391,7 @@ signoff: final
 	$(MAKE) --no-print-directory views_abstract views_timing views_sdc views_copies || status=1; \
 	signoff run signoff/$(level).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory views_power || status=1; \
-	for check in views_sdc_compare scan_shift reset_check equiv; do $(MAKE) $$check || status=1; done; \
+	for check in views_rename_check views_sdc_compare scan_shift reset_check equiv; do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
 # Tests
