@@ -11,6 +11,9 @@ PNR := /usr/local/bin/laypnr
 PNR_RUN = $(PNR) -exit -no_init -threads $(NUM_CORES)
 FLOW_TOOLS = OPENROAD_EXE=$(PNR)
 
+# Timer settings that the timing views are written under
+PNR_VIEWS_SETUP = tools/views_setup.tcl
+
 # Simulation and equivalence
 SIM := poppy sim
 EQUIV := eqcheck --config
