@@ -2,7 +2,8 @@
 
 # Read the final layout at one corner
 foreach lef $::env(VIEWS_LEFS) { read_lef $lef }
-foreach lib $::env(VIEWS_LIBS) { read_liberty $lib }
+source [file join [file dirname [info script]] views_liberty.tcl]
+read_open_gates_liberty $::env(VIEWS_LIBS) [file join [file dirname $::env(VIEWS_RESOLVED_SDC)] liberty]
 read_def $::env(FINAL_DEF)
 read_spef $::env(FINAL_SPEF)
 

@@ -2,7 +2,8 @@
 
 # Read the final netlist with its parasitics
 foreach lef $::env(COMPARE_LEFS) { read_lef $lef }
-foreach lib $::env(COMPARE_LIBS) { read_liberty $lib }
+source [file join [file dirname [info script]] views_liberty.tcl]
+read_open_gates_liberty $::env(COMPARE_LIBS) [file join [file dirname $::env(COMPARE_SLACKS)] liberty]
 read_verilog $::env(FINAL_NETLIST)
 link_design nlf
 read_spef $::env(FINAL_SPEF)
