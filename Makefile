@@ -229,8 +229,8 @@ views_abstract:
 		> $(views_out)/logs/abstract.log 2>&1 || { tail -20 $(views_out)/logs/abstract.log; exit 1; }
 	@grep 'views_abstract:' $(views_out)/logs/abstract.log
 
-# The timing views come from each mode's constraints less their driving cells. The shift mode's also leave scan_en
-# free, so that its view holds the scan enable's setup and hold arcs.
+# The timing views come from each mode's constraints less their driving cells. The shift mode's keep scan_en held at
+# 1, and views_timing.tcl frees it only for the scan enable's own arcs.
 shift_sdc := constraints/nlf_shift.sdc
 view_name = nlf_$(if $(filter shift,$(1)),shift_)$(2)
 
@@ -240,11 +240,11 @@ views_timing: views_abstract
 	grep -q '^set_driving_cell' $(func_sdc)
 	grep -v '^set_driving_cell' $(func_sdc) > $(views_out)/timing/nlf_func_model.sdc
 	grep -q '^set_case_analysis 1 \[get_ports scan_en\]' $(shift_sdc)
-	grep -v '^set_driving_cell\|^set_case_analysis 1 \[get_ports scan_en\]' $(shift_sdc) > $(views_out)/timing/nlf_shift_model.sdc
+	grep -v '^set_driving_cell' $(shift_sdc) > $(views_out)/timing/nlf_shift_model.sdc
 	$(foreach mode,$(view_modes),$(foreach corner,$(view_corners),\
 		VIEWS_MODE=$(mode) VIEWS_CORNER=$(corner) VIEWS_LIBS="$(call corner_libs,$(corner))" \
 		VIEWS_LIB=$(views_out)/$(call view_name,$(mode),$(corner)).lib FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) \
-		VIEWS_MODEL_SDC=$(views_out)/timing/nlf_$(mode)_model.sdc \
+		VIEWS_MODEL_SDC=$(views_out)/timing/nlf_$(mode)_model.sdc VIEWS_TIMER_SETUP=$(PNR_VIEWS_SETUP) \
 		$(PNR_RUN) flow/views_timing.tcl > $(views_out)/logs/timing_$(mode)_$(corner).log 2>&1 \
 		|| { tail -20 $(views_out)/logs/timing_$(mode)_$(corner).log; exit 1; }; \
 		grep 'views_timing:' $(views_out)/logs/timing_$(mode)_$(corner).log;))
