@@ -11,31 +11,28 @@ import subprocess
 import sys
 
 CLOCKS = {"core_clk", "cfg_clk"}
-RESETS = {"core_rst_n", "cfg_rst_n"}
 SUPPLY_LAYERS = {"M8", "M9"}
 
 # Read-backs: the sessions of each, and which slacks are compared with which
-# In the shift mode OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so the flops behind
-# the gates are untimed there. Its view is therefore read back with scan_en free on both sides, against the flat
-# layout under the hand-off SDC, whose port delays were resolved with scan_en held as sign-off holds it.
+# Both modes are read back as their SDCs hold scan_en, with the clock gates of the kit's Liberty open as sign-off
+# reads them (views_liberty.tcl). The shift view takes the arcs of scan_en from a model with scan_en free, so they
+# are read back apart, with scan_en free on both sides.
 READBACKS = {
     "func": {"title": "functional mode", "roles": ("flat", "handoff", "view"),
              "compare": (("handoff", "flat"), ("view", "flat"))},
-    "shift": {"title": "shift mode", "roles": ("flat", "handoff"), "compare": (("handoff", "flat"),)},
+    "shift": {"title": "shift mode", "roles": ("flat", "handoff", "view"),
+              "compare": (("handoff", "flat"), ("view", "flat"))},
     "shift_scan_en": {"title": "shift mode with scan_en free", "roles": ("handoff", "view"),
-                      "compare": (("view", "handoff"),)},
+                      "compare": (("view", "handoff"),), "only": {"scan_en"}},
 }
 ROLE_TITLES = {"flat": "flat layout under the project SDC", "handoff": "flat layout under the hand-off SDC"}
 
 # Ports that each read-back leaves out of the comparison, and shows apart
-# The resets are judged on their own, because their views may read them pessimistic. In the functional mode scan_en
-# is held at 0, and scan_out[15] falls under the register-port crossing bound, which the hand-off SDC does not
-# reproduce for it. In the shift mode scan_en is held at 1.
-LEFT_OUT = {
-    "func": RESETS | {"scan_en", "scan_out[15]"},
-    "shift": RESETS | {"scan_en"},
-    "shift_scan_en": set(RESETS),
-}
+# scan_en is held by case analysis in both modes, so it has no arc there. The ports under a bound that ignores clock
+# latency are judged on their own, from the bounds of the hand-off SDC.
+LEFT_OUT = {"func": {"scan_en"}, "shift": {"scan_en"}, "shift_scan_en": set()}
+CLOCK_BOUND = re.compile(r"^set_max_delay\s+-ignore_clock_latency\s.*$", re.MULTILINE)
+PORT = re.compile(r"\[get_ports\s+(?:\{([^}]+)\}|([^\s\]]+))\]")
 SCAN_EN_CASE = re.compile(r"^set_case_analysis\s+1\s+\[get_ports\s+\{?scan_en\}?\]\s*$", re.MULTILINE)
 
 
@@ -116,6 +113,29 @@ def free_scan_en(source, target):
         file.write(text)
 
 
+def port_bounds(path):
+    with open(path) as file:
+        names = sorted({name for line in CLOCK_BOUND.findall(file.read()) for name in map("".join, PORT.findall(line))})
+    if not names:
+        sys.exit(f"views_readback: {path} bounds no port, where the resets have a bound each")
+    return names
+
+
+def read_bounds(path, names):
+    if not os.path.isfile(path):
+        sys.exit(f"views_readback: no bound report {path}")
+    bounds = {}
+    with open(path) as file:
+        for line in file:
+            words = [word.strip("{}") for word in re.findall(r"\{[^}]*\}|\S+", line)]
+            if len(words) != 3 or words[1] not in ("bound", "clocks", "untimed"):
+                sys.exit(f"views_readback: unparsed bound line in {path}: {line.strip()}")
+            bounds[words[0]] = (words[1], number(words[2]))
+    if set(bounds) != set(names):
+        sys.exit(f"views_readback: {path} lists {sorted(bounds)}, not the bounded ports {names}")
+    return bounds
+
+
 def edge(box, width, height):
     x0, y0, x1, y1 = box
     sides = [side for side, touches in
@@ -166,12 +186,13 @@ def worst(slacks, names, column):
     return min(values) if values else (None, None)
 
 
-def compare(flat, view, corner, left_out):
+def compare(flat, view, corner, ports):
     rows = []
     differences = []
     for direction in ("input", "output"):
-        names = sorted(name for name, entry in flat.items()
-                       if entry[0] == direction and name not in CLOCKS | left_out)
+        names = sorted(name for name in ports if flat[name][0] == direction)
+        if not names:
+            continue
         for column, check in ((1, "setup"), (2, "hold")):
             flat_worst, flat_port = worst(flat, names, column)
             view_worst, view_port = worst(view, names, column)
@@ -217,7 +238,7 @@ def main():
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "views_readback.tcl")
     command = shlex.split(args.openroad) + [script]
 
-    # Constraints and view of each read-back at each corner
+    # Constraints, view and bounded ports of each read-back at each corner
     plans = []
     for corner, libs in args.libs:
         func_handoff = os.path.join(args.views, "sdc", f"nlf_func_{corner}.sdc")
@@ -227,21 +248,26 @@ def main():
                 sys.exit(f"views_readback: no hand-off SDC {path}, run make views_sdc")
         free_handoff = os.path.join(args.out, f"nlf_shift_scan_en_{corner}.sdc")
         free_scan_en(shift_handoff, free_handoff)
-        plans += [("func", corner, libs, args.sdc, func_handoff, f"nlf_{corner}.lib"),
-                  ("shift", corner, libs, args.shift_sdc, shift_handoff, None),
-                  ("shift_scan_en", corner, libs, None, free_handoff, f"nlf_shift_{corner}.lib")]
+        plans += [("func", corner, libs, args.sdc, func_handoff, f"nlf_{corner}.lib", port_bounds(func_handoff)),
+                  ("shift", corner, libs, args.shift_sdc, shift_handoff, f"nlf_shift_{corner}.lib",
+                   port_bounds(shift_handoff)),
+                  ("shift_scan_en", corner, libs, None, free_handoff, f"nlf_shift_{corner}.lib",
+                   port_bounds(free_handoff))]
 
     # Time the flat layout and the views
     jobs = []
-    for mode, corner, libs, project, handoff, view in plans:
-        common = {"READBACK_CORNER": corner, "READBACK_LIBS": libs, "READBACK_MODE": mode}
+    liberty = os.path.join(args.out, "liberty")
+    for mode, corner, libs, project, handoff, view, bounded in plans:
         name = f"{mode}_{corner}"
+        common = {"READBACK_CORNER": corner, "READBACK_LIBS": libs, "READBACK_MODE": mode,
+                  "READBACK_LIBERTY": liberty, "READBACK_BOUNDED": " ".join(bounded)}
         roles = READBACKS[mode]["roles"]
         for role, sdc in (("flat", project), ("handoff", handoff)):
             if role in roles:
                 jobs.append((dict(common, READBACK_ROLE=role, READBACK_LEFS=args.lefs, FINAL_DEF=args.def_file,
                                   FINAL_SPEF=args.spef, READBACK_SDC=sdc,
-                                  READBACK_SLACKS=os.path.join(args.out, f"{role}_{name}.slacks")),
+                                  READBACK_SLACKS=os.path.join(args.out, f"{role}_{name}.slacks"),
+                                  READBACK_BOUNDS=os.path.join(args.out, f"{role}_{name}.bounds")),
                              os.path.join(args.out, f"{role}_{name}.log")))
         if "view" in roles:
             view_lib = os.path.join(args.views, view)
@@ -251,7 +277,8 @@ def main():
                               READBACK_VIEW_LEF=os.path.join(args.views, "nlf.lef"), READBACK_VIEW_LIB=view_lib,
                               READBACK_WRAPPER=wrapper, READBACK_MODEL_DERATE=args.model_derate,
                               READBACK_SDC=handoff, READBACK_PINS=os.path.join(args.out, f"pins_{name}.txt"),
-                              READBACK_SLACKS=os.path.join(args.out, f"view_{name}.slacks")),
+                              READBACK_SLACKS=os.path.join(args.out, f"view_{name}.slacks"),
+                              READBACK_BOUNDS=os.path.join(args.out, f"view_{name}.bounds")),
                          os.path.join(args.out, f"view_{name}.log")))
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for future in [pool.submit(run, command, environment, log) for environment, log in jobs]:
@@ -266,9 +293,14 @@ def main():
 
     # Compare the port slacks of each read-back
     slacks = {}
-    for mode, corner, *_ in plans:
+    bounds = {}
+    bounded = {}
+    for mode, corner, *_, names in plans:
+        bounded[mode, corner] = names
         for role in READBACKS[mode]["roles"]:
-            slacks[role, mode, corner] = read_slacks(os.path.join(args.out, f"{role}_{mode}_{corner}.slacks"), ports)
+            stem = os.path.join(args.out, f"{role}_{mode}_{corner}")
+            slacks[role, mode, corner] = read_slacks(f"{stem}.slacks", ports)
+            bounds[role, mode, corner] = read_bounds(f"{stem}.bounds", names)
     corners = [corner for corner, _ in args.libs]
     for mode, readback in READBACKS.items():
         for other, reference in readback["compare"]:
@@ -278,8 +310,9 @@ def main():
             lines.append(f"{'corner':6} {'ports':6} {'check':5} {reference:>8} {other:>8} {'diff':>6}  "
                          f"largest port difference")
             for corner in corners:
+                names = readback.get("only") or set(ports) - CLOCKS - LEFT_OUT[mode] - set(bounded[mode, corner])
                 rows, differences = compare(slacks[reference, mode, corner], slacks[other, mode, corner], corner,
-                                            LEFT_OUT[mode])
+                                            names)
                 faults += [f"{mode} {other} {difference}" for difference in differences]
                 for corner_name, direction, check, flat_worst, _, view_worst, _, largest, largest_port in rows:
                     gap = None if flat_worst is None or view_worst is None else view_worst - flat_worst
@@ -289,21 +322,28 @@ def main():
                         faults.append(f"{mode} {other} {corner_name} {direction} {check}: {largest_port} differs by "
                                       f"{largest:+.1f} ps")
 
-    # Judge the resets, which may read pessimistic but never optimistic
+    # Judge the ports under a bound that ignores clock latency, which must be timed by that bound in every session
     lines.append("")
-    lines.append("Resets (ps): setup slack of the reference, then the other's, and the difference")
+    lines.append("Ports under a bound that ignores clock latency (ps): what times the worst setup path in the "
+                 "reference and the other, their slacks, and the difference")
     for mode, readback in READBACKS.items():
+        if "only" in readback:
+            continue
         for other, reference in readback["compare"]:
             for corner in corners:
-                for name in sorted(RESETS):
-                    first, second = slacks[reference, mode, corner][name][1], slacks[other, mode, corner][name][1]
-                    if first is None or second is None:
-                        faults.append(f"{mode} {other} {corner} {name}: reset untimed (reference {first}, {second})")
-                        continue
-                    lines.append(f"{mode:13} {other:7} {corner:6} {name:10} {first:+9.1f} {second:+9.1f} "
-                                 f"{second - first:+6.1f}")
-                    if second - first > args.tolerance:
-                        faults.append(f"{mode} {other} {corner} {name}: reads {second - first:+.1f} ps optimistic")
+                for name in bounded[mode, corner]:
+                    (first_kind, first), (second_kind, second) = (bounds[reference, mode, corner][name],
+                                                                  bounds[other, mode, corner][name])
+                    lines.append(f"{mode:13} {other:7} {corner:6} {name:14} {first_kind:7} {second_kind:7} "
+                                 f"{figure(first):>9} {figure(second):>9} "
+                                 f"{figure(None if first is None or second is None else second - first):>6}")
+                    if "bound" != first_kind or "bound" != second_kind:
+                        faults.append(f"{mode} {other} {corner} {name}: timed by {first_kind} in the {reference} "
+                                      f"and by {second_kind} in the {other}, not by its bound")
+                    elif first is None or second is None:
+                        faults.append(f"{mode} {other} {corner} {name}: bound without slack ({first}, {second})")
+                    elif abs(second - first) > args.tolerance:
+                        faults.append(f"{mode} {other} {corner} {name}: bound differs by {second - first:+.1f} ps")
 
     # Show the ports left out above
     lines.append("")
@@ -312,7 +352,7 @@ def main():
         for other, reference in readback["compare"]:
             for corner in corners:
                 first, second = slacks[reference, mode, corner], slacks[other, mode, corner]
-                for name in sorted(LEFT_OUT[mode] - RESETS):
+                for name in sorted(LEFT_OUT[mode]):
                     lines.append(f"{mode:13} {other:7} {corner:6} {name:14} {figure(first[name][1]):>8} "
                                  f"{figure(first[name][2]):>8}   {figure(second[name][1]):>8} "
                                  f"{figure(second[name][2]):>8}")

@@ -2,7 +2,8 @@
 
 set role $::env(READBACK_ROLE)
 set corner $::env(READBACK_CORNER)
-foreach lib $::env(READBACK_LIBS) { read_liberty $lib }
+source [file join [file dirname [info script]] views_liberty.tcl]
+read_open_gates_liberty $::env(READBACK_LIBS) $::env(READBACK_LIBERTY)
 
 # Read the flat layout under the project SDC or the hand-off SDC, or the views under the hand-off SDC
 if {$role eq "flat" || $role eq "handoff"} {
@@ -53,6 +54,20 @@ set out [open $::env(READBACK_SLACKS) w]
 foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
     puts $out [list $name [get_property $port direction] [get_property $port slack_max] [get_property $port slack_min]]
+}
+close $out
+
+# Write the worst setup path of each port under a bound, and whether the bound is what times it
+set out [open $::env(READBACK_BOUNDS) w]
+foreach name $::env(READBACK_BOUNDED) {
+    set port [get_ports $name]
+    set way [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    set end [lindex [find_timing_paths $way $port -path_delay max] 0]
+    if {$end eq ""} {
+        puts $out [list $name untimed INF]
+    } else {
+        puts $out [list $name [expr {[$end is_path_delay] ? "bound" : "clocks"}] [get_property $end slack]]
+    }
 }
 close $out
 puts "views_readback: $role in $::env(READBACK_MODE) at $corner, [llength [concat [all_inputs] [all_outputs]]] ports in $::env(READBACK_SLACKS)"
