@@ -305,7 +305,7 @@ views_readback:
 	python3 flow/views_readback.py --views $(views_out) --rtl rtl/nlf.sv --tech-lef $(tech_lef) \
 		--lefs "$(tech_lef) $(cell_lefs) $(macro_lefs)" --def $(FINAL_DEF) --spef $(FINAL_SPEF) --sdc $(func_sdc) --shift-sdc $(shift_sdc) \
 		$(foreach corner,$(view_corners),--libs $(corner) "$(call corner_libs,$(corner))") \
-		--openroad "openroad -no_init -exit -threads 1" --jobs $(NUM_CORES) --out $(views_out)/readback $(READBACK_ARGS)
+		--cell $(block_name) --openroad "openroad -no_init -exit -threads 1" --jobs $(NUM_CORES) --out $(views_out)/readback $(READBACK_ARGS)
 
 # Hand-off SDCs against the project SDC, port by port, on the final netlist with its SPEF
 # Each mode at each corner is timed twice, under each SDC, in sessions of their own. HANDOFF_SDC can name another
@@ -391,7 +391,7 @@ signoff: final
 	$(MAKE) --no-print-directory views_abstract views_timing views_sdc views_copies || status=1; \
 	signoff run signoff/$(level).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory views_power || status=1; \
-	for check in views_rename_check views_sdc_compare scan_shift reset_check equiv; do $(MAKE) $$check || status=1; done; \
+	for check in views_rename_check views_sdc_compare views_readback scan_shift reset_check equiv; do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
 # Tests

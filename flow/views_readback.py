@@ -52,7 +52,7 @@ def rtl_ports(path):
     return ports
 
 
-def write_wrapper(path, ports):
+def write_wrapper(path, ports, cell):
     buses = {}
     for name, direction in ports.items():
         base, _, bit = name.partition("[")
@@ -64,7 +64,7 @@ def write_wrapper(path, ports):
         width = f"[{max(bits)}:{min(bits)}] " if bits else ""
         lines.append(f"  {direction} {width}{base};")
     connections = ", ".join(f".{base}({base})" for base in buses)
-    lines += [f"  nlf u_nlf ({connections});", "endmodule", ""]
+    lines += [f"  {cell} u_nlf ({connections});", "endmodule", ""]
     with open(path, "w") as file:
         file.write("\n".join(lines))
 
@@ -228,30 +228,31 @@ def main():
     parser.add_argument("--model-derate", choices=("sdc", "none"), default="sdc",
                         help="derate the model's arcs as the SDC derates every cell (sdc), or not at all (none)")
     parser.add_argument("--tolerance", type=float, default=5.0, help="largest slack difference of a port, ps")
+    parser.add_argument("--cell", default="nlf", help="cell of the views, and stem of their file names")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
     ports = rtl_ports(args.rtl)
     wrapper = os.path.join(args.out, "nlf_top.v")
-    write_wrapper(wrapper, ports)
+    write_wrapper(wrapper, ports, args.cell)
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "views_readback.tcl")
     command = shlex.split(args.openroad) + [script]
 
     # Constraints, view and bounded ports of each read-back at each corner
     plans = []
     for corner, libs in args.libs:
-        func_handoff = os.path.join(args.views, "sdc", f"nlf_func_{corner}.sdc")
-        shift_handoff = os.path.join(args.views, "sdc", f"nlf_shift_{corner}.sdc")
+        func_handoff = os.path.join(args.views, "sdc", f"{args.cell}_func_{corner}.sdc")
+        shift_handoff = os.path.join(args.views, "sdc", f"{args.cell}_shift_{corner}.sdc")
         for path in (func_handoff, shift_handoff):
             if not os.path.isfile(path):
                 sys.exit(f"views_readback: no hand-off SDC {path}, run make views_sdc")
         free_handoff = os.path.join(args.out, f"nlf_shift_scan_en_{corner}.sdc")
         free_scan_en(shift_handoff, free_handoff)
-        plans += [("func", corner, libs, args.sdc, func_handoff, f"nlf_{corner}.lib", port_bounds(func_handoff)),
-                  ("shift", corner, libs, args.shift_sdc, shift_handoff, f"nlf_shift_{corner}.lib",
+        plans += [("func", corner, libs, args.sdc, func_handoff, f"{args.cell}_{corner}.lib", port_bounds(func_handoff)),
+                  ("shift", corner, libs, args.shift_sdc, shift_handoff, f"{args.cell}_shift_{corner}.lib",
                    port_bounds(shift_handoff)),
-                  ("shift_scan_en", corner, libs, None, free_handoff, f"nlf_shift_{corner}.lib",
+                  ("shift_scan_en", corner, libs, None, free_handoff, f"{args.cell}_shift_{corner}.lib",
                    port_bounds(free_handoff))]
 
     # Time the flat layout and the views
@@ -274,8 +275,8 @@ def main():
             if not os.path.isfile(view_lib):
                 sys.exit(f"views_readback: no timing view {view_lib}, run make views_timing")
             jobs.append((dict(common, READBACK_ROLE="view", READBACK_TECH_LEF=args.tech_lef,
-                              READBACK_VIEW_LEF=os.path.join(args.views, "nlf.lef"), READBACK_VIEW_LIB=view_lib,
-                              READBACK_WRAPPER=wrapper, READBACK_MODEL_DERATE=args.model_derate,
+                              READBACK_VIEW_LEF=os.path.join(args.views, f"{args.cell}.lef"), READBACK_VIEW_LIB=view_lib,
+                              READBACK_WRAPPER=wrapper, READBACK_CELL=args.cell, READBACK_MODEL_DERATE=args.model_derate,
                               READBACK_SDC=handoff, READBACK_PINS=os.path.join(args.out, f"pins_{name}.txt"),
                               READBACK_SLACKS=os.path.join(args.out, f"view_{name}.slacks"),
                               READBACK_BOUNDS=os.path.join(args.out, f"view_{name}.bounds")),

@@ -11,7 +11,15 @@ if {$role eq "flat" || $role eq "handoff"} {
     read_def $::env(FINAL_DEF)
     read_spef $::env(FINAL_SPEF)
     set ::clock_tree_built 1
-    source $::env(READBACK_SDC)
+    if {$role eq "flat"} {
+        source $::env(READBACK_SDC)
+    } else {
+        # Take the hand-off SDC less its design line, which names the views' cell
+        set file [open $::env(READBACK_SDC)]
+        set text [read $file]
+        close $file
+        eval [regsub -all -line {^current_design .*$} $text ""]
+    }
 } else {
     read_lef $::env(READBACK_TECH_LEF)
     read_lef $::env(READBACK_VIEW_LEF)
@@ -20,7 +28,7 @@ if {$role eq "flat" || $role eq "handoff"} {
     link_design nlf_top
 
     # List the abstract's pins with their layers and shapes
-    set master [[ord::get_db] findMaster nlf]
+    set master [[ord::get_db] findMaster $::env(READBACK_CELL)]
     set out [open $::env(READBACK_PINS) w]
     puts $out [list SIZE [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
     foreach mterm [$master getMTerms] {
@@ -43,7 +51,7 @@ if {$role eq "flat" || $role eq "handoff"} {
     # Leave the model's delay arcs underated, for comparison only
     # The model's delays are nominal, so they need the SDC's derates like any cell.
     if {$::env(READBACK_MODEL_DERATE) eq "none"} {
-        set model [get_lib_cells nlf_$corner/nlf]
+        set model [get_lib_cells */$::env(READBACK_CELL)]
         set_timing_derate -cell_delay -early 1.0 $model
         set_timing_derate -cell_delay -late 1.0 $model
     }
