@@ -77,7 +77,44 @@ DR17    medium    The tile-window band is sized for five lanes           A floor
                                                                          17.28 um off the south edge; the band's       picture (run r22); with the placement repair
                                                                          south end capped at 45% density during        93% and 92% (run r29)
                                                                          global placement
-DR18    medium    The speed grade's outline is not bounded               Outline set by the 1.0 rule at the first      goal ``die_area_um2`` of the speed grade's
-                                                                         placement: 692 rows of 5,190 sites, die       configuration (run r20)
-                                                                         282.42 x 189.00 um (53,377 um2)
+DR18    medium    The speed grade's outline is not bounded               Outline set by the 1.0 rule at the first      the specification's limit ``die_area_um2`` of
+                                                                         placement: 692 rows of 5,190 sites, die       the speed grade, at most 53,378 um2 (runs r20,
+                                                                         282.42 x 189.00 um (53,377 um2)               r30)
+DR19    high      The speed grade has no hand-off views, and views       Views of the speed grade with the LEF         ``make views_rename_check``, seen to fail on
+                  named ``nlf`` would clash with ``nlf`` in one chip     macro, Liberty cell, GDS top cell and         ten planted faults, and ``make
+                  library                                                netlist module named ``nlf_p8``; the GDS,     views_sdc_compare GRADE=p8``, 0 port
+                                                                         netlist and SPEF differ from the signed-off   differences (run r33); sign-off ``rebuilt``
+                                                                         files in that name alone
+DR20    medium    ``out_ready``'s hold arc reads 5.1 ps pessimistic at   The views are written with the router's       ``make views_readback``: -0.7 ps largest port
+                  SS in the view, over the read-back's 5 ps tolerance    joint-input timing off, so that the writer    difference at SS (run r34)
+                                                                         times gates as the sign-off timer does
+DR21    medium    The shift views are read back with ``scan_en`` free,   The kit's clock gates are read with the       ``make views_readback``: the shift mode with
+                  and the hand-off shift SDCs count from another         open-gate condition taken out, as sign-off    ``scan_en`` held, within 0.7 ps; ``make
+                  reference register than sign-off (8.3 ps)              does, for the hand-off SDCs, their compare    views_sdc_compare`` within 0.0005 ps (run r34)
+                                                                         and the read-back; the shift view is written
+                                                                         with ``scan_en`` held
+DR22    medium    No crossing bound is read back on a timing view, and   Every port under a bound of the hand-off      ``make views_readback``: both resets and
+                  ``scan_out[15]``'s arc holds the ``cfg_clk`` latency   SDC is judged on the wrapper that             ``scan_out[15]`` within 0.1 ps of the flat
+                  inside the block                                       instantiates the view; its arc is written     layout, each timed by its bound (run r34)
+                                                                         with ideal clocks
+DR23    low       The reset arcs read up to 5.4 ps pessimistic           Each bounded port's ideal model takes the     ``make views_readback``: resets within 0.1 ps
+                                                                         propagated clock slew at its register, which  (run r34)
+                                                                         sets the recovery time
+DR24    medium    The ``scan_en`` setup arc of the ``nlf_p8`` shift      Open: listed as a miss                        ``make views_readback GRADE=p8`` fails on it
+                  views reads 6.6 ps pessimistic at SS with ``scan_en``                                                (run r34 scripts on the r30 layout)
+                  free
+DR25    medium    The mutant check at P = 8 leaves 3 of all and 4 of     Each survivor answered by a proof at P = 8    ``make survivors GRADE=p8`` (run r35)
+                  control mutants, one more control survivor than at     or a test outside the testbench, or listed
+                  P = 5                                                  with its reason
+DR26    low       The speed grade's drop rose from 1.93% to 2.38%        Traced to the east row ends, fed by one M5    the drop maps of runs r26 and r30 (run r36)
+                                                                         strap pair from one side, where clock leaf
+                                                                         buffers landed; the grid was left, since the
+                                                                         drop meets its limit
+DR27    low       The placement can't be read by unit                    ``make unit_picture`` colours each grade's    ``doc/nlf_units.png`` and
+                                                                         final placement by unit                       ``doc/nlf_p8_units.png`` (run r36)
+DR28    low       ``nlf``'s SLVT share rose from 4.66% to 11.20% at the  Traced to the last round of the timing        Vt counts at every stage and a replay of the
+                  speed grade's RTL                                      repair after the clock tree; the mix meets    clock tree step without that round (run r37)
+                                                                         the specification's limits
+DR29    medium    The integration notes describe only the 1.0.1          Notes for both grades of release 1.1, with    ``make integration`` and ``make integration
+                  layout                                                 clock arrival at each corner                  GRADE=p8`` (run r37)
 ======  ========  =====================================================  ============================================  ================================================
