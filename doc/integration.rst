@@ -324,12 +324,13 @@ top before you run DRC or LVS there.
 ``make views_sdc_compare`` shows that each hand-off SDC times every port of
 the flat layout as the project SDC does, within 0.5 ps. On the layout of run
 r28 it found no difference in the 446 ports of either mode at any corner.
-``make views_readback`` compares the timing views with the flat layout and
-fails where a port differs by more than 5 ps. On the views of run r28 it
-**fails** by 0.1 ps: the hold slack of ``out_ready`` at SS reads 5.1 ps
-lower in the view, in both modes. The view is the pessimistic side, and at
-FF, where hold binds, ``out_ready`` agrees within 0.3 ps. Every other port
-is within 5 ps (``views/README.rst`` has the table).
+``make views_readback`` compares the timing views with the flat layout, in
+both modes with ``scan_en`` held as the SDCs hold it, and fails where a port
+differs by more than 5 ps. The bounds of both resets and of ``scan_out[15]``
+are judged on a wrapper that instantiates the view as your top does. With
+the views committed for release 1.1 it passes on the layout of run r28: the
+largest port difference is 0.7 ps and the bounded ports agree within 0.1 ps
+(run r34, ``views/README.rst`` has the table).
 
 What was not checked
 --------------------
@@ -351,13 +352,9 @@ These points hold for the views and the figures above:
 * No top-level placement, routing, DRC, LVS or antenna check was made with
   these views.
 * The hand-off SDCs were compared with the project SDC on the flat netlist
-  only, and the timing views were read back in OpenROAD only. The shift
-  view was read back with ``scan_en`` free on both sides, against the
-  hand-off SDC. No crossing bound was read back on a timing view.
-* The read-back of run r28 fails on the hold of ``out_ready`` at SS by
-  0.1 ps (see `Hand-off views`_), a listed miss.
-* The reset arcs of the timing views read up to 4.9 ps pessimistic against
-  the flat layout (``core_rst_n`` at SS, run r28).
+  only, and the timing views were read back in OpenROAD only.
+* The ``scan_en`` arcs of the shift views read up to 4.0 ps pessimistic
+  when read back with ``scan_en`` free (run r34).
 
 Speed grade nlf_p8
 ------------------
@@ -482,10 +479,11 @@ The insertion delay is about 47 ps longer than that of ``nlf`` at SS, so a
 top that can take either grade must balance its tree for the one it holds.
 
 The port budgets of `Clocks`_ hold unchanged, since the constraints are the
-same, and they count from this grade's own mean register arrival. No
-hand-off SDC was written for the speed grade, so the budgets stand only as
-the project SDC states them, against a reference register inside the block,
-and ``scan_out[15]`` has no crossing bound worked out as a number.
+same, and they count from this grade's own mean register arrival. The
+hand-off SDCs ``sdc/nlf_p8_MODE_CORNER.sdc`` state them as numbers against
+the block's clock port, and bound ``scan_out[15]`` at 346.7 ps from
+``cfg_clk`` at SS (395.5 ps for ``nlf``), as ``make views GRADE=p8`` wrote
+them from the layout of run r30.
 
 Bring-up and test of nlf_p8
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -527,11 +525,12 @@ The specification's limits at P = 8 are 49,370 cycles a block sustained and
 What was not checked for nlf_p8
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The speed grade has no hand-off views. No LEF abstract, Liberty view or
-  hand-off SDC was written for it, so no views compare or read-back was
-  run. The figures of this section were read from the flat layout, whose
-  final DEF, GDS, netlist with its scan chains and SPEF stand in the build
-  of run r30.
+* The speed grade's views are named ``nlf_p8`` (run r33). Their read-back
+  on the layout of run r30 **fails** on one item: the ``scan_en`` setup arc
+  of the shift views, read back with ``scan_en`` free, reads 6.6 ps
+  pessimistic at SS against the 5 ps tolerance. Every other port agrees
+  within 0.8 ps and the bounded ports within 0.2 ps. The figures of this
+  section were read from the flat layout of run r30.
 * The SRAM timing, power and currents are estimates, for the reasons given
   for ``nlf``. The current was derived at the typical corner only, and no
   dynamic drop or electromigration check was made.
