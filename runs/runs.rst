@@ -45,4 +45,5 @@ r33    36bfccb   views        -          -         -     -         -    -       
 r34    8c1e208   views        -          -         -     -         -    -                   ``r34_readback.rst`` (read-back PASS)
 r36    d17b705   reports      -          -         -     -         -    280.26 x 186.84     ``r36_drop_units_p8.rst`` (r26, r30 layouts)
 r37    5e44e93   reports      -          -         -     -         -    -                   ``r37_integration_vt.rst`` (r28, r30 layouts)
+r40    aedf5b0   views        -          -         -     -         -    -                   ``r40_scan_en_readback.rst`` (P = 8, FAIL: scan_en)
 =====  ========  ===========  =========  ========  ====  ========  ===  ==================  ======================================
