@@ -100,9 +100,9 @@ DR22    medium    No crossing bound is read back on a timing view, and   Every p
 DR23    low       The reset arcs read up to 5.4 ps pessimistic           Each bounded port's ideal model takes the     ``make views_readback``: resets within 0.1 ps
                                                                          propagated clock slew at its register, which  (run r34)
                                                                          sets the recovery time
-DR24    medium    The ``scan_en`` setup arc of the ``nlf_p8`` shift      Open: listed as a miss                        ``make views_readback GRADE=p8`` fails on it
-                  views reads 6.6 ps pessimistic at SS with ``scan_en``                                                (run r34 scripts on the r30 layout)
-                  free
+DR24    medium    The ``scan_en`` setup arc of the ``nlf_p8`` shift      Open, listed as a miss: the resistance of     ``make views_readback GRADE=p8`` fails on it;
+                  views reads 6.6 ps pessimistic at SS with ``scan_en``  the long net behind the pin is beyond a       the net's resistance tree and the paths flat
+                  free                                                   Liberty view; the guide gives the flat hold   and in the view (run r40)
 DR25    medium    The mutant check at P = 8 leaves 3 of all and 4 of     Each survivor answered by a proof at P = 8    ``make survivors GRADE=p8`` (run r35)
                   control mutants, one more control survivor than at     or a test outside the testbench, or listed
                   P = 5                                                  with its reason

@@ -528,8 +528,11 @@ What was not checked for nlf_p8
 * The speed grade's views are named ``nlf_p8`` (run r33). Their read-back
   on the layout of run r30 **fails** on one item: the ``scan_en`` setup arc
   of the shift views, read back with ``scan_en`` free, reads 6.6 ps
-  pessimistic at SS against the 5 ps tolerance. Every other port agrees
-  within 0.8 ps and the bounded ports within 0.2 ps. The figures of this
+  pessimistic at SS against the 5 ps tolerance, and its hold 3.0 ps
+  optimistic, because a Liberty view can't carry the resistance of the long
+  net behind the pin (run r40). Take the ``scan_en`` hold of ``nlf_p8`` from
+  the flat layout (-46.7 ps at SS against a ``-min`` delay of 0). Every
+  other port agrees within 0.8 ps and the bounded ports within 0.2 ps. The figures of this
   section were read from the flat layout of run r30.
 * The SRAM timing, power and currents are estimates, for the reasons given
   for ``nlf``. The current was derived at the typical corner only, and no
