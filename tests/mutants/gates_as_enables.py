@@ -46,7 +46,8 @@ def main():
         if kind == "$dff":
             flops.append(cell)
         elif kind in ("$adff", "$aldff", "$dffsr", "$dlatch", "$sr", "$mem", "$mem_v2", "$dffe", "$sdff",
-                      "$sdffe", "$sdffce", "$adffe", "$aldffe", "$dffsre", "$ff"):
+                      "$sdffe", "$sdffce", "$adffe", "$aldffe", "$dffsre", "$ff", "$memwr", "$memwr_v2",
+                      "$memrd", "$memrd_v2", "$meminit", "$meminit_v2"):
             fail(f"{cell.name.str()} is a {kind}; run memory_map and dffunmap first")
 
     # tied clock inputs

@@ -278,8 +278,9 @@ def elaborate(scope, folder, role, build, parameters):
         script.write_text("\n".join(lines + ending) + "\n")
         return ["yosys", "-q", "-l", str(build / f"{role}.log"), str(script)]
 
-    # Flops behind a clock gate take its enable, in a pass between the two scripts
-    lines += ["flatten", "opt_clean", "dffunmap", "opt_clean"]
+    # Flops behind a clock gate take its enable, in a pass between the two scripts. Arrays are mapped to
+    # flops first, because a memory on a gated clock would otherwise keep its write port on the free clock.
+    lines += ["flatten", "opt_clean", "memory -nomap", "memory_map", "opt_clean", "dffunmap", "opt_clean"]
     script.write_text("\n".join(lines) + "\n")
     after = build / f"{role}_after.ys"
     after.write_text("\n".join(["opt_clean", "check -assert"] + ending) + "\n")
