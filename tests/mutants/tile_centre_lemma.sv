@@ -2,11 +2,13 @@
 
 // The lemma is proved together with helper invariants that make it inductive. The sequencer counts
 // the output groups of a block and the tile window counts the centre reads, each 4,096 pixels in groups
-// of P = 5. A group is in flight from its issue until its centre read. The helpers tie the two counts
+// of P. A group is in flight from its issue until its centre read. The helpers tie the two counts
 // through the groups in flight, and tie the pending flags of both blocks to the two block pointers.
 // They are checked from the first core reset on, since the all-zero start of the proof is no state
 // that a reset leaves.
-module tile_centre_lemma (
+module tile_centre_lemma #(
+  parameter int P = 5
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic [1:0]  tile_full,
@@ -44,6 +46,8 @@ module tile_centre_lemma (
 
   localparam logic [1:0] COPY = 2'd0;
   localparam logic [1:0] LAYER3 = 2'd3;
+  localparam int GROUPS = (4096 + P - 1) / P;
+  localparam logic [12:0] LAST = 13'(4096 - P * (GROUPS - 1));
 
   logic        started;
   logic        next_l3;
@@ -108,10 +112,12 @@ module tile_centre_lemma (
   assign out_left = 14'(out_remaining);
   assign same_block = out_block == centre_block;
 
-  assign wrong[0] = (centre_remaining % 13'd5 != 13'd1) || (centre_remaining > 13'd4096);
-  assign wrong[1] = (out_remaining % 13'd5 != 13'd1) || (out_remaining > 13'd4096);
-  assign wrong[2] = same_block ? (centre_left != out_left + 14'(5 * in_flight))
-                               : (centre_left + 14'd4100 != out_left + 14'(5 * in_flight));
+  assign wrong[0] = (centre_remaining < LAST) || ((centre_remaining - LAST) % 13'(P) != 13'd0) ||
+                    (centre_remaining > 13'd4096);
+  assign wrong[1] = (out_remaining < LAST) || ((out_remaining - LAST) % 13'(P) != 13'd0) ||
+                    (out_remaining > 13'd4096);
+  assign wrong[2] = same_block ? (centre_left != out_left + 14'(P * in_flight))
+                               : (centre_left + 14'(P * GROUPS) != out_left + 14'(P * in_flight));
 
   // Check the flags. A started block keeps its output flag, which keeps its centre flag, and a
   // block that the output pointer has left keeps its centre flag until its last centre read.
@@ -145,7 +151,7 @@ module tile_centre_lemma (
 
 endmodule
 
-bind nlf_core tile_centre_lemma u_lemma (
+bind nlf_core tile_centre_lemma #(.P(P)) u_lemma (
   .clk(clk),
   .rst(rst),
   .tile_full(tile_full),

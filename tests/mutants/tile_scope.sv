@@ -2,7 +2,9 @@
 
 // The loader is left out. Its tile writes and tile_done pulses are free, but reach only a buffer whose
 // full flag is low, which tile_write_lemma.sv proves of the loader.
-module tile_scope (
+module tile_scope #(
+  parameter int P = 5
+) (
   input  logic            clk,
   input  logic            rst,
   input  logic            test_en,
@@ -29,7 +31,7 @@ module tile_scope (
   input  logic [83:0]     l3_scale,
   output logic            px_valid,
   output logic [3:0]      px_count,
-  output logic [49:0]     px_data,
+  output logic [10*P-1:0] px_data,
   input  logic [4:0]      px_credit
 );
 
@@ -56,7 +58,7 @@ module tile_scope (
   );
 
   nlf_core #(
-    .P(5)
+    .P(P)
   ) u_core (
     .clk(clk),
     .rst(rst),
