@@ -171,6 +171,106 @@ SURVIVORS[1] = ("control: ring reads the word after its index, not a survivor", 
 SCOPES[1] = Scope("nlf_ring_window", RING, RING_PARAMETERS, ["nlf_clock_gate", "fakeram_256x64"],
                   gates_as_enables=True, tie={"clk": "store_clk"}, shared_ram="u_ring.u_macro", frames=6)
 
+# Speed grade, P = 8. The sign-off draws the mutants of each grade on their own, so a number here can
+# name another change than the same number at P = 5. Changes 0 to 6 are the bad inputs of the proofs
+# that both grades share, and 7 to 12 those of the proofs made for P = 8.
+P8_SURVIVORS = {
+    16: SURVIVORS[16],
+    17: ("bit 3 of the write queue's count inverted as the queue drains", [
+        Change("nlf_write_queue.sv", 67, "count <= count - 4'd1;", "count <= (count - 4'd1) ^ 4'b1000;"),
+    ]),
+    25: SURVIVORS[25],
+    90: ("pixel clock of the tile window enabled by stage 2 alone", [
+        Change("nlf_tile_window.sv", 607, "assign pixel_enable = stage_valid[2] | stage_valid[3];",
+               "assign pixel_enable = stage_valid[2] | 1'b0;"),
+    ]),
+    94: ("bit 3 of the ring 2 column cleared where a fill ends", [
+        Change("nlf_ring_window.sv", 8, "parameter int OUT_PIXELS = 4356",
+               "parameter int OUT_PIXELS = 4356,\n  parameter bit COLUMN_STUCK = 1'b0"),
+        Change("nlf_ring_window.sv", 152, "filling <= 1'b0;",
+               "filling <= 1'b0;\n        if (COLUMN_STUCK) column[3] <= 1'b0;"),
+        Change("nlf_core.sv", 361, ".OUT_PIXELS(4096)", ".OUT_PIXELS(4096),\n    .COLUMN_STUCK(1'b1)"),
+    ]),
+    95: SURVIVORS[95],
+    112: SURVIVORS[111],
+}
+for number in range(7):
+    P8_SURVIVORS[number] = SURVIVORS[number]
+
+RING1_P8 = dict(RING_PARAMETERS, P=8)
+RING2_P8 = {"P": 8, "IN_WIDTH": 66, "OUT_WIDTH": 64, "IN_PIXELS": 4356, "OUT_PIXELS": 4096}
+RING_SCOPE_P8 = replace(SCOPES[1], parameters=RING1_P8)
+SEQUENCER_P8 = replace(SCOPES[25], parameters={"P": 8})
+FULL_FLAGS_P8 = replace(FULL_FLAGS, parameters={"P": 8})
+TILE_FILL_P8 = replace(TILE_FILL, parameters={"P": 8})
+TILE_CENTRE_P8 = replace(TILE_CENTRE, parameters={"P": 8})
+TILE_SCOPE_P8 = replace(TILE_SCOPE, parameters={"P": 8})
+
+# Mutant 17 is equal to the RTL while every group loaded into the write queue has an even count. The
+# window and ring lemmas give even heads, the sequencer lemma even loads from even heads, and the
+# queue is then proved equal with bit 0 of its load count held low.
+WINDOW_COUNTS = Scope("nlf_tile_window", ["nlf_pkg.sv", "nlf_tile_window.sv"], {"P": 8}, [],
+                      lemma="window_count_lemma.sv")
+RING_COUNTS = replace(RING_SCOPE_P8, shared_ram=None, lemma="ring_count_lemma.sv")
+QUEUE_COUNTS = Scope("queue_count_lemma", ["nlf_pkg.sv", "nlf_sequencer.sv"], {"P": 8}, [],
+                     lemma="queue_count_lemma.sv", wrapper="queue_count_lemma.sv", pdr_s=600)
+QUEUE = Scope("queue_scope", ["nlf_pkg.sv", "nlf_write_queue.sv"], {"P": 8}, [], wrapper="queue_scope.sv")
+
+# Mutant 90 is compared with the pixel clock gate in the model and from a reset in the first cycle
+PIXELS = Scope("pixel_scope", ["nlf_pkg.sv", "nlf_tile_window.sv", "nlf_clock_gate.sv"], {"P": 8},
+               ["nlf_clock_gate"], wrapper="pixel_scope.sv", gates_as_enables=True, frames=6, pdr_s=900)
+
+P8_SCOPES = {
+    16: [TILE_WRITES, FULL_FLAGS_P8, TILE_FILL_P8, TILE_CENTRE_P8, TILE_SCOPE_P8],
+    17: [WINDOW_COUNTS, RING_COUNTS, QUEUE_COUNTS, QUEUE],
+    25: SEQUENCER_P8,
+    90: PIXELS,
+    94: replace(RING_SCOPE_P8, parameters=RING2_P8, mutant_parameters={"COLUMN_STUCK": 1}),
+    95: SCOPES[95],
+    112: replace(RING_SCOPE_P8, mutant_parameters={"READ_ALWAYS": 1}),
+    0: SEQUENCER_P8,
+    1: RING_SCOPE_P8,
+    2: SCOPES[2],
+    3: TILE_SCOPE_P8,
+    4: replace(TILE_FILL_P8, lemma_on_copy=True),
+    5: replace(FULL_FLAGS_P8, lemma_on_copy=True),
+    6: replace(TILE_CENTRE_P8, lemma_on_copy=True),
+}
+
+# Windows and loads of odd count, to see each lemma of mutant 17 fail
+P8_SURVIVORS[7] = ("control: layer-1 windows of 7 pixels, not a survivor", [
+    Change("nlf_tile_window.sv", 149, "remaining[3:0] : 4'(P);", "remaining[3:0] : 4'(P - 1);"),
+])
+P8_SCOPES[7] = replace(WINDOW_COUNTS, lemma_on_copy=True)
+P8_SURVIVORS[8] = ("control: ring windows of 7 pixels, not a survivor", [
+    Change("nlf_ring_window.sv", 98, "remaining[3:0] : 4'(P);", "remaining[3:0] : 4'(P - 1);"),
+])
+P8_SCOPES[8] = replace(RING_COUNTS, lemma_on_copy=True)
+P8_SURVIVORS[9] = ("control: layer-1 group counts made odd by the sequencer, not a survivor", [
+    Change("nlf_sequencer.sv", 352, "next_count <= l1_head_count;", "next_count <= l1_head_count | 4'd1;"),
+])
+P8_SCOPES[9] = replace(QUEUE_COUNTS, lemma_on_copy=True)
+
+# Mutant 17 on a queue that may load odd counts, to see the queue proof fail
+P8_SURVIVORS[10] = ("control: mutant 17 with odd load counts, not a survivor", P8_SURVIVORS[17][1])
+P8_SCOPES[10] = replace(QUEUE, parameters={"P": 8, "EVEN_COUNTS": 0})
+
+# Mutant 90 at P = 5, where groups cross a row end and take a second segment
+P8_SURVIVORS[11] = ("control: mutant 90 at P = 5, not a survivor", P8_SURVIVORS[90][1])
+P8_SCOPES[11] = replace(PIXELS, parameters={"P": 5})
+
+# A column bit cleared as the column steps, to see the ring 2 proof fail. Bit 3 itself is first
+# wrong after eight reads of a fill, deeper than the proof's search reaches in its time limit.
+P8_SURVIVORS[12] = ("control: bit 0 of the ring 2 column cleared at each step, not a survivor", [
+    Change("nlf_ring_window.sv", 8, "parameter int OUT_PIXELS = 4356",
+           "parameter int OUT_PIXELS = 4356,\n  parameter bit COLUMN_STUCK = 1'b0"),
+    Change("nlf_ring_window.sv", 138, "column <= column + 4'd1;",
+           "column <= (column + 4'd1) & {3'b111, ~COLUMN_STUCK};"),
+])
+P8_SCOPES[12] = P8_SCOPES[94]
+
+GRADES = {5: (SURVIVORS, SCOPES), 8: (P8_SURVIVORS, P8_SCOPES)}
+
 
 def fail(message):
     print(f"survivors: {message}")
@@ -185,12 +285,12 @@ def rtl_files(folder):
            [path for path in files if not path.name.endswith("_pkg.sv")]
 
 
-def apply(number, folder):
+def apply(number, changes, folder):
     """Copy the RTL into folder and make the mutant's edits, each exactly once on its line"""
     shutil.rmtree(folder, ignore_errors=True)
     shutil.copytree(RTL, folder)
     # Edit from the bottom up, so that a change that adds a line keeps the numbers above it
-    for change in sorted(SURVIVORS[number][1], key=lambda change: (change.file, -change.line)):
+    for change in sorted(changes, key=lambda change: (change.file, -change.line)):
         path = folder / change.file
         lines = path.read_text().split("\n")
         line = lines[change.line - 1]
@@ -214,13 +314,14 @@ def run(command, log, timeout_s, cwd):
     return status, time.monotonic() - start
 
 
-def prove(number, files, build, synth, hints):
+def prove(number, files, build, synth, hints, defines):
     """Prove the synthesized netlist of the unchanged RTL against the mutant as the reference"""
     equiv_run = os.environ.get("EQUIV_RUN")
     if not equiv_run:
         fail("EQUIV_RUN is not set; run through make survivors")
     command = shlex.split(equiv_run) + ["--final", str(build / "none.v"), "--synth", str(synth),
                                         "--hints", str(hints), "--build", str(build / "equiv")]
+    command += [word for define in defines for word in ("--define", define)]
     command = ["env"] + command + [str(path) for path in files]
     status, seconds = run(command, build / "equiv.log", 3600, PROJECT)
     text = (build / "equiv.log").read_text()
@@ -358,9 +459,8 @@ def shared_ram_harness(scope, build):
     (build / "harness.v").write_text("\n".join(lines))
 
 
-def prove_open(number, folder, build):
+def prove_open(number, scopes, folder, build):
     """Prove each scope of a mutant, and return whether all passed with the last verdict that failed"""
-    scopes = SCOPES.get(number)
     if scopes is None:
         fail(f"no module scope is listed for mutant {number}")
     if not isinstance(scopes, list):
@@ -467,15 +567,25 @@ def main():
                         help="mutants to run on the bench, which must fail")
     parser.add_argument("--test", default="smoke", help="bench test for --simulate")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--lanes", type=int, choices=sorted(GRADES), default=5,
+                        help="lane count P of the grade whose mutants are answered")
+    parser.add_argument("--define", action="append", default=[],
+                        help="define for the whole-design proofs, as NAME=VALUE")
     parser.add_argument("--control", action="store_true",
                         help="also run the bench test on the unchanged RTL, which must pass")
     args = parser.parse_args()
 
+    survivors, scopes = GRADES[args.lanes]
+    print(f"survivors: mutants of the grade at P = {args.lanes}")
     passed = 0
     failed = 0
     for number in args.prove + args.simulate + args.prove_open + args.fails_open:
-        if number not in SURVIVORS:
-            fail(f"no change is listed for mutant {number}")
+        if number not in survivors:
+            fail(f"no change is listed for mutant {number} at P = {args.lanes}")
+
+    # The bench runs the RTL at its default lane count, which is P = 5
+    if args.lanes != 5 and (args.simulate or args.control):
+        fail(f"the four-state bench runs take P = 5 only, not P = {args.lanes}")
 
     # Unchanged RTL first, so that a failing mutant run means something
     if args.control:
@@ -486,8 +596,8 @@ def main():
     # Mutants that a four-state run must catch
     for number in args.simulate:
         build = args.build.resolve() / str(number)
-        print(f"survivors: mutant {number}: {SURVIVORS[number][0]}")
-        files = apply(number, build / "rtl")
+        print(f"survivors: mutant {number}: {survivors[number][0]}")
+        files = apply(number, survivors[number][1], build / "rtl")
         outcome = simulate(number, files, build, args.test, args.seed)
         ok = outcome.startswith("BENCH FAIL")
         passed, failed = passed + ok, failed + (not ok)
@@ -495,17 +605,17 @@ def main():
     # Mutants to prove equal
     for number in args.prove:
         build = args.build.resolve() / str(number)
-        print(f"survivors: mutant {number}: {SURVIVORS[number][0]}")
-        files = apply(number, build / "rtl")
-        ok, _ = prove(number, files, build, args.synth.resolve(), args.hints.resolve())
+        print(f"survivors: mutant {number}: {survivors[number][0]}")
+        files = apply(number, survivors[number][1], build / "rtl")
+        ok, _ = prove(number, files, build, args.synth.resolve(), args.hints.resolve(), args.define)
         passed, failed = passed + ok, failed + (not ok)
 
     # Mutants to prove equal with the open tools, and changes that must fail there
     for number in args.prove_open + args.fails_open:
         build = args.build.resolve() / str(number)
-        print(f"survivors: mutant {number}: {SURVIVORS[number][0]}")
-        apply(number, build / "rtl")
-        ok, verdict = prove_open(number, build / "rtl", build)
+        print(f"survivors: mutant {number}: {survivors[number][0]}")
+        apply(number, survivors[number][1], build / "rtl")
+        ok, verdict = prove_open(number, scopes.get(number), build / "rtl", build)
         if number in args.fails_open:
             ok = verdict == "NOT EQUIVALENT"
         passed, failed = passed + ok, failed + (not ok)
