@@ -172,14 +172,16 @@ equiv:
 		--build $(checks)/equiv $(addprefix --define ,$(grade_defines)) $(rtl_files)
 
 # Surviving mutants: open proofs and four-state runs by default, or SURVIVORS="--prove 13" and the like
+# The sign-off draws the mutants of each grade on its own, so each grade has its own survivors and lemmas.
 .PHONY: survivors
-SURVIVORS ?= --prove-open 25 95 111 16 --fails-open 0 1 2 3 4 5 6 --simulate 13 --test workload --control
+survivors_nlf := --prove-open 25 95 111 16 --fails-open 0 1 2 3 4 5 6 --simulate 13 --test workload --control
+survivors_p8 := --prove-open 25 95 112 17 90 94 16 --fails-open 0 1 2 3 4 5 6 7 8 9 10 11 12
+SURVIVORS ?= $(survivors_$(GRADE))
 
-# The survivors' lemmas name P = 5 signals and widths, so the proofs run for GRADE=nlf alone.
 survivors:
-	@test "$(GRADE)" = nlf || { echo "survivors: the lemmas are written for P = 5, so they run for GRADE=nlf only"; exit 1; }
-	EQUIV_RUN="$(EQUIV_RUN)" SIM_RUN="$(SIM_RUN)" python3 tests/mutants/run_survivors.py \
-		--build $(checks)/mutants --synth $(build)/synth/nlf.v --hints $(build)/synth/hints $(SURVIVORS)
+	EQUIV_RUN="$(EQUIV_RUN)" SIM_RUN="$(SIM_RUN)" python3 tests/mutants/run_survivors.py --lanes $(lanes) \
+		--build $(checks)/mutants --synth $(build)/synth/nlf.v --hints $(build)/synth/hints \
+		$(addprefix --define ,$(grade_defines)) $(SURVIVORS)
 
 # Vt mix and idle power of the final database
 # Both read the final files as they stand and never rebuild them, so that a report never starts the flow.
