@@ -41,4 +41,5 @@ r29    2a81a1f   placement    -14.5      -29       -     0         -    280.26 x
 r30    2a81a1f   sign-off     +28.0      0         +9.0  0         0    280.26 x 186.84     ``r30_signoff_p8.rst`` (P = 8, FAIL: record)
 r31    c4d00ac   sign-off     +17.8      0         +9.0  0         0    256.77 x 171.18     ``r31_signoff.rst`` (SIGNOFF PASS)
 r32    e0bbe65   sign-off     +28.0      0         +9.0  0         0    280.26 x 186.84     ``r32_signoff_p8.rst`` (P = 8, SIGNOFF PASS)
+r35    854e2b4   survivors    -          -         -     -         -    -                   ``r35_survivors_p8.rst`` (P = 8, 20 passed)
 =====  ========  ===========  =========  ========  ====  ========  ===  ==================  ======================================
