@@ -43,6 +43,7 @@ r31    c4d00ac   sign-off     +17.8      0         +9.0  0         0    256.77 x
 r32    e0bbe65   sign-off     +28.0      0         +9.0  0         0    280.26 x 186.84     ``r32_signoff_p8.rst`` (P = 8, SIGNOFF PASS)
 r33    36bfccb   views        -          -         -     -         -    -                   ``r33_views_p8.rst`` (P = 8, nlf_p8 names)
 r34    8c1e208   views        -          -         -     -         -    -                   ``r34_readback.rst`` (read-back PASS)
+r35    854e2b4   survivors    -          -         -     -         -    -                   ``r35_survivors_p8.rst`` (P = 8, 20 passed)
 r36    d17b705   reports      -          -         -     -         -    280.26 x 186.84     ``r36_drop_units_p8.rst`` (r26, r30 layouts)
 r37    5e44e93   reports      -          -         -     -         -    -                   ``r37_integration_vt.rst`` (r28, r30 layouts)
 r40    aedf5b0   views        -          -         -     -         -    -                   ``r40_scan_en_readback.rst`` (P = 8, FAIL: scan_en)
