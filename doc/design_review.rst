@@ -103,9 +103,9 @@ DR23    low       The reset arcs read up to 5.4 ps pessimistic           Each bo
 DR24    medium    The ``scan_en`` setup arc of the ``nlf_p8`` shift      Open, listed as a miss: the resistance of     ``make views_readback GRADE=p8`` fails on it;
                   views reads 6.6 ps pessimistic at SS with ``scan_en``  the long net behind the pin is beyond a       the net's resistance tree and the paths flat
                   free                                                   Liberty view; the guide gives the flat hold   and in the view (run r40)
-DR25    medium    The mutant check at P = 8 leaves 3 of all and 4 of     Each survivor answered by a proof at P = 8    ``make survivors GRADE=p8`` (run r35)
-                  control mutants, one more control survivor than at     or a test outside the testbench, or listed
-                  P = 5                                                  with its reason
+DR25    medium    The mutant check at P = 8 leaves 3 of all and 4 of     All seven proved equal at P = 8, 17, 90 and   ``make survivors GRADE=p8``: 20 passed, 0
+                  control mutants; 90 and 94 are not survivors at P = 5  94 under new lemmas on even group counts      failed, each proof's bad input seen to fail
+                                                                         and a shared ring RAM                         (run r35)
 DR26    low       The speed grade's drop rose from 1.93% to 2.38%        Traced to the east row ends, fed by one M5    the drop maps of runs r26 and r30 (run r36)
                                                                          strap pair from one side, where clock leaf
                                                                          buffers landed; the grid was left, since the
