@@ -47,5 +47,6 @@ r35    854e2b4   survivors    -          -         -     -         -    -       
 r36    d17b705   reports      -          -         -     -         -    280.26 x 186.84     ``r36_drop_units_p8.rst`` (r26, r30 layouts)
 r37    5e44e93   reports      -          -         -     -         -    -                   ``r37_integration_vt.rst`` (r28, r30 layouts)
 r38    10d157b   release      +17.8      0         +9.0  0         0    256.77 x 171.18     ``r38_release_nlf.rst`` (SIGNOFF PASS, 1.1)
+r39    10d157b   release      +28.0      0         +9.0  0         0    280.26 x 186.84     ``r39_release_p8.rst`` (P = 8, SIGNOFF PASS, 1.1)
 r40    aedf5b0   views        -          -         -     -         -    -                   ``r40_scan_en_readback.rst`` (P = 8, FAIL: scan_en)
 =====  ========  ===========  =========  ========  ====  ========  ===  ==================  ======================================
