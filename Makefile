@@ -434,3 +434,52 @@ LAYOUT_REFERENCE ?=
 
 layout_digest:
 	python3 flow/layout_digest.py $(build) $(if $(LAYOUT_REFERENCE),--against $(abspath $(LAYOUT_REFERENCE)))
+
+# ECO on the routed database of the release 1.1 layout
+# The start must equal the released layout, whose digests are committed. The ECO writes the database and SDC of the
+# fill step into a flow folder of its own, and the flow's final report and GDS merge run there, so that every
+# target that reads a flow folder takes FLOW_BUILD=$(grade_out)/eco.
+.PHONY: eco eco_start
+eco_build := $(abspath $(grade_out)/eco)
+eco_results := $(eco_build)/results/asap7/nlf/base
+eco_flow := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(flow_config)) \
+	WORK_HOME=$(eco_build) NUM_CORES=$(NUM_CORES) SYNTH_NETLIST_FILES=$(build)/synth/nlf.v $(FLOW_TOOLS)
+frozen_digests := flow/frozen_$(GRADE).sha256
+
+# ECO settings: timing targets in ps for the functional mode at every corner, and the slack thresholds of the Vt steps
+ECO_SETUP_TARGET ?= 12
+ECO_HOLD_TARGET ?= 5
+ECO_VT_STEPS ?= 150 100 70 50 40 32 26 21 17
+ECO_PORT_BUFFER ?= BUFx4f_ASAP7_75t_L
+eco_fill := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+
+eco: $(eco_build)/nlf_final.def
+
+eco_start:
+	python3 flow/layout_digest.py $(build) --expect $(frozen_digests)
+
+$(eco_results)/6_1_fill.odb: $(results)/6_final.odb $(results)/6_final.spef $(frozen_digests) flow/eco.tcl $(PNR_VIEWS_SETUP) $(func_sdc)
+	$(MAKE) --no-print-directory eco_start
+	rm -rf $(eco_build)
+	mkdir -p $(eco_results) $(eco_build)/eco $(eco_build)/logs/asap7/nlf/base
+	ECO_LIBS_SS="$(call corner_libs,SS)" ECO_LIBS_TT="$(call corner_libs,TT)" ECO_LIBS_FF="$(call corner_libs,FF)" \
+		ECO_START_ODB=$(results)/6_final.odb ECO_START_SPEF=$(results)/6_final.spef ECO_SDC=$(func_sdc) \
+		ECO_TIMER_SETUP=$(PNR_VIEWS_SETUP) ECO_SET_RC=$(platform)/setRC.tcl ECO_RCX_RULES=$(platform)/rcx_patterns.rules \
+		ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 ECO_LAYER_ADJUSTMENT=0.25 ECO_FILL_CELLS="$(eco_fill)" \
+		ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_VT_STEPS="$(ECO_VT_STEPS)" \
+		ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_REPORT=$(eco_build)/eco/eco.rpt ECO_DRC_REPORT=$(eco_build)/eco/drc.rpt \
+		ECO_OUT_ODB=$(eco_results)/6_1_fill.odb.tmp \
+		$(PNR_RUN) flow/eco.tcl > $(eco_build)/eco/eco.log 2>&1 || { tail -30 $(eco_build)/eco/eco.log; exit 1; }
+	@grep '^eco:' $(eco_build)/eco/eco.log
+	cp $(results)/6_final.sdc $(eco_results)/6_1_fill.sdc
+	cp $(results)/6_final.sdc $(eco_results)/6_final.sdc
+	mv $(eco_results)/6_1_fill.odb.tmp $@
+
+$(eco_build)/nlf_final.def: $(eco_results)/6_1_fill.odb flow/report_port_clocks.tcl
+	$(eco_flow) do-6_report do-gds
+	cp $(eco_results)/6_final.def $(eco_build)/nlf_final.def
+	cp $(eco_results)/6_final.gds $(eco_build)/nlf_final.gds
+	cp $(eco_results)/6_final.v $(eco_build)/nlf_final.v
+	cp $(build)/nlf_scan_chains.txt $(eco_build)/nlf_scan_chains.txt
+	rm -rf $(eco_build)/synth
+	cp -r $(build)/synth $(eco_build)/synth

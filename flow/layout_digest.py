@@ -59,18 +59,48 @@ def digests(build):
     return result
 
 
+def read_expected(path):
+    expected = {}
+    with open(path) as digest_file:
+        for number, line in enumerate(digest_file, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            words = line.split()
+            if len(words) != 2 or len(words[0]) != 64 or words[1] not in FINAL_FILES or words[1] in expected:
+                raise ValueError(f"{path}:{number}: not a digest line: {line.rstrip()}")
+            expected[words[1]] = words[0]
+    missing = [name for name in FINAL_FILES if name not in expected]
+    if missing:
+        raise ValueError(f"{path}: no digest of {', '.join(missing)}")
+    return expected
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("build", help="flow build folder with the final DEF, GDS and netlist")
     parser.add_argument("--against", help="second flow build folder, whose files must be equal")
+    parser.add_argument("--expect", help="digest file of a released layout, whose files must be equal")
+    parser.add_argument("--write", help="write the digests to this file, under the title given by --title")
+    parser.add_argument("--title", default="Digests of a released layout", help="title line of the written file")
     args = parser.parse_args()
+    if args.against and args.expect:
+        parser.error("give --against or --expect, not both")
 
     try:
         ours = digests(args.build)
         theirs = digests(args.against) if args.against else None
+        if args.expect:
+            theirs = read_expected(args.expect)
     except (OSError, ValueError) as error:
         print(f"layout_digest: FAIL: {error}")
         return 1
+
+    if args.write:
+        with open(args.write, "w") as out:
+            out.write(f"# {args.title}\n# Written by flow/layout_digest.py --write; the GDS digest leaves out its dates\n")
+            for name in FINAL_FILES:
+                out.write(f"{ours[name]}  {name}\n")
+        print(f"layout_digest: written {args.write}")
 
     # Print the sha256 of each file, the GDS with its dates blanked
     status = 0
@@ -78,7 +108,7 @@ def main():
         print(f"{ours[name]}  {name}  {args.build}")
         if theirs is None:
             continue
-        print(f"{theirs[name]}  {name}  {args.against}")
+        print(f"{theirs[name]}  {name}  {args.against or args.expect}")
         if ours[name] != theirs[name]:
             print(f"layout_digest: {name} differs")
             status = 1
