@@ -193,9 +193,9 @@ survivors:
 		--build $(checks)/mutants --synth $(build)/synth/nlf.v --hints $(build)/synth/hints \
 		$(addprefix --define ,$(grade_defines)) $(SURVIVORS)
 
-# Vt mix and idle power of the final database
-# Both read the final files as they stand and never rebuild them, so that a report never starts the flow.
-.PHONY: vt_mix idle_ratio
+# Vt mix, leakage and idle power of the final database
+# Each reads the final files as they stand and never rebuilds them, so that a report never starts the flow.
+.PHONY: vt_mix leakage idle_ratio
 
 power := $(abspath $(grade_out)/power)
 platform := $(FLOW_HOME)/platforms/asap7
@@ -208,6 +208,20 @@ typical_libs := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SE
 vt_mix:
 	mkdir -p $(power)
 	python3 flow/vt_mix.py $(FINAL_DEF) $(addprefix --lef ,$(cell_lefs) $(macro_lefs)) --report $(power)/vt_mix.rpt
+
+# Standard-cell leakage at TT and SS. With LEAKAGE_REFERENCE set to another routed DEF (such as release 1.1's),
+# the leakage at each corner must be at least LEAKAGE_REDUCTION percent below the reference's. The SRAM macros,
+# fillers, decaps and taps are left out.
+LEAKAGE_REFERENCE ?=
+LEAKAGE_REDUCTION ?= 30
+leakage_libs = $(filter-out $(platform)/lib/NLDM/fakeram_%,$(call corner_libs,$(1)))
+
+leakage:
+	mkdir -p $(power)
+	python3 flow/leakage.py $(FINAL_DEF) $(addprefix --lef ,$(cell_lefs) $(macro_lefs)) \
+		$(foreach corner,TT SS,--libs $(corner) "$(call leakage_libs,$(corner))") \
+		$(if $(LEAKAGE_REFERENCE),--reference-def $(LEAKAGE_REFERENCE) --min-reduction $(LEAKAGE_REDUCTION)) \
+		--report $(power)/leakage.rpt
 
 idle_ratio:
 	mkdir -p $(power)

@@ -84,7 +84,7 @@ signoff_run() {
 # Regenerate the vectors and compare them with the committed ones
 vectors() {
   rm -rf "$logs/cases"
-  python3 model/make_cases.py --output "$logs/cases" && diff -r "$logs/cases" tests/cases --exclude ci_bad
+  python3 model/make_cases.py --output "$logs/cases" && diff -r "$logs/cases" tests/cases --exclude ci_bad --exclude leakage
 }
 
 # Check that the router left an empty violation report
