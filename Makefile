@@ -309,9 +309,9 @@ views_rename_check:
 		$(foreach mode,$(view_modes),$(foreach corner,$(view_corners),--lib $(views_out)/$(call view_name,$(mode),$(corner)).lib))
 
 views_power:
-	$(MAKE) --no-print-directory vt_mix idle_ratio
+	$(MAKE) --no-print-directory vt_mix leakage idle_ratio
 	mkdir -p $(views_out)/power
-	cp $(power)/vt_mix.rpt $(power)/idle_ratio.rpt $(views_out)/power/
+	cp $(power)/vt_mix.rpt $(power)/leakage.rpt $(power)/idle_ratio.rpt $(views_out)/power/
 
 # Read-back of the views against the flat layout, at every corner; not part of CI
 # Options of the read-back, such as READBACK_ARGS="--model-derate none"
@@ -395,19 +395,22 @@ groute_reserve: $(build)/nlf_placed.def
 	python3 flow/congestion_picture.py $< $(reserve_out)/route_segments.txt $(reserve_out)/congestion.png \
 		$(addprefix --lef ,$(macro_lefs)) --vertical-adjustment $(VERTICAL_RESERVE) --window $(tile_band)
 
-# Whole sign-off of the final layout, then the project's own checks
-# Every check runs, so that one report shows all that is open.
+# Whole sign-off of the ECO's layout, then the project's own checks
+# The release 1.1 layout is built first and shown equal to the released one, then the ECO runs on it. Every check
+# runs, so that one report shows all that is open. The views are written first, because sign-off compares the
+# committed ones with them, and their power reports hold the Vt mix, leakage and idle ratio checks.
 # Sign-off options, such as SIGNOFF_ARGS=--record
 SIGNOFF_ARGS ?=
+on_eco = FLOW_BUILD=$(eco_build) LEAKAGE_REFERENCE=$(build)/nlf_final.def
 
-# The views are written first, because sign-off compares the committed ones with them. Their power reports are
-# the Vt mix and idle ratio checks, which run after the sign-off.
 signoff: final
+	$(MAKE) --no-print-directory eco
 	status=0; \
-	$(MAKE) --no-print-directory views_abstract views_timing views_sdc views_copies || status=1; \
-	signoff run signoff/$(level).toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory views_power || status=1; \
-	for check in views_rename_check views_sdc_compare views_readback scan_shift reset_check equiv; do $(MAKE) $$check || status=1; done; \
+	$(MAKE) --no-print-directory views_abstract views_timing views_sdc views_copies $(on_eco) || status=1; \
+	signoff run signoff/$(level)_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory views_power $(on_eco) || status=1; \
+	for check in views_rename_check views_sdc_compare views_readback scan_shift reset_check equiv; do \
+		$(MAKE) $$check $(on_eco) || status=1; done; \
 	exit $$status
 
 # Tests
@@ -460,7 +463,9 @@ eco_flow := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 	WORK_HOME=$(eco_build) NUM_CORES=$(NUM_CORES) SYNTH_NETLIST_FILES=$(build)/synth/nlf.v $(FLOW_TOOLS)
 frozen_digests := flow/frozen_$(GRADE).sha256
 
-# ECO settings: timing targets in ps for the functional mode at every corner, and the slack thresholds of the Vt steps
+# ECO settings: a fixed thread count, so that the ECO repeats exactly, timing targets in ps for the functional
+# mode at every corner, and the slack thresholds of the Vt steps
+ECO_THREADS := 4
 ECO_SETUP_TARGET ?= 12
 ECO_HOLD_TARGET ?= 5
 ECO_VT_STEPS ?= 150 100 70 50 40 32 26 21 17
@@ -468,6 +473,8 @@ ECO_PORT_BUFFER ?= BUFx4f_ASAP7_75t_L
 eco_fill := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 
 eco: $(eco_build)/nlf_final.def
+
+$(eco_results)/6_1_fill.odb $(eco_build)/nlf_final.def: override NUM_CORES = $(ECO_THREADS)
 
 eco_start:
 	python3 flow/layout_digest.py $(build) --expect $(frozen_digests)

@@ -87,6 +87,11 @@ vectors() {
   python3 model/make_cases.py --output "$logs/cases" && diff -r "$logs/cases" tests/cases --exclude ci_bad --exclude leakage
 }
 
+# Show the leakage report and the frozen-start digest check failing on bad inputs
+bad_inputs() {
+  python3 tests/leakage/run_bad_inputs.py && python3 tests/layout_digest/run_bad_inputs.py
+}
+
 # Check that the router left an empty violation report
 route_drc() {
   local report=build/flow/reports/asap7/nlf/base/5_route_drc.rpt
@@ -118,6 +123,7 @@ run_step() {
     layout) step layout signoff_run build/signoff/ci-layout --only slack,routing,macros,grid ;;
     route_drc) step route_drc route_drc ;;
     equiv) step equiv make equiv NUM_CORES="$check_cores" ;;
+    bad_inputs) step bad_inputs bad_inputs ;;
     *) echo "ci: unknown step $1"; return 1 ;;
   esac
 }
@@ -125,6 +131,7 @@ run_step() {
 function_lane() {
   run_step model
   run_step vectors
+  run_step bad_inputs
   run_step lanes &
   run_step function
   wait
@@ -160,7 +167,7 @@ if [ $# -gt 0 ]; then
     run_step "$name" || echo failed > "$logs/$name.status"
   done
 else
-  names=(model vectors function lanes bench_p8 place floorplan early final route_drc layout equiv)
+  names=(model vectors bad_inputs function lanes bench_p8 place floorplan early final route_drc layout equiv)
   for name in "${names[@]}"; do rm -f "$logs/$name.status"; done
   function_lane &
   flow_lane &
