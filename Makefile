@@ -452,6 +452,13 @@ LAYOUT_REFERENCE ?=
 layout_digest:
 	python3 flow/layout_digest.py $(build) $(if $(LAYOUT_REFERENCE),--against $(abspath $(LAYOUT_REFERENCE)))
 
+# Input buffering of the placement step on the flow's own database before it, with scan_en's case analysis held
+# and then removed, to show why scan_en was left without a port buffer
+.PHONY: port_buffer_probe
+port_buffer_probe:
+	$(foreach free,0 1,PROBE_LIBS="$(call corner_libs,SS)" PROBE_ODB=$(results)/3_2_place_iop.odb PROBE_SDC=$(func_sdc) \
+		PROBE_BUFFER=BUFx3_ASAP7_75t_SL PROBE_FREE=$(free) $(PNR_RUN) flow/port_buffer_probe.tcl 2>&1 | grep 'port_buffer_probe:';)
+
 # ECO on the routed database of the release 1.1 layout
 # The start must equal the released layout, whose digests are committed. The ECO writes the database and SDC of the
 # fill step into a flow folder of its own, and the flow's final report and GDS merge run there, so that every
