@@ -508,6 +508,6 @@ $(eco_build)/nlf_final.def: $(eco_results)/6_1_fill.odb flow/report_port_clocks.
 	cp $(eco_results)/6_final.def $(eco_build)/nlf_final.def
 	cp $(eco_results)/6_final.gds $(eco_build)/nlf_final.gds
 	cp $(eco_results)/6_final.v $(eco_build)/nlf_final.v
-	cp $(build)/nlf_scan_chains.txt $(eco_build)/nlf_scan_chains.txt
+	cp -p $(build)/nlf_scan_chains.txt $(eco_build)/nlf_scan_chains.txt
 	rm -rf $(eco_build)/synth
 	cp -r $(build)/synth $(eco_build)/synth
