@@ -21,6 +21,28 @@ nlf,setup_slack_ns,0.017848
 nlf,synth_cells,78360
 nlf,timed_endpoints,112166
 nlf,wire_length_um,676275
+nlf_eco,bench_block_cycles,78489
+nlf_eco,bench_idle_end_ns,274378
+nlf_eco,bench_idle_start_ns,270834
+nlf_eco,bench_lanes,5
+nlf_eco,bench_latency_cycles,78839
+nlf_eco,bench_load_end_ns,214827
+nlf_eco,bench_load_start_ns,159179
+nlf_eco,cell_area_um2,17191.6
+nlf_eco,core_area_um2,43953.9
+nlf_eco,die_area_um2,44882.9
+nlf_eco,excepted_endpoints,186
+nlf_eco,exceptions,14
+nlf_eco,hold_slack_ns,0.008964
+nlf_eco,lane_cycles_per_block,392445
+nlf_eco,latency_over_compute_cycles,439
+nlf_eco,max_delays_ns,11.9926
+nlf_eco,period_ns,0.709
+nlf_eco,power_mw,66.2658
+nlf_eco,setup_slack_ns,0.013879
+nlf_eco,synth_cells,78360
+nlf_eco,timed_endpoints,112166
+nlf_eco,wire_length_um,676277
 nlf_p8,bench_block_cycles,49050
 nlf_p8,bench_idle_end_ns,190908
 nlf_p8,bench_idle_start_ns,187364
