@@ -6,6 +6,8 @@ import gzip
 import re
 import sys
 
+from layout_cells import read_components, read_lef
+
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 SKIPPED_CLASSES = {"CORE SPACER", "CORE WELLTAP", "BLOCK"}
 POWER_UNITS = {"pW": 1e-6, "nW": 1e-3, "uW": 1.0, "mW": 1e3, "W": 1e6}
@@ -31,50 +33,6 @@ def fail(message):
     say(f"leakage: {message}")
     say("LEAKAGE FAIL")
     leave(2)
-
-
-def read_lef(path, masters):
-    name = None
-    with open(path) as lef:
-        for line in lef:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                name = words[1]
-                masters[name] = {"class": None}
-            elif name and words[0] == "CLASS" and masters[name]["class"] is None:
-                masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
-            elif name and words[0] == "END" and words[1:] == [name]:
-                name = None
-
-
-def read_components(path):
-    declared = None
-    components = []
-    pending = ""
-    with open(path) as def_file:
-        for line in def_file:
-            if declared is None:
-                match = re.match(r"\s*COMPONENTS\s+(\d+)\s*;", line)
-                if match:
-                    declared = int(match.group(1))
-                continue
-            if line.startswith("END COMPONENTS"):
-                break
-            pending += " " + line.strip()
-            if not pending.rstrip().endswith(";"):
-                continue
-            words = pending.split()
-            pending = ""
-            if len(words) < 3 or words[0] != "-":
-                fail(f"unparsed component line in {path}: {line.strip()}")
-            components.append(words[2])
-        else:
-            fail(f"no COMPONENTS section in {path}" if declared is None else f"no END COMPONENTS in {path}")
-    if len(components) != declared:
-        fail(f"{path} declares {declared} components and lists {len(components)}")
-    return components
 
 
 def read_liberty(path):
@@ -240,6 +198,8 @@ def read_corner(corner, paths):
 def layout_leakage(role, path, masters, corners):
     try:
         components = read_components(path)
+    except ValueError as error:
+        fail(str(error))
     except OSError as error:
         fail(f"cannot read {path}: {error}")
     say(f"leakage: {role} {path}, {len(components)} components")

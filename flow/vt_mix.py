@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+from layout_cells import read_components, read_lef
+
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 SKIPPED_CLASSES = {"CORE SPACER", "CORE WELLTAP", "BLOCK"}
 report_lines = []
@@ -28,52 +30,6 @@ def fail(message):
     leave(2)
 
 
-def read_lef(path, masters):
-    name = None
-    with open(path) as lef:
-        for line in lef:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                name = words[1]
-                masters[name] = {"class": None, "area": None}
-            elif name and words[0] == "CLASS" and masters[name]["class"] is None:
-                masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
-            elif name and words[0] == "SIZE" and masters[name]["area"] is None:
-                masters[name]["area"] = float(words[1]) * float(words[3])
-            elif name and words[0] == "END" and words[1:] == [name]:
-                name = None
-
-
-def read_components(path):
-    declared = None
-    components = []
-    pending = ""
-    with open(path) as def_file:
-        for line in def_file:
-            if declared is None:
-                match = re.match(r"\s*COMPONENTS\s+(\d+)\s*;", line)
-                if match:
-                    declared = int(match.group(1))
-                continue
-            if line.startswith("END COMPONENTS"):
-                break
-            pending += " " + line.strip()
-            if not pending.rstrip().endswith(";"):
-                continue
-            words = pending.split()
-            pending = ""
-            if len(words) < 3 or words[0] != "-":
-                fail(f"unparsed component line in {path}: {line.strip()}")
-            components.append(words[2])
-        else:
-            fail(f"no COMPONENTS section in {path}" if declared is None else f"no END COMPONENTS in {path}")
-    if len(components) != declared:
-        fail(f"{path} declares {declared} components and lists {len(components)}")
-    return components
-
-
 parser = argparse.ArgumentParser(description="Vt shares of the standard cells in a routed DEF")
 parser.add_argument("def_file")
 parser.add_argument("--lef", action="append", required=True, help="cell or macro LEF, repeated")
@@ -94,6 +50,8 @@ say(f"vt_mix: {len(masters)} masters from {len(arguments.lef)} LEF files")
 # Read the placed instances
 try:
     components = read_components(arguments.def_file)
+except ValueError as error:
+    fail(str(error))
 except OSError as error:
     fail(f"cannot read {arguments.def_file}: {error}")
 say(f"vt_mix: {len(components)} components in {arguments.def_file}")
