@@ -117,4 +117,22 @@ DR28    low       ``nlf``'s SLVT share rose from 4.66% to 11.20% at the  Traced 
                                                                          the specification's limits
 DR29    medium    The integration notes describe only the 1.0.1          Notes for both grades of release 1.1, with    ``make integration`` and ``make integration
                   layout                                                 clock arrival at each corner                  GRADE=p8`` (run r37)
+DR30    medium    ``scan_en`` reaches its loads over an unbuffered 57    The ECO puts a buffer beside every input pin  ``make views_readback``: ``scan_en`` within
+                  um net, whose resistance a Liberty view can't carry;   that drives more than one load or a load      0.1 ps (``nlf``) and 0.4 ps (``nlf_p8``) in
+                  the placement's port buffering skipped it because the  that is no buffer or inverter, which finds    every mode and corner; ``make
+                  functional SDC holds it by case analysis               ``scan_en`` alone in both grades              port_buffer_probe`` shows the cause (runs
+                                                                                                                       r41, r42)
+DR31    medium    13,007 cells swapped to faster Vt in one late repair   The ECO swaps cells one Vt step slower        ``make leakage`` against the release 1.1
+                  round left 78% of ``nlf``'s cell leakage in 11% of     wherever every corner keeps its slack,        layout: 60.9% less at TT and 54.5% at SS
+                  its cells                                              taking back the swaps of any path that        (``nlf``), 57.9% and 52.4% (``nlf_p8``); sign-
+                                                                         falls below its target                        off setup at SS above +10 ps (runs r41, r42)
+DR32    low       No ECO stage works on the routed database              ``make eco`` reads the routed release 1.1     the frozen check of sign-off on both grades:
+                                                                         database, edits it, routes only the changed   no start cell moved, logic, clock tree, pins
+                                                                         nets and restores the fill                    and outline kept (runs r41, r42)
+DR33    low       An ECO could start from a layout other than the        The rebuilt start's DEF, GDS and netlist      ``make eco`` stops on a digest mismatch;
+                  released one                                           must equal the committed digests of release   ``tests/layout_digest/run_bad_inputs.py``
+                                                                         1.1                                           shows six bad inputs failing
+DR34    medium    Vt swaps made inside the incremental global route      The swaps come before the session, since      the ECO log: 2 nets routed again in each
+                  session mark every net they touch (43,323) for a new   they keep every outline and pin shape         grade, router violations 0 (runs r41, r42)
+                  detailed route
 ======  ========  =====================================================  ============================================  ================================================

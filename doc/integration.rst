@@ -9,15 +9,39 @@ weights and parameters through the register port before you set CTRL.run.
 The speed grade ``nlf_p8`` is the same block at P = 8 in a larger outline,
 and `Speed grade nlf_p8`_ gives what differs for it.
 
-These notes describe the layouts of release 1.1. For ``nlf`` that is the
-layout of run r28, built at the speed grade's RTL and signed off with its
-committed views in run r31 (SIGNOFF PASS). For ``nlf_p8`` it is the layout of
-run r30, signed off in run r32 (SIGNOFF PASS). Figures name the run that made
-them. The sign-off figures come from runs r28 and r30, and run r37 read the
-pin tables and the clock arrival at each corner from the same two builds. The
-outline, pins and grid of ``nlf`` are those of release 1.0.1, whose notes
-stand at tag ``v1.0.1``. Run r14 read the earlier layout of run r12 for the
-figures marked r14.
+These notes describe the layouts of release 1.2, which are the release 1.1
+layouts after an ECO (runs r41 and r42). The ECO swapped cells to a slower
+Vt and put a buffer beside the ``scan_en`` pin, and kept the outline, the
+pins, the clock tree and the place of every other cell. The pin tables,
+keep-outs, grid and clock arrivals below were read from the release 1.1
+layouts, that of run r28 for ``nlf`` and that of run r30 for ``nlf_p8``
+(run r37), and hold for the ECO: ``make integration`` on the ECO of each grade
+gave the same clock arrival at every corner to 0.1 ps (runs r41, r42). The power,
+current and drop tables below are those of release 1.1, and `ECO layouts`_
+gives the figures that the ECO changed. Figures name the run that made them.
+The outline, pins and grid of ``nlf`` are those of release 1.0.1, whose notes
+stand at commit 500b0bf (tag ``v1.0.1``). Run r14 read the earlier layout of
+run r12 for the figures marked r14.
+
+ECO layouts
+-----------
+
+============================  ======================  ====================  ======================  ====================
+Figure                        nlf, release 1.1        nlf, ECO (r41)        nlf_p8, release 1.1     nlf_p8, ECO (r42)
+============================  ======================  ====================  ======================  ====================
+Cells swapped to a slower Vt  -                       20,010                -                       26,913
+Port buffer                   none                    scan_en               none                    scan_en
+Cell leakage at TT            220.9 uW                86.5 uW               322.3 uW                135.8 uW
+Cell leakage at SS            1572.5 uW               715.0 uW              2270.3 uW               1080.2 uW
+SLVT / LVT / RVT share        11.20 / 19.65 / 69.15%  2.87 / 7.15 / 89.98%  11.46 / 19.32 / 69.22%  3.21 / 7.04 / 89.75%
+Power at TT, load window      67.05 mW                66.27 mW              83.97 mW                see the release run
+Static drop, VDD / VSS        1.62 / 1.68%            1.59 / 1.65%          2.07 / 2.38%            see the release run
+scan_en hold at the pin, SS   -41.8 ps                -25.7 ps              -                       -30.8 ps
+============================  ======================  ====================  ======================  ====================
+
+The cell leakage is the Liberty leakage of the standard cells (``make
+leakage``). The leakage in the power figures holds the SRAMs' too. The
+current is the power at 0.7 V.
 
 Outline and pins
 ----------------
@@ -312,25 +336,26 @@ exactly that count.
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout. The LEF abstract and the
-Liberty views of the functional and shift modes at SS, TT and FF of the layout
-of run r28 are committed under ``views/``. The GDS, the netlist, the SPEF and
-an SDC for each mode at each corner stay in the build folder.
-``views/README.rst`` tells how you derate the timing views and how the reset
-arcs and the hand-off SDCs fit together. The SRAM cells in the GDS are empty
-because the PDK has no SRAM layout, so you must merge an SRAM layout at the
-top before you run DRC or LVS there.
+``make views FLOW_BUILD=build/eco`` writes the views of the ECO's layout.
+The LEF abstract, which is that of release 1.1, and the Liberty views of the
+functional and shift modes at SS, TT and FF are committed under ``views/``.
+The GDS, the netlist, the SPEF and an SDC for each mode at each corner stay
+in the build folder. ``views/README.rst`` tells how you derate the timing
+views and how the reset arcs and the hand-off SDCs fit together. The SRAM
+cells in the GDS are empty because the PDK has no SRAM layout, so you must
+merge an SRAM layout at the top before you run DRC or LVS there.
 
 ``make views_sdc_compare`` shows that each hand-off SDC times every port of
-the flat layout as the project SDC does, within 0.5 ps. On the layout of run
-r28 it found no difference in the 446 ports of either mode at any corner.
-``make views_readback`` compares the timing views with the flat layout, in
-both modes with ``scan_en`` held as the SDCs hold it, and fails where a port
-differs by more than 5 ps. The bounds of both resets and of ``scan_out[15]``
-are judged on a wrapper that instantiates the view as your top does. With
-the views committed for release 1.1 it passes on the layout of run r28: the
-largest port difference is 0.7 ps and the bounded ports agree within 0.1 ps
-(run r34, ``views/README.rst`` has the table).
+the flat layout as the project SDC does, within 0.5 ps. On the ECO's layout
+it found no difference in the 446 ports of either mode at any corner, for
+either grade. ``make views_readback`` compares the timing views with the flat
+layout, in both modes with ``scan_en`` held as the SDCs hold it, and fails
+where a port differs by more than 5 ps. The bounds of both resets and of
+``scan_out[15]`` are judged on a wrapper that instantiates the view as your
+top does, and the ``scan_en`` arcs are read back with ``scan_en`` free. On
+the ECO's layout it passes for ``nlf`` with the largest port difference
+0.7 ps, the bounded ports within 0.1 ps and ``scan_en`` within 0.1 ps (run
+r41), and for ``nlf_p8`` with 1.0 ps, 0.4 ps and 0.4 ps (run r42).
 
 What was not checked
 --------------------
@@ -353,8 +378,10 @@ These points hold for the views and the figures above:
   these views.
 * The hand-off SDCs were compared with the project SDC on the flat netlist
   only, and the timing views were read back in OpenROAD only.
-* The ``scan_en`` arcs of the shift views read up to 4.0 ps pessimistic
-  when read back with ``scan_en`` free (run r34).
+* The ``scan_en`` hold check at the block reads -25.7 ps at SS against a
+  ``-min`` delay of 0, in the view and in the flat layout alike (run r41), so
+  ``scan_en`` must change at least that long after the clock edge at the
+  block. Sign-off holds ``scan_en`` in both modes and never judges it.
 
 Speed grade nlf_p8
 ------------------
@@ -362,8 +389,9 @@ Speed grade nlf_p8
 ``nlf_p8`` is the same RTL built with P = 8 lanes (``GRADE=p8``), at the
 same clocks and with the same constraints, and it keeps up with a 1080p50
 stream. Everything above holds for it except what this section gives. Its
-figures come from the build of run r30, and run r37 read its pin table and
-clock arrivals with ``make integration GRADE=p8``.
+figures come from the release 1.1 build of run r30, and run r37 read its pin
+table and clock arrivals with ``make integration GRADE=p8``. `ECO layouts`_
+gives the figures that the ECO of run r42 changed.
 
 Outline and pins of nlf_p8
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -525,15 +553,12 @@ The specification's limits at P = 8 are 49,370 cycles a block sustained and
 What was not checked for nlf_p8
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The speed grade's views are named ``nlf_p8`` (run r33). Their read-back
-  on the layout of run r30 **fails** on one item: the ``scan_en`` setup arc
-  of the shift views, read back with ``scan_en`` free, reads 6.6 ps
-  pessimistic at SS against the 5 ps tolerance, and its hold 3.0 ps
-  optimistic, because a Liberty view can't carry the resistance of the long
-  net behind the pin (run r40). Take the ``scan_en`` hold of ``nlf_p8`` from
-  the flat layout (-46.7 ps at SS against a ``-min`` delay of 0). Every
-  other port agrees within 0.8 ps and the bounded ports within 0.2 ps. The figures of this
-  section were read from the flat layout of run r30.
+* The speed grade's views are named ``nlf_p8`` (run r33) and written from
+  the ECO's layout. Their read-back passes, every port within 1.0 ps, the
+  bounded ports within 0.4 ps and ``scan_en`` within 0.4 ps (run r42). On the
+  views of release 1.1 the ``scan_en`` setup arc read 6.6 ps pessimistic at
+  SS (run r40), which the ECO's port buffer removed. The ``scan_en`` hold
+  check at the block reads -30.8 ps at SS against a ``-min`` delay of 0.
 * The SRAM timing, power and currents are estimates, for the reasons given
   for ``nlf``. The current was derived at the typical corner only, and no
   dynamic drop or electromigration check was made.
@@ -542,5 +567,5 @@ What was not checked for nlf_p8
 * The static drop was computed with the bump grid above only.
 * No top-level placement, routing, DRC, LVS or antenna check was made.
 * The sign-off mutant check passed at 90% of all mutants and 80% of those in
-  control logic, above its bars. The proofs that answer the surviving
-  mutants of ``nlf`` are written for P = 5 and were not run at P = 8.
+  control logic, above its bars. ``make survivors GRADE=p8`` proves its seven
+  survivors equal under lemmas written for P = 8 (run r35).
