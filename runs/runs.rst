@@ -51,4 +51,5 @@ r39    10d157b   release      +28.0      0         +9.0  0         0    280.26 x
 r40    aedf5b0   views        -          -         -     -         -    -                   ``r40_scan_en_readback.rst`` (P = 8, FAIL: scan_en)
 r41    94ef547   ECO          +13.9      0         +9.0  0         0    256.77 x 171.18     ``r41_eco_nlf.rst`` (SIGNOFF PASS, ECO)
 r42    0a2c96e   ECO          -          -         -     -         0    280.26 x 186.84     ``r42_eco_p8.rst`` (P = 8, ECO, sign-off cut off)
+r43    bf17bb6   release      +13.9      0         +9.0  0         0    256.77 x 171.18     ``r43_release_nlf.rst`` (SIGNOFF PASS, 1.2)
 =====  ========  ===========  =========  ========  ====  ========  ===  ==================  ======================================
