@@ -66,3 +66,26 @@ nlf_p8,setup_slack_ns,0.028043
 nlf_p8,synth_cells,106172
 nlf_p8,timed_endpoints,141730
 nlf_p8,wire_length_um,952847
+nlf_p8_eco,bench_block_cycles,49050
+nlf_p8_eco,bench_idle_end_ns,190908
+nlf_p8_eco,bench_idle_start_ns,187364
+nlf_p8_eco,bench_lanes,8
+nlf_p8_eco,bench_latency_cycles,49430
+nlf_p8_eco,bench_load_end_ns,152231
+nlf_p8_eco,bench_load_start_ns,117456
+nlf_p8_eco,cell_area_um2,22916.8
+nlf_p8_eco,core_area_um2,52363.8
+nlf_p8_eco,die_area_um2,53377.4
+nlf_p8_eco,excepted_endpoints,186
+nlf_p8_eco,exceptions,14
+nlf_p8_eco,frames_per_second_1080p,56.3651
+nlf_p8_eco,hold_slack_ns,0.00868
+nlf_p8_eco,lane_cycles_per_block,392400
+nlf_p8_eco,latency_over_compute_cycles,430
+nlf_p8_eco,max_delays_ns,11.9926
+nlf_p8_eco,period_ns,0.709
+nlf_p8_eco,power_mw,82.8655
+nlf_p8_eco,setup_slack_ns,0.012597
+nlf_p8_eco,synth_cells,106172
+nlf_p8_eco,timed_endpoints,141730
+nlf_p8_eco,wire_length_um,952849
