@@ -125,10 +125,10 @@ DR30    medium    ``scan_en`` reaches its loads over an unbuffered 57    The ECO
 DR31    medium    13,007 cells swapped to faster Vt in one late repair   The ECO swaps cells one Vt step slower        ``make leakage`` against the release 1.1
                   round left 78% of ``nlf``'s cell leakage in 11% of     wherever every corner keeps its slack,        layout: 60.9% less at TT and 54.5% at SS
                   its cells                                              taking back the swaps of any path that        (``nlf``), 57.9% and 52.4% (``nlf_p8``); sign-
-                                                                         falls below its target                        off setup at SS above +10 ps (runs r41, r42)
+                                                                         falls below its target                        off setup at SS above +10 ps (runs r41, r44)
 DR32    low       No ECO stage works on the routed database              ``make eco`` reads the routed release 1.1     the frozen check of sign-off on both grades:
                                                                          database, edits it, routes only the changed   no start cell moved, logic, clock tree, pins
-                                                                         nets and restores the fill                    and outline kept (runs r41, r42)
+                                                                         nets and restores the fill                    and outline kept (runs r41, r44)
 DR33    low       An ECO could start from a layout other than the        The rebuilt start's DEF, GDS and netlist      ``make eco`` stops on a digest mismatch;
                   released one                                           must equal the committed digests of release   ``tests/layout_digest/run_bad_inputs.py``
                                                                          1.1                                           shows six bad inputs failing

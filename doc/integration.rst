@@ -10,7 +10,9 @@ The speed grade ``nlf_p8`` is the same block at P = 8 in a larger outline,
 and `Speed grade nlf_p8`_ gives what differs for it.
 
 These notes describe the layouts of release 1.2, which are the release 1.1
-layouts after an ECO (runs r41 and r42). The ECO swapped cells to a slower
+layouts after an ECO (runs r41 and r42). Release 1.2 is signed off (runs r43
+to r45) but not yet released, and release 1.1 (commit 10d157b) is the last
+release. The ECO swapped cells to a slower
 Vt and put a buffer beside the ``scan_en`` pin, and kept the outline, the
 pins, the clock tree and the place of every other cell. The pin tables,
 keep-outs, grid and clock arrivals below were read from the release 1.1
@@ -27,15 +29,15 @@ ECO layouts
 -----------
 
 ============================  ======================  ====================  ======================  ====================
-Figure                        nlf, release 1.1        nlf, ECO (r41)        nlf_p8, release 1.1     nlf_p8, ECO (r42)
+Figure                        nlf, release 1.1        nlf, ECO (r41)        nlf_p8, release 1.1     nlf_p8, ECO (r44)
 ============================  ======================  ====================  ======================  ====================
 Cells swapped to a slower Vt  -                       20,010                -                       26,913
 Port buffer                   none                    scan_en               none                    scan_en
 Cell leakage at TT            220.9 uW                86.5 uW               322.3 uW                135.8 uW
 Cell leakage at SS            1572.5 uW               715.0 uW              2270.3 uW               1080.2 uW
 SLVT / LVT / RVT share        11.20 / 19.65 / 69.15%  2.87 / 7.15 / 89.98%  11.46 / 19.32 / 69.22%  3.21 / 7.04 / 89.75%
-Power at TT, load window      67.05 mW                66.27 mW              83.97 mW                see the release run
-Static drop, VDD / VSS        1.62 / 1.68%            1.59 / 1.65%          2.07 / 2.38%            see the release run
+Power at TT, load window      67.05 mW                66.27 mW              83.97 mW                82.87 mW
+Static drop, VDD / VSS        1.62 / 1.68%            1.59 / 1.65%          2.07 / 2.38%            2.04 / 2.35%
 scan_en hold at the pin, SS   -41.8 ps                -25.7 ps              -                       -30.8 ps
 ============================  ======================  ====================  ======================  ====================
 
