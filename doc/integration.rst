@@ -10,9 +10,9 @@ The speed grade ``nlf_p8`` is the same block at P = 8 in a larger outline,
 and `Speed grade nlf_p8`_ gives what differs for it.
 
 These notes describe the layouts of release 1.2, which are the release 1.1
-layouts after an ECO (runs r41 and r42). Release 1.2 is signed off (runs r43
-to r45) but not yet released, and release 1.1 (commit 10d157b) is the last
-release. The ECO swapped cells to a slower
+layouts after an ECO (runs r41 and r42). Release 1.2 is commit a224b6f (tag
+``v1.2``, runs r46 and r47), and release 1.1 is commit 10d157b (tag
+``v1.1``). The ECO swapped cells to a slower
 Vt and put a buffer beside the ``scan_en`` pin, and kept the outline, the
 pins, the clock tree and the place of every other cell. The pin tables,
 keep-outs, grid and clock arrivals below were read from the release 1.1
