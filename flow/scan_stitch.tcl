@@ -8,73 +8,14 @@ set chain_count 16
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 
-# Find the clock port behind a clock net, through buffers, inverters and clock gates
-proc clock_source {net} {
-    if {[info exists ::scan_clock_source($net)]} { return $::scan_clock_source($net) }
-    set source ""
-    foreach bterm [$net getBTerms] { set source [$bterm getName] }
-    foreach iterm [$net getITerms] {
-        if {$source ne "" || ![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
-            set input [$inst findITerm CLK]
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-            set input [$inst findITerm A]
-        } else {
-            continue
-        }
-        if {[$input getNet] ne "NULL"} { set source [clock_source [$input getNet]] }
-    }
-    set ::scan_clock_source($net) $source
-    return $source
-}
+source [file join [file dirname [info script]] scan_procs.tcl]
 
-# Find the register that drives a net, through buffers and inverters
-proc driving_register {net} {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isSequential] && ![string match ICG* [$master getName]]} { return $inst }
-        if {[regexp {^(BUF|INV|HB)} [$master getName]] && [[$inst findITerm A] getNet] ne "NULL"} {
-            return [driving_register [[$inst findITerm A] getNet]]
-        }
-    }
-    return ""
-}
-
-# Collect the scan flops by clock
-set flops [dict create core_clk {} cfg_clk {}]
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set clock [clock_source [[$inst findITerm CLK] getNet]]
-    if {![dict exists $flops $clock]} {
-        error "scan_stitch: [$inst getName] is clocked from '$clock', not from core_clk or cfg_clk"
-    }
-    dict lappend flops $clock $inst
-    set domain($inst) $clock
-}
+# Collect the scan flops by clock and find the synchronizer stages
+set flops [scan_flops $block]
 set total [expr {[llength [dict get $flops core_clk]] + [llength [dict get $flops cfg_clk]]}]
 puts "scan_stitch: [llength [dict get $flops core_clk]] core_clk and [llength [dict get $flops cfg_clk]] cfg_clk scan flops"
-
-# Find the synchronizer stages
-# A first stage takes its D from a register of the other clock. It is kept directly ahead of its second stage, so
-# that its output reaches no other flop and no chain ends on it.
-set first_stages {}
-foreach inst [concat {*}[dict values $flops]] {
-    set source [driving_register [[$inst findITerm D] getNet]]
-    if {$source eq "" || ![info exists domain($source)] || $domain($source) eq $domain($inst)} continue
-    lappend first_stages $inst
-}
-foreach inst [concat {*}[dict values $flops]] {
-    set source [driving_register [[$inst findITerm D] getNet]]
-    if {$source in $first_stages && $domain($source) eq $domain($inst) && ![info exists second_stage($source)]} {
-        set second_stage($source) $inst
-        set follows($inst) $source
-    }
-}
-puts "scan_stitch: [llength $first_stages] synchronizer first stages, [array size second_stage] of them with a second stage"
+find_synchronizers $flops
+puts "scan_stitch: [llength $::scan_first_stages] synchronizer first stages, [array size ::scan_second_stage] of them with a second stage"
 
 # Order each clock's flops in a serpentine over bands about one flop pitch high, south to north
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -85,7 +26,7 @@ set order {}
 foreach clock {core_clk cfg_clk} {
     set points {}
     foreach inst [dict get $flops $clock] {
-        if {[info exists follows($inst)]} continue
+        if {[info exists ::scan_follows($inst)]} continue
         lassign [$inst getLocation] x y
         set row [expr {($y - [$core yMin]) / $band}]
         set key [expr {$row % 2 ? -$x : $x}]
@@ -94,71 +35,13 @@ foreach clock {core_clk cfg_clk} {
     foreach point [lsort -integer -index 0 [lsort -integer -index 1 $points]] {
         set inst [lindex $point 2]
         lappend order $inst
-        if {[info exists second_stage($inst)]} { lappend order $second_stage($inst) }
+        if {[info exists ::scan_second_stage($inst)]} { lappend order $::scan_second_stage($inst) }
     }
 }
 
-# Find the free flop of a clock nearest a scan pin
-proc nearest_flop {candidates bterm} {
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    foreach inst $candidates {
-        if {[info exists ::scan_reserved($inst)]} continue
-        lassign [$inst getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
-        }
-    }
-    set ::scan_reserved($best) 1
-    return $best
-}
-
-# Start and end every chain on the flop nearest its scan pins
-# The port paths are timed in the functional mode, so the long hops are kept inside the chains. The chain that
-# takes the cfg_clk flops ends on one of them.
-foreach clock {core_clk cfg_clk} {
-    set free($clock) [lmap inst [dict get $flops $clock] {
-        expr {$inst in $first_stages || [info exists follows($inst)] ? [continue] : $inst}
-    }]
-}
-set last_chain [expr {$chain_count - 1}]
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set head($chain) [nearest_flop $free(core_clk) [$block findBTerm "scan_in\[$chain\]"]]
-    set tail_clock [expr {$chain == $last_chain && [llength $free(cfg_clk)] ? "cfg_clk" : "core_clk"}]
-    set tail($chain) [nearest_flop $free($tail_clock) [$block findBTerm "scan_out\[$chain\]"]]
-}
-set order [lmap inst $order { expr {[info exists ::scan_reserved($inst)] ? [continue] : $inst} }]
-
-# Cut the rest of the order into balanced chains, keeping each synchronizer pair in one chain
-set base [expr {$total / $chain_count}]
-set longer [expr {$total % $chain_count}]
-set start 0
-set chains {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set end [expr {$start + $base + ($chain < $longer ? 1 : 0) - 2}]
-    for {set tries 0} {[lindex $order $end-1] in $first_stages} {incr tries} {
-        if {$tries > 4} { error "scan_stitch: chain $chain cannot end off a synchronizer first stage" }
-        set last [lindex $order $end-1]
-        if {[info exists second_stage($last)]} {
-            set order [lreplace $order $end-2 $end [lindex $order $end-1] [lindex $order $end] [lindex $order $end-2]]
-        } else {
-            set order [lreplace $order $end-2 $end-1 [lindex $order $end-1] [lindex $order $end-2]]
-        }
-    }
-    lappend chains [concat $head($chain) [lrange $order $start $end-1] $tail($chain)]
-    set start $end
-}
-if {$start != [llength $order]} { error "scan_stitch: [expr {[llength $order] - $start}] flops left out of the chains" }
-
-# Place a new cell at a point in database units
-proc place_cell {inst x y} {
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
-    $inst setPlacementStatus PLACED
-}
+# Start and end every chain on the flop nearest its scan pins, and cut the rest of the order between them
+pick_chain_ends $block $flops $chain_count
+set chains [cut_chains $order $total $chain_count]
 
 # Take the tie cell off a port net, so that the chain can drive it
 proc untie {net} {
@@ -175,8 +58,8 @@ proc untie {net} {
 }
 
 # Stitch each chain from its scan_in buffer to its scan_out buffer
-# SDFHx1 has only QN, so each flop inverts the shifted data.
-set lockups 0
+set ::scan_lockup_master $lockup_master
+set ::scan_lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members [lindex $chains $chain]
     set in_port [$block findBTerm "scan_in\[$chain\]"]
@@ -197,28 +80,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [$buffer findITerm Y] connect $previous
     set pin_box [[lindex [$in_port getBPins] 0] getBBox]
     place_cell $buffer [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $pin_y
-    set previous_inst ""
-
-    foreach inst $members {
-        # Put a lockup latch where the chain passes from core_clk to cfg_clk
-        if {$previous_inst ne "" && $domain($previous_inst) ne $domain($inst)} {
-            if {$domain($previous_inst) ne "core_clk"} { error "scan_stitch: chain $chain passes from cfg_clk to core_clk" }
-            incr lockups
-            set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
-            [$latch findITerm D] connect $previous
-            [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
-            set previous [odb::dbNet_create $block "scan_lockup_q_$chain"]
-            [$latch findITerm Q] connect $previous
-            lassign [$previous_inst getLocation] x0 y0
-            lassign [$inst getLocation] x1 y1
-            place_cell $latch [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
-        }
-        set scan_input [$inst findITerm SI]
-        $scan_input disconnect
-        $scan_input connect $previous
-        set previous [[$inst findITerm QN] getNet]
-        set previous_inst $inst
-    }
+    set previous [link_chain $block $chain $members $previous]
 
     # Buffer the scan output in place of its tie
     set out_net [$out_port getNet]
@@ -235,15 +97,10 @@ foreach net [$block getNets] {
 }
 global_connect
 
-# Write the chain order for the shift simulation, one chain a line from scan_in to scan_out
-set order_file [file join $::env(WORK_HOME) nlf_scan_chains.txt]
-set out [open $order_file w]
-foreach members $chains {
-    puts $out [join [lmap inst $members { string map {\\ ""} [$inst getName] }] " "]
-}
-close $out
+# Write the chain order for the shift simulation
+set order_file [write_chain_order $chains]
 set lengths [lmap members $chains { llength $members }]
-puts "scan_stitch: $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $lockups lockup latch"
+puts "scan_stitch: $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $::scan_lockups lockup latch"
 puts "scan_stitch: chain order written to $order_file"
 
 # Split any net of the scan enable tree that drives more than 64 pins
