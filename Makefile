@@ -74,7 +74,7 @@ $(build)/nlf_floorplan.def: $(results)/2_floorplan.odb
 	ODB_FILE=$< DEF_FILE=$@ $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl
 
 # Placement
-$(results)/3_place.odb: $(results)/2_floorplan.odb flow/scan_stitch.tcl $(place_tcl)
+$(results)/3_place.odb: $(results)/2_floorplan.odb flow/scan_stitch.tcl flow/scan_procs.tcl $(place_tcl)
 	$(flow) clean_place
 	$(flow) do-place
 
@@ -95,7 +95,7 @@ $(build)/nlf_placed.png: $(build)/nlf_placed.def flow/picture.tcl
 cts: $(results)/4_cts.odb
 
 $(results)/4_cts.odb: $(results)/3_place.odb flow/cts_setup.tcl flow/shift_timing.tcl flow/cts.tcl \
-		flow/report_port_clocks.tcl
+		flow/scan_restitch.tcl flow/scan_procs.tcl flow/report_port_clocks.tcl
 	$(flow) clean_cts
 	$(flow) do-cts
 

@@ -31,6 +31,9 @@ proc is_gate {iterm} {
 
 estimate_parasitics -placement
 set block [ord::get_db_block]
+
+# Stop if clock reconvergence pessimism removal is off, because every hold repair below counts on it
+if {![sta::crpr_enabled]} { error "cts: clock reconvergence pessimism removal is off" }
 set scenes [lmap item [sta::scenes] { $item name }]
 set slow [lindex $scenes 0]
 set fast [lindex $scenes end]
@@ -105,6 +108,12 @@ foreach macro [$block getInsts] {
     }
     puts [format "cts: %s clock gate fed %d nets higher, %.1f ps earlier (%s)" [$macro getName] $moves $lead $fast]
 }
+
+# Stitch the scan chains again along the built tree
+# The chains were stitched by location before the tree existed, so most hops joined flops under different clock
+# gates. The clock pessimism that CRPR cannot remove on such a hop took most of the hold buffers (2,468 of 3,858 in
+# the release 1.1 layout). Flops under one clock net now follow each other, so their hold check shares the whole tree.
+source [file join [file dirname [info script]] scan_restitch.tcl]
 detailed_placement
 estimate_parasitics -placement
 puts [format "cts: core_clk mean latency %.1f ps before the SRAM clock buffers, %.1f ps after (%s)" $core_latency \
