@@ -46,6 +46,8 @@ set block [ord::get_db_block]
 set margin $::env(HOLD_SLACK_MARGIN)
 set holds [hold_names]
 say "database $results/6_final.odb with 6_final.sdc and 6_final.spef"
+if {![sta::crpr_enabled]} { fail "clock reconvergence pessimism removal is off in the census's timer" }
+say "clock reconvergence pessimism removal on"
 say "[llength $holds] hold buffers, [dict size $tree_stage] of them from the repair after the clock tree,\
     [expr {[llength $holds] - [dict size $tree_stage]}] from the repair after global routing"
 if {![llength $holds]} { fail "no instance named hold<N> in the final database" }
