@@ -62,7 +62,7 @@ reason = "held stable by the handshake while the acknowledge is high, taken when
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, and the chains stitched after global placement and again along the clock tree"
 
 [[allow]]
 what = "latch"
