@@ -282,8 +282,9 @@ cfg_rst_n alone                 The streams are not affected. ``csr_ack``
 Test
 ----
 
-The block has full scan in 16 chains, stitched by placement after the first
-global placement. In the shift mode ``scan_en`` is high, every scan flop takes
+The block has full scan in 16 chains. They are stitched by placement after
+the first global placement and stitched again after the clock tree, so that
+the flops under one clock net follow each other. In the shift mode ``scan_en`` is high, every scan flop takes
 its scan input and every clock gate is open. Drive both clock pins in phase
 from one tester clock at 10 ns.
 

@@ -402,11 +402,11 @@ Test
 
 Full scan, 16 chains balanced within one flip-flop, with ``scan_en`` as the
 shift enable and the clock gates' test enable. In ``shift`` both clocks are
-driven at 10 ns in phase. Chains are ordered by placement; a chain that passes
-from ``core_clk`` to ``cfg_clk`` flip-flops does so once, behind a lockup
-latch, and no chain ends on a synchronizer's first stage. The scan ports stand
-in the RTL with ``scan_out`` tied low, and the chains are stitched after
-global placement.
+driven at 10 ns in phase. Chains are ordered along the leaves of the clock
+tree. A chain that passes from ``core_clk`` to ``cfg_clk`` flip-flops does so
+once, behind a lockup latch, and no chain ends on a synchronizer's first
+stage. The scan ports stand in the RTL with ``scan_out`` tied low, and the
+chains are stitched after global placement and again after the clock tree.
 
 RTL freeze
 ----------
