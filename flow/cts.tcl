@@ -112,7 +112,8 @@ foreach macro [$block getInsts] {
 # Stitch the scan chains again along the built tree
 # The chains were stitched by location before the tree existed, so most hops joined flops under different clock
 # gates. The clock pessimism that CRPR cannot remove on such a hop took most of the hold buffers (2,468 of 3,858 in
-# the release 1.1 layout). Flops under one clock net now follow each other, so their hold check shares the whole tree.
+# the baseline of run r50). Flops under one clock net now follow each other, so their hold check shares the whole
+# tree.
 source [file join [file dirname [info script]] scan_restitch.tcl]
 detailed_placement
 estimate_parasitics -placement
