@@ -6,7 +6,7 @@ set dbu [$block getDbUnitsPerMicron]
 set chain_count 16
 set ::scan_lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
 
-# Net above a clock net in the tree, through a buffer, inverter or clock gate, or "" at the clock port
+# Find the net above a clock net in the tree, through a buffer, inverter or clock gate, or "" at the clock port
 proc clock_parent {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
@@ -24,7 +24,7 @@ proc clock_parent {net} {
     return ""
 }
 
-# Clock nets from a clock net up to its clock port
+# List the clock nets from a clock net up to its clock port
 proc clock_path {net} {
     if {![info exists ::scan_clock_path($net)]} {
         set parent [clock_parent $net]
@@ -52,6 +52,7 @@ proc hop_levels {chains} {
     return $counts
 }
 
+# Report the length and the tree levels of a chain set
 proc report_chains {label chains dbu} {
     lassign [hop_levels $chains] same one two more
     puts [format "scan_restitch: %s order, %.0f um of hops, %d hops on one clock net, %d branching 1 level up,\
@@ -64,7 +65,7 @@ set total [expr {[llength [dict get $flops core_clk]] + [llength [dict get $flop
 find_synchronizers $flops
 puts "scan_restitch: $total scan flops, [llength $::scan_first_stages] synchronizer first stages"
 
-# Flop whose scan input a net reaches, through buffers and lockup latches, or ""
+# Find the flop whose scan input a net reaches, through buffers and lockup latches, or ""
 proc scan_successor {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
