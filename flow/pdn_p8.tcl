@@ -24,3 +24,10 @@ foreach inst $north {
         -number_of_straps 1
     puts [format "pdn_p8: M5 pair at %.2f um, east of %s" $east [$inst getName]]
 }
+
+# Add an M5 pair at the core's east edge
+# The last regular pair stands about 10 um short of the edge, so the row ends east of it were fed from their
+# west end alone and carried the block's worst drop wherever clock tree leaves landed there.
+set edge_offset [expr {$core_x1 - $core_x0 - 1.0}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset $edge_offset -number_of_straps 1
+puts [format "pdn_p8: M5 pair at %.2f um, at the core's east edge" [expr {$core_x0 + $edge_offset}]]
