@@ -74,7 +74,7 @@ $(build)/nlf_floorplan.def: $(results)/2_floorplan.odb
 	ODB_FILE=$< DEF_FILE=$@ $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl
 
 # Placement
-$(results)/3_place.odb: $(results)/2_floorplan.odb flow/scan_stitch.tcl $(place_tcl)
+$(results)/3_place.odb: $(results)/2_floorplan.odb flow/scan_stitch.tcl flow/port_buffers.tcl $(place_tcl)
 	$(flow) clean_place
 	$(flow) do-place
 
@@ -300,6 +300,14 @@ views_copies:
 	cp $(build)/nlf_scan_chains.txt $(views_out)/$(block_name)_scan_chains.txt
 	python3 flow/views_rename.py spef $(FINAL_SPEF) $(views_out)/$(block_name).spef --from nlf --to $(block_name)
 
+# Abstract against the released one: size, pins, pin order and pin shapes must be equal, obstructions may differ
+.PHONY: lef_compare
+LEF_RELEASED ?= views/$(block_name).lef
+LEF_NEW ?= $(views_out)/$(block_name).lef
+
+lef_compare:
+	python3 flow/lef_compare.py $(LEF_RELEASED) $(LEF_NEW)
+
 # Renamed views against the signed-off files, which they must equal but for the top's name
 views_rename_check:
 	python3 flow/views_rename_check.py --from nlf --to $(block_name) \
@@ -451,6 +459,15 @@ LAYOUT_REFERENCE ?=
 
 layout_digest:
 	python3 flow/layout_digest.py $(build) $(if $(LAYOUT_REFERENCE),--against $(abspath $(LAYOUT_REFERENCE)))
+
+# Input port buffers of the final DEF, which it reads as it stands
+# Every input but the clocks must drive exactly one buffer or inverter, at most PORT_BUFFER_DISTANCE um from its pin.
+.PHONY: port_buffer_check
+PORT_BUFFER_DISTANCE ?= 40
+
+port_buffer_check:
+	python3 flow/check_port_buffers.py $(FINAL_DEF) --sdc $(func_sdc) --distance $(PORT_BUFFER_DISTANCE) \
+		$(addprefix --lib ,$(call corner_libs,SS))
 
 # Input buffering of the placement step on the flow's own database before it, with scan_en's case analysis held
 # and then removed, to show why scan_en was left without a port buffer

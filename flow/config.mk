@@ -50,6 +50,10 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(flow_dir)/scan_stitch.tcl
+# Buffer the inputs that the port buffering before global placement passed over, once the scan stitch has added
+# the scan_en loads and before the design repair
+export PRE_RESIZE_TCL = $(flow_dir)/port_buffers.tcl
+export PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_L
 
 # Clock tree
 export PRE_CTS_TCL = $(flow_dir)/cts_setup.tcl
