@@ -139,6 +139,15 @@ unit_picture:
 picture: $(build)/nlf_placed.def
 	convert $(build)/nlf_placed.png -resize 640x -colors 16 doc/$(level)_placed.png
 
+# Static drop map of a sign-off run, VDD left and VSS right, red at DROP_SCALE percent of the supply
+# DROP_RUN names the run's folder, whose ir step wrote the voltage files. The map takes its die from FINAL_DEF.
+.PHONY: drop_picture
+DROP_RUN ?= build/signoff/$(level)
+DROP_SCALE ?= 2.0
+
+drop_picture:
+	python3 flow/drop_picture.py $(DROP_RUN)/ir doc/$(level)_drop.png --def $(FINAL_DEF) --scale $(DROP_SCALE)
+
 # Bump feed points and early static drop
 # Both read the placed DEF as it stands and never rebuild it, so that a changed RTL does not start a
 # new synthesis.
