@@ -7,7 +7,6 @@ foreach corner {SS TT FF} {
 }
 read_db $::env(ECO_START_ODB)
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # Time the functional mode with the layout's extracted parasitics
@@ -18,200 +17,21 @@ source $::env(ECO_TIMER_SETUP)
 source $::env(ECO_SET_RC)
 read_spef $::env(ECO_START_SPEF)
 
-set setup_target $::env(ECO_SETUP_TARGET)
-set hold_target $::env(ECO_HOLD_TARGET)
+# Vt recovery settings, reported under the ECO's name
+source [file join [file dirname [info script]] vt_swap.tcl]
+set vt::corners {SS TT FF}
+set vt::setup_target $::env(ECO_SETUP_TARGET)
+set vt::hold_target $::env(ECO_HOLD_TARGET)
+set vt::prefix eco
 set report [open $::env(ECO_REPORT) w]
+set vt::report $report
+interp alias {} say {} vt::say
 
-proc say {text} {
-    puts "eco: $text"
-    puts $::report $text
-    flush $::report
-}
+say "start: [$block getName], [llength [$block getInsts]] instances, [vt::slack_line] ps"
+say "start: [vt::start] path ends below $vt::setup_target ps setup or $vt::hold_target ps hold"
 
-proc worst_slack {corner delay} {
-    set ends [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1]
-    if {![llength $ends]} { error "eco: no $delay path at $corner" }
-    return [lindex [lsort -real [lmap end $ends { get_property $end slack }]] 0]
-}
-
-proc slack_line {} {
-    set words {}
-    foreach delay {max min} {
-        foreach corner {SS TT FF} {
-            lappend words [format "%s %s %.2f" [expr {$delay eq "max" ? "setup" : "hold"}] $corner [worst_slack $corner $delay]]
-        }
-    }
-    return [join $words ", "]
-}
-
-# Path ends below a target, by corner, delay and endpoint
-proc tight_ends {} {
-    set ends [dict create]
-    foreach delay {max min} {
-        set target [expr {$delay eq "max" ? $::setup_target : $::hold_target}]
-        foreach corner {SS TT FF} {
-            foreach end [find_timing_paths -corner $corner -path_delay $delay -slack_max $target \
-                    -group_path_count 1000000 -endpoint_path_count 1] {
-                set pin [get_full_name [get_property $end endpoint]]
-                dict set ends "$corner $delay $pin" [list [get_property $end slack] $end]
-            }
-        }
-    }
-    return $ends
-}
-
-say "start: [$block getName], [llength [$block getInsts]] instances, [slack_line] ps"
-set start_ends [tight_ends]
-say "start: [dict size $start_ends] path ends below $setup_target ps setup or $hold_target ps hold"
-
-# Slower Vt twin of a cell, with the same outline and pin shapes
-proc pin_shapes {master} {
-    set shapes {}
-    foreach mterm [$master getMTerms] {
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
-    return [lsort $shapes]
-}
-
-proc slower {master} {
-    global db slower_cache
-    set name [$master getName]
-    if {[info exists slower_cache($name)]} { return $slower_cache($name) }
-    set twin ""
-    if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> base vt]} {
-        set candidate [expr {$vt eq "SL" ? "${base}L" : "${base}R"}]
-        set other [$db findMaster $candidate]
-        if {$other ne "NULL" && [llength [get_lib_cells -quiet */$candidate]]
-                && [$other getWidth] == [$master getWidth] && [$other getHeight] == [$master getHeight]
-                && [pin_shapes $other] eq [pin_shapes $master]} {
-            set twin $candidate
-        }
-    }
-    set slower_cache($name) $twin
-    return $twin
-}
-
-# Leave out the clock network and cells held by dont_touch
-set candidates {}
-set clock_cells 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} continue
-    if {[$inst isDoNotTouch]} continue
-    set clocked 0
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clocked 1 }
-    }
-    if {$clocked || [string match ICG* [$master getName]]} { incr clock_cells; continue }
-    lappend candidates $inst
-}
-say "Vt recovery: [llength $candidates] candidate cells, $clock_cells clock network cells left as they are"
-
-proc cell_slack {inst} {
-    set slack 1e30
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
-        if {![llength $pin]} continue
-        set value [get_property $pin slack_max]
-        if {$value ne "" && $value < $slack} { set slack $value }
-    }
-    return $slack
-}
-
-# Path ends that fall below their target and below their start
-proc misses {} {
-    set misses {}
-    dict for {key entry} [tight_ends] {
-        lassign $entry slack end
-        if {[dict exists $::start_ends $key] && $slack >= [lindex [dict get $::start_ends $key] 0] - 0.01} continue
-        lappend misses $end
-    }
-    return $misses
-}
-
-proc path_cells {end} {
-    set cells {}
-    foreach point [get_property $end points] {
-        lappend cells [get_full_name [get_cells -of_objects [get_property $point pin]]]
-    }
-    return [lsort -unique $cells]
-}
-
-proc path_neighbours {end} {
-    global block
-    set cells {}
-    foreach name [path_cells $end] {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-            foreach other [$net getITerms] { lappend cells [[$other getInst] getName] }
-        }
-    }
-    return [lsort -unique $cells]
-}
-
-# Swap cells one Vt step slower where their slack exceeds each step's threshold, then take back the swaps on every
-# path that falls below its target
-set start_master [dict create]
-set frozen [dict create]
-foreach threshold $::env(ECO_VT_STEPS) {
-    set swapped [dict create]
-    foreach inst $candidates {
-        set name [$inst getName]
-        if {[dict exists $frozen $name]} continue
-        set master [$inst getMaster]
-        set twin [slower $master]
-        if {$twin eq "" || [cell_slack $inst] < $threshold} continue
-        dict set swapped $name [$master getName]
-        if {![dict exists $start_master $name]} { dict set start_master $name [$master getName] }
-        replace_cell [get_cells $name] $twin
-    }
-    set swap_count [dict size $swapped]
-
-    set undone 0
-    for {set round 1} {$round <= 30} {incr round} {
-        set misses [misses]
-        if {![llength $misses]} break
-        set undo {}
-        foreach end $misses {
-            foreach name [path_cells $end] { if {[dict exists $swapped $name]} { lappend undo $name } }
-        }
-        if {![llength $undo]} {
-            foreach end $misses {
-                foreach name [path_neighbours $end] { if {[dict exists $swapped $name]} { lappend undo $name } }
-            }
-        }
-        if {![llength $undo]} { set undo [dict keys $swapped] }
-        if {![llength $undo]} { error "eco: [llength $misses] path ends miss with no swap left to take back" }
-        foreach name [lsort -unique $undo] {
-            replace_cell [get_cells $name] [dict get $swapped $name]
-            dict unset swapped $name
-            dict set frozen $name 1
-            incr undone
-        }
-    }
-    if {[llength [misses]]} { error "eco: path ends still miss after the Vt step at $threshold ps" }
-    say "Vt step at $threshold ps: $swap_count swapped, $undone taken back, [slack_line] ps"
-}
-
-# Count the swaps by Vt, from the start
-set moves [dict create]
-set resized {}
-dict for {name from} $start_master {
-    set to [[[$block findInst $name] getMaster] getName]
-    if {$to eq $from} continue
-    lappend resized $name
-    dict incr moves "[regsub {.*_ASAP7_75t_} $from {}] to [regsub {.*_ASAP7_75t_} $to {}]"
-}
-dict for {move count} $moves { say "Vt recovery: $count cells $move" }
-say "Vt recovery: [llength $resized] cells swapped in all"
+# Swap cells one Vt step slower by slack
+set resized [vt::recover $::env(ECO_VT_STEPS)]
 
 # Clear the fill, and open an incremental global route for the port buffers
 # The Vt swaps above keep every outline and pin shape, so they stay outside the session and keep their wires.
@@ -315,7 +135,7 @@ check_placement
 # Time the result with new parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
-say "end: [llength [$block getInsts]] instances, [slack_line] ps"
+say "end: [llength [$block getInsts]] instances, [vt::slack_line] ps"
 
 write_db $::env(ECO_OUT_ODB)
 say "written: $::env(ECO_OUT_ODB)"
