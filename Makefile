@@ -209,9 +209,13 @@ vt_mix:
 	mkdir -p $(power)
 	python3 flow/vt_mix.py $(FINAL_DEF) $(addprefix --lef ,$(cell_lefs) $(macro_lefs)) --report $(power)/vt_mix.rpt
 
-# Standard-cell leakage at TT and SS. With LEAKAGE_REFERENCE set to another routed DEF (such as release 1.1's),
-# the leakage at each corner must be at least LEAKAGE_REDUCTION percent below the reference's. The SRAM macros,
-# fillers, decaps and taps are left out.
+# Standard-cell leakage at TT and SS. The leakage at each corner must not exceed LEAKAGE_CEILING, in uW, which holds
+# release 1.2's figures (runs r46 and r47). With LEAKAGE_REFERENCE set to another routed DEF (such as release
+# 1.1's), it must also be at least LEAKAGE_REDUCTION percent below the reference's. The SRAM macros, fillers, decaps
+# and taps are left out.
+leakage_ceiling_nlf := TT:86.495 SS:714.989
+leakage_ceiling_p8 := TT:135.784 SS:1080.196
+LEAKAGE_CEILING ?= $(leakage_ceiling_$(GRADE))
 LEAKAGE_REFERENCE ?=
 LEAKAGE_REDUCTION ?= 30
 leakage_libs = $(filter-out $(platform)/lib/NLDM/fakeram_%,$(call corner_libs,$(1)))
@@ -220,6 +224,7 @@ leakage:
 	mkdir -p $(power)
 	python3 flow/leakage.py $(FINAL_DEF) $(addprefix --lef ,$(cell_lefs) $(macro_lefs)) \
 		$(foreach corner,TT SS,--libs $(corner) "$(call leakage_libs,$(corner))") \
+		$(addprefix --ceiling ,$(LEAKAGE_CEILING)) \
 		$(if $(LEAKAGE_REFERENCE),--reference-def $(LEAKAGE_REFERENCE) --min-reduction $(LEAKAGE_REDUCTION)) \
 		--report $(power)/leakage.rpt
 

@@ -265,6 +265,8 @@ parser.add_argument("--libs", nargs=2, action="append", metavar=("CORNER", "FILE
 parser.add_argument("--reference-def", help="routed DEF of the reference layout")
 parser.add_argument("--min-reduction", type=float, help="smallest leakage reduction against the reference at "
                     "every corner, percent")
+parser.add_argument("--ceiling", action="append", default=[], metavar="CORNER:UW",
+                    help="largest leakage at a corner, such as an earlier release's, in uW; repeated")
 parser.add_argument("--report", help="file that receives a copy of the output")
 arguments = parser.parse_args()
 if arguments.min_reduction is not None and not arguments.reference_def:
@@ -286,12 +288,30 @@ for corner, files in arguments.libs:
         fail(f"corner {corner} given twice")
     corners[corner] = read_corner(corner, files.split())
 
-# Report the layout
+# Read the ceilings
+ceilings = {}
+for text in arguments.ceiling:
+    match = re.fullmatch(r"(\w+):(\d+(?:\.\d*)?)", text)
+    if not match:
+        fail(f"ceiling {text!r} is not CORNER:UW")
+    if match.group(1) not in corners:
+        fail(f"ceiling {text!r} names a corner without Liberty files")
+    if match.group(1) in ceilings:
+        fail(f"corner {match.group(1)} given two ceilings")
+    ceilings[match.group(1)] = float(match.group(2))
+
+# Report the layout, and judge it against the ceilings
 counts, totals = layout_leakage("layout", arguments.def_file, masters, corners)
 shares, corner_totals = print_table(counts, totals)
+passed = True
+for corner, ceiling in ceilings.items():
+    corner_passed = round(corner_totals[corner], 3) <= ceiling
+    passed = passed and corner_passed
+    say(f"{corner} leakage {corner_totals[corner]:.3f} uW, limit at most {ceiling:g} uW: "
+        f"{'PASS' if corner_passed else 'FAIL'}")
 if not arguments.reference_def:
-    say("LEAKAGE PASS")
-    leave(0)
+    say("LEAKAGE PASS" if passed else "LEAKAGE FAIL")
+    leave(0 if passed else 1)
 
 # Report the reference and the reduction at each corner
 reference_counts, reference_totals = layout_leakage("reference", arguments.reference_def, masters, corners)
@@ -308,9 +328,8 @@ for corner in corners:
 
 # Judge the reduction at each corner
 if arguments.min_reduction is None:
-    say("LEAKAGE PASS")
-    leave(0)
-passed = True
+    say("LEAKAGE PASS" if passed else "LEAKAGE FAIL")
+    leave(0 if passed else 1)
 for corner, reduction in reductions.items():
     corner_passed = reduction >= arguments.min_reduction
     passed = passed and corner_passed

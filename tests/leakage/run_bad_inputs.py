@@ -23,6 +23,7 @@ def inputs():
         "TT": (CASES / "leakage_TT.lib").read_text(),
         "SS": (CASES / "leakage_SS.lib").read_text(),
         "min_reduction": None,
+        "ceilings": [],
         "absent": [],
         "empty": [],
     }
@@ -87,6 +88,21 @@ def one_corner_below_bar(case):
     return "SS leakage 40.00% below the reference, limit at least 50%: FAIL"
 
 
+def ceiling_below_layout(case):
+    case["ceilings"] = ["TT:0.659", "SS:3.6"]
+    return "TT leakage 0.660 uW, limit at most 0.659 uW: FAIL"
+
+
+def ceiling_unknown_corner(case):
+    case["ceilings"] = ["FF:1.0"]
+    return "ceiling 'FF:1.0' names a corner without Liberty files"
+
+
+def ceiling_without_corner(case):
+    case["ceilings"] = ["0.66"]
+    return "ceiling '0.66' is not CORNER:UW"
+
+
 def missing_liberty(case):
     case["absent"] = ["SS"]
     return "SS: cannot read"
@@ -110,6 +126,9 @@ CASES_BAD = {
     "fillers_only": (fillers_only, "a DEF of taps and fillers alone"),
     "reduction_below_bar": (reduction_below_bar, "the layout given as its own reference, bar 30%"),
     "one_corner_below_bar": (one_corner_below_bar, "TT 63% and SS 40% below the reference, bar 50%"),
+    "ceiling_below_layout": (ceiling_below_layout, "a TT ceiling 1 nW below the layout, SS at its ceiling"),
+    "ceiling_unknown_corner": (ceiling_unknown_corner, "a ceiling at a corner without Liberty files"),
+    "ceiling_without_corner": (ceiling_without_corner, "a ceiling without its corner"),
     "missing_liberty": (missing_liberty, "a Liberty file that does not exist"),
     "unparsed_liberty": (unparsed_liberty, "a Liberty file without its closing brace"),
     "no_liberty_files": (no_liberty_files, "a corner given no Liberty files"),
@@ -134,6 +153,8 @@ def run(case, folder):
         command += ["--reference-def", str(folder / "reference.def")]
     if case["min_reduction"] is not None:
         command += ["--min-reduction", str(case["min_reduction"])]
+    for ceiling in case["ceilings"]:
+        command += ["--ceiling", ceiling]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr, folder / "leakage.rpt"
 
@@ -144,10 +165,12 @@ def main():
         temporary = Path(temporary)
 
         # The good input must pass with the hand sums
-        print("leakage_bad: good: layout 63% and 40% below the reference, bar 30%, SS Liberty gzipped", flush=True)
+        print("leakage_bad: good: layout 63% and 40% below the reference, bar 30%, at its ceilings, SS Liberty "
+              "gzipped", flush=True)
         case = inputs()
         case["reference"] = (CASES / "reference.def").read_text()
         case["min_reduction"] = 30
+        case["ceilings"] = ["TT:0.66", "SS:3.6"]
         status, output, report = run(case, temporary / "good")
         lines = output.splitlines()
         sums = {}
@@ -176,7 +199,7 @@ def main():
             expected = change(case)
             status, output, report = run(case, temporary / name)
             lines = output.splitlines()
-            reasons = ("leakage: TT:", "leakage: SS:", "leakage: no ")
+            reasons = ("leakage: TT:", "leakage: SS:", "leakage: no ", "leakage: ceiling", "leakage: corner")
             print("\n".join(f"  {line}" for line in lines if "FAIL" in line or line.startswith(reasons)))
             if status == 0:
                 print(f"leakage_bad: FAIL {name}: the report passed")
