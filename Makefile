@@ -99,15 +99,20 @@ $(results)/4_cts.odb: $(results)/3_place.odb flow/cts_setup.tcl flow/shift_timin
 	$(flow) clean_cts
 	$(flow) do-cts
 
-# Global routing, then detailed routing and fill
+# Global routing, then detailed routing, Vt recovery and fill
 route: $(results)/5_route.odb
 
 $(results)/5_1_grt.odb: $(results)/4_cts.odb
 	$(flow) clean_route
 	$(flow) do-5_1_grt
 
-$(results)/5_route.odb: $(results)/5_1_grt.odb
-	$(flow) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(results)/5_2_route.odb: $(results)/5_1_grt.odb
+	$(flow) do-5_2_route
+
+# Vt recovery and fill
+$(results)/5_route.odb: $(results)/5_2_route.odb flow/vt_recovery.tcl flow/vt_session.tcl flow/vt_swap.tcl
+	$(flow) do-5_3_fillcell do-5_route do-5_route.sdc
+	@grep -h '^vt_recovery:' $(build)/logs/asap7/nlf/base/5_3_fillcell.log || true
 
 # Final database, GDS and netlist
 final: $(build)/nlf_final.def $(build)/nlf_final.gds $(build)/nlf_final.v
@@ -488,10 +493,14 @@ eco: $(eco_build)/nlf_final.def
 
 $(eco_results)/6_1_fill.odb $(eco_build)/nlf_final.def: override NUM_CORES = $(ECO_THREADS)
 
+# The ECO starts from the release 1.1 layout, which the flow builds without its own Vt recovery.
+eco eco_start signoff: export VT_RECOVERY = 0
+
 eco_start:
 	python3 flow/layout_digest.py $(build) --expect $(frozen_digests)
 
-$(eco_results)/6_1_fill.odb: $(results)/6_final.odb $(results)/6_final.spef $(frozen_digests) flow/eco.tcl $(PNR_VIEWS_SETUP) $(func_sdc)
+$(eco_results)/6_1_fill.odb: $(results)/6_final.odb $(results)/6_final.spef $(frozen_digests) flow/eco.tcl flow/vt_swap.tcl \
+		$(PNR_VIEWS_SETUP) $(func_sdc)
 	$(MAKE) --no-print-directory eco_start
 	rm -rf $(eco_build)
 	mkdir -p $(eco_results) $(eco_build)/eco $(eco_build)/logs/asap7/nlf/base

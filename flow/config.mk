@@ -60,6 +60,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 
+# Vt recovery on the routed database, ahead of fill
+# Cells are swapped to a slower Vt of the same footprint where every corner has slack to spare, so no net is routed
+# again. The targets hold every path end, in ps at both corners, and are set against the flow's own extraction,
+# which reads the worst setup path lower than sign-off does. VT_RECOVERY=0 leaves the routed database as it is, as
+# the ECO's start needs.
+VT_RECOVERY ?= 1
+ifeq ($(VT_RECOVERY),1)
+export PRE_FILLCELL_TCL = $(flow_dir)/vt_recovery.tcl
+endif
+export VT_SETUP_TARGET ?= 12
+export VT_HOLD_TARGET ?= 5
+export VT_RECOVERY_STEPS ?= 150 100 70 50 40 32 26 21 17
+
 # Final database and GDS
 export POST_FINAL_REPORT_TCL = $(flow_dir)/report_port_clocks.tcl
 # The flow's own drop analysis is left out, because the platform gives M8 and M9 no resistance and it stops on
