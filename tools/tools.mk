@@ -7,9 +7,10 @@ SYNTH := gatesyn
 SYNTH_RUN = NUM_CORES=$(NUM_CORES) SYNTH_DEFINES="$(SYNTH_DEFINES)" $(SYNTH) tools/synth.tcl
 
 # Place and route, run by the ORFS flow as its OpenROAD
+# The flow's Vt recovery times the routed layout under the timer settings of the views.
 PNR := /usr/local/bin/laypnr
 PNR_RUN = $(PNR) -exit -no_init -threads $(NUM_CORES)
-FLOW_TOOLS = OPENROAD_EXE=$(PNR)
+FLOW_TOOLS = OPENROAD_EXE=$(PNR) VT_TIMER_SETUP=$(abspath $(PNR_VIEWS_SETUP))
 
 # Timer settings that the timing views are written under
 PNR_VIEWS_SETUP = tools/views_setup.tcl
