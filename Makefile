@@ -114,6 +114,15 @@ $(results)/5_route.odb: $(results)/5_2_route.odb flow/vt_recovery.tcl flow/vt_se
 	$(flow) do-5_3_fillcell do-5_route do-5_route.sdc
 	@grep -h '^vt_recovery:' $(build)/logs/asap7/nlf/base/5_3_fillcell.log || true
 
+# Vt recovery hook on bad swaps, on the routed database as it stands
+.PHONY: vt_recovery_bad
+vt_recovery_bad:
+	@test -f $(results)/5_2_route.odb || { echo "vt_recovery_bad: no routed database $(results)/5_2_route.odb"; exit 1; }
+	rm -rf $(build)/vt_recovery_bad
+	VT_BAD_ODB=$(results)/5_2_route.odb VT_BAD_DIR=$(build)/vt_recovery_bad VT_BAD_HOOK=flow/vt_recovery.tcl \
+		$(PNR_RUN) tests/vt_recovery/bad_swaps.tcl 2>&1 | grep 'vt_bad:'; \
+		test "$$(grep -c '^vt_bad: PASS' $(build)/vt_recovery_bad/result.txt 2>/dev/null)" = 1
+
 # Final database, GDS and netlist
 final: $(build)/nlf_final.def $(build)/nlf_final.gds $(build)/nlf_final.v
 
