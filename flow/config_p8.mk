@@ -17,3 +17,8 @@ export PDN_TCL = $(flow_dir)/pdn_p8.tcl
 # placement's design repair, with ideal clocks (reasons in the scripts).
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/band_density_p8.tcl
 export POST_RESIZE_TCL = $(flow_dir)/place_repair.tcl
+
+# Vt recovery
+# One more step at 14 ps, because with the steps down to 17 ps the cell leakage at TT came out 0.02% above
+# release 1.2's (run r53).
+export VT_RECOVERY_STEPS = 150 100 70 50 40 32 26 21 17 14
