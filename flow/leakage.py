@@ -307,7 +307,7 @@ passed = True
 for corner, ceiling in ceilings.items():
     corner_passed = round(corner_totals[corner], 3) <= ceiling
     passed = passed and corner_passed
-    say(f"{corner} leakage {corner_totals[corner]:.3f} uW, limit at most {ceiling:g} uW: "
+    say(f"{corner} leakage {corner_totals[corner]:.3f} uW, limit at most {ceiling:.3f} uW: "
         f"{'PASS' if corner_passed else 'FAIL'}")
 if not arguments.reference_def:
     say("LEAKAGE PASS" if passed else "LEAKAGE FAIL")
