@@ -14,3 +14,24 @@ def = "$flow/nlf_$layout.def"
 gds = "$flow/nlf_final.gds"
 
 # The hand-off views are written from the ECO's layout and compared under its own configuration.
+
+# Release 1.3 goals: the setup margin and hold of the release 1.2 ECO, and no more power at TT than it had
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.0
+
+[[goal]]
+figure = "power_mw"
+max = 82.8655
