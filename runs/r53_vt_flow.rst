@@ -52,11 +52,13 @@ SLVT / LVT / RVT, final            2.87 / 7.15 /       2.82 / 7.12 /       3.21 
 Cells swapped                      20,010              20,055              26,913              27,035
 Cell leakage, TT                   86.495 uW           86.052 uW           135.784 uW          134.288 uW
 Cell leakage, SS                   714.989 uW          712.067 uW          1080.196 uW         1071.195 uW
-Setup, func, SS, sign-off          +13.9 ps            not run             +12.6 ps            not run
+Setup, SS, func, sign-off          +13.879 ps          +13.879 ps          +12.597 ps          not run
+Setup, SS, shift, sign-off         +3975.1 ps          +3977.2 ps          -                   not run
+Hold, FF, func / shift, sign-off   +8.964 ps           +8.964 / +8.964 ps  +8.680 ps           not run
 Setup, func, SS, OpenSTA probe     +12.02 ps           +10.61 ps           -                   +11.45 ps
 Hold, func, FF, probe              -                   +9.01 ps            -                   +8.50 ps
 Hold, shift, FF, probe             +7.83 ps            +7.83 ps            -                   +8.73 ps
-Power at TT, sign-off              66.27 mW            not run             82.87 mW            not run
+Power at TT, sign-off              66.266 mW           66.263 mW           82.866 mW           not run
 =================================  ==================  ==================  ==================  ==================
 
 The routed mix of both grades equals that of release 1.1, whose layouts the
@@ -70,16 +72,29 @@ Timing
 ------
 
 ``signoff run signoff/nlf.toml --only slack,power,goals --out
-build/signoff/vt`` and the same for ``nlf_p8`` (``build/p8/signoff/vt``)
-waited on the machine's sign-off lock behind other runs from 15:12 and 15:43
-and had not started when this record was written, so this run has no
-sign-off figures and wrote no rows to ``runs/signoff.csv``. In their place,
-an OpenSTA session by hand (not part of the project) timed each final
-netlist with its SPEF under the project SDC of each mode, at SS and FF. On
-the ECO's layout of release 1.2 it read +12.02 ps of setup at SS (sign-off
-+13.9 ps) and +7.83 ps of shift hold at FF (sign-off +9.0 ps), so it reads
-lower than sign-off there. The probe is no sign-off, and the goals of at
-least +10 ps of setup and 0 of hold are judged by sign-off alone.
+build/signoff/vt`` waited 55 minutes on the machine's sign-off lock and then
+took 20 minutes::
+
+   PASS  slack        42 of 42 items passed, 201 s
+   PASS  power        4 of 4 items passed, 1076 s
+   ERROR goals        5 of 8 items passed, 0 s
+   figures: power_mw=66.263 period_ns=0.709 setup_slack_ns=0.013879 hold_slack_ns=0.008964
+
+The five goals of this run passed. The three that failed belong to the
+locked limits (``lane_cycles_per_block``, ``latency_over_compute_cycles``,
+``die_area_um2``) and need figures of checks that ``--only`` left out. The
+worst setup path at SS reads +13.879 ps, as in release 1.2, and the power
+at TT is 0.003 mW below release 1.2's 66.266 mW. The same run for
+``nlf_p8`` (``build/p8/signoff/vt``) was still waiting on the lock when this
+record was written, so the speed grade has no sign-off figures here. No
+rows were written to ``runs/signoff.csv``.
+
+In the speed grade's place, an OpenSTA session by hand (not part of the
+project) timed each final netlist with its SPEF under the project SDC of
+each mode, at SS and FF. On the ECO's layout of release 1.2 it read
++12.02 ps of setup at SS (sign-off +13.9 ps) and +7.83 ps of shift hold at
+FF (sign-off +9.0 ps), so it reads lower than sign-off. The probe is no
+sign-off.
 
 The step times its swaps on a SPEF of the routed database before fill. The
 final report extracts again after fill, and on that SPEF the worst setup
@@ -124,5 +139,6 @@ Notes
 * The ECO's closing slack line times the wires of its start, because
   ``flow/eco.tcl`` extracts without reading the result back. Its swaps are
   timed correctly, on the final report's SPEF.
-* Not run: any sign-off, the views, the project checks other than the
-  leakage, Vt mix and the bad-input runs, and ``make test``.
+* Not run: the sign-off of ``nlf_p8``, a whole sign-off of either grade, the
+  views, the project checks other than the leakage, Vt mix and the bad-input
+  runs, and ``make test``.
