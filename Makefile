@@ -99,15 +99,29 @@ $(results)/4_cts.odb: $(results)/3_place.odb flow/cts_setup.tcl flow/shift_timin
 	$(flow) clean_cts
 	$(flow) do-cts
 
-# Global routing, then detailed routing and fill
+# Global routing, then detailed routing, Vt recovery and fill
 route: $(results)/5_route.odb
 
 $(results)/5_1_grt.odb: $(results)/4_cts.odb
 	$(flow) clean_route
 	$(flow) do-5_1_grt
 
-$(results)/5_route.odb: $(results)/5_1_grt.odb
-	$(flow) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(results)/5_2_route.odb: $(results)/5_1_grt.odb
+	$(flow) do-5_2_route
+
+# Vt recovery and fill
+$(results)/5_route.odb: $(results)/5_2_route.odb flow/vt_recovery.tcl flow/vt_session.tcl flow/vt_swap.tcl
+	$(flow) do-5_3_fillcell do-5_route do-5_route.sdc
+	@grep -h '^vt_recovery:' $(build)/logs/asap7/nlf/base/5_3_fillcell.log || true
+
+# Vt recovery hook on bad swaps, on the routed database as it stands
+.PHONY: vt_recovery_bad
+vt_recovery_bad:
+	@test -f $(results)/5_2_route.odb || { echo "vt_recovery_bad: no routed database $(results)/5_2_route.odb"; exit 1; }
+	rm -rf $(build)/vt_recovery_bad
+	VT_BAD_ODB=$(results)/5_2_route.odb VT_BAD_DIR=$(build)/vt_recovery_bad VT_BAD_HOOK=flow/vt_recovery.tcl \
+		$(PNR_RUN) tests/vt_recovery/bad_swaps.tcl 2>&1 | grep 'vt_bad:'; \
+		test "$$(grep -c '^vt_bad: PASS' $(build)/vt_recovery_bad/result.txt 2>/dev/null)" = 1
 
 # Final database, GDS and netlist
 final: $(build)/nlf_final.def $(build)/nlf_final.gds $(build)/nlf_final.v
@@ -218,9 +232,13 @@ vt_mix:
 	mkdir -p $(power)
 	python3 flow/vt_mix.py $(FINAL_DEF) $(addprefix --lef ,$(cell_lefs) $(macro_lefs)) --report $(power)/vt_mix.rpt
 
-# Standard-cell leakage at TT and SS. With LEAKAGE_REFERENCE set to another routed DEF (such as release 1.1's),
-# the leakage at each corner must be at least LEAKAGE_REDUCTION percent below the reference's. The SRAM macros,
-# fillers, decaps and taps are left out.
+# Standard-cell leakage at TT and SS. The leakage at each corner must not exceed LEAKAGE_CEILING, in uW, which holds
+# release 1.2's figures (runs r46 and r47). With LEAKAGE_REFERENCE set to another routed DEF (such as release
+# 1.1's), it must also be at least LEAKAGE_REDUCTION percent below the reference's. The SRAM macros, fillers, decaps
+# and taps are left out.
+leakage_ceiling_nlf := TT:86.495 SS:714.989
+leakage_ceiling_p8 := TT:135.784 SS:1080.196
+LEAKAGE_CEILING ?= $(leakage_ceiling_$(GRADE))
 LEAKAGE_REFERENCE ?=
 LEAKAGE_REDUCTION ?= 30
 leakage_libs = $(filter-out $(platform)/lib/NLDM/fakeram_%,$(call corner_libs,$(1)))
@@ -229,6 +247,7 @@ leakage:
 	mkdir -p $(power)
 	python3 flow/leakage.py $(FINAL_DEF) $(addprefix --lef ,$(cell_lefs) $(macro_lefs)) \
 		$(foreach corner,TT SS,--libs $(corner) "$(call leakage_libs,$(corner))") \
+		$(addprefix --ceiling ,$(LEAKAGE_CEILING)) \
 		$(if $(LEAKAGE_REFERENCE),--reference-def $(LEAKAGE_REFERENCE) --min-reduction $(LEAKAGE_REDUCTION)) \
 		--report $(power)/leakage.rpt
 
@@ -509,10 +528,14 @@ eco: $(eco_build)/nlf_final.def
 
 $(eco_results)/6_1_fill.odb $(eco_build)/nlf_final.def: override NUM_CORES = $(ECO_THREADS)
 
+# The ECO starts from the release 1.1 layout, which the flow builds without its own Vt recovery.
+eco eco_start signoff: export VT_RECOVERY = 0
+
 eco_start:
 	python3 flow/layout_digest.py $(build) --expect $(frozen_digests)
 
-$(eco_results)/6_1_fill.odb: $(results)/6_final.odb $(results)/6_final.spef $(frozen_digests) flow/eco.tcl $(PNR_VIEWS_SETUP) $(func_sdc)
+$(eco_results)/6_1_fill.odb: $(results)/6_final.odb $(results)/6_final.spef $(frozen_digests) flow/eco.tcl flow/vt_swap.tcl \
+		$(PNR_VIEWS_SETUP) $(func_sdc)
 	$(MAKE) --no-print-directory eco_start
 	rm -rf $(eco_build)
 	mkdir -p $(eco_results) $(eco_build)/eco $(eco_build)/logs/asap7/nlf/base

@@ -58,4 +58,5 @@ r46    a224b6f   release      +13.9      0         +9.0  0         0    256.77 x
 r47    a224b6f   release      +12.6      0         +8.7  0         0    280.26 x 186.84     ``r47_release_p8.rst`` (P = 8, SIGNOFF PASS, 1.2)
 r50    f415fab   sign-off     +11.4      0         +9.7  -         0    256.77 x 171.18     ``r50_scan_order.rst`` (slack only, scan order)
 r52    398abbd   final        +24.73     -         -     -         0    280.26 x 186.84     ``r52_strap_ports.rst`` (P = 8, drop 1.91%, 1.95%)
+r53    38ca696   final        -          -         -     -         -    both grades         ``r53_vt_flow.rst`` (Vt recovery in the flow)
 =====  ========  ===========  =========  ========  ====  ========  ===  ==================  ======================================
