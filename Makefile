@@ -112,13 +112,23 @@ $(results)/5_route.odb: $(results)/5_1_grt.odb
 # Final database, GDS and netlist
 final: $(build)/nlf_final.def $(build)/nlf_final.gds $(build)/nlf_final.v
 
-$(results)/6_final.gds: $(results)/5_route.odb flow/report_port_clocks.tcl
+$(results)/6_final.gds: $(results)/5_route.odb flow/final_timing.tcl flow/extract.tcl flow/report_port_clocks.tcl
 	$(flow) clean_finish
 	$(flow) do-finish
 	$(flow) do-gds
 
 $(build)/nlf_final.%: $(results)/6_final.gds
 	cp $(results)/6_final.$* $@
+
+# Worst setup and hold of each mode and corner on the final extraction, one corner a session
+# TIMING_SPEF=$(results)/6_final.spef times the router's own extraction instead.
+TIMING_SPEF ?= $(results)/6_final_rcx.spef
+.PHONY: mode_timing
+mode_timing: $(results)/6_final.gds flow/mode_timing.tcl
+	for corner in slow fast; do for mode in func shift; do \
+		$(flow) run RUN_SCRIPT=$(abspath flow/mode_timing.tcl) RUN_LOG_NAME_STEM=6_timing_$${mode}_$${corner} \
+			CORNERS=$$corner TIMING_SDC=$(abspath constraints/nlf_$$mode.sdc) TIMING_SPEF=$(abspath $(TIMING_SPEF)) | grep '^mode_timing:' || exit 1; \
+	done; done
 
 # Floorplan and scan check on the placed design
 check_floorplan: $(build)/nlf_placed.def

@@ -61,7 +61,8 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 
 # Final database and GDS
-export POST_FINAL_REPORT_TCL = $(flow_dir)/report_port_clocks.tcl
+# The final report is timed again on sign-off's extraction, which flow/extract.tcl makes with OpenROAD.
+export POST_FINAL_REPORT_TCL = $(flow_dir)/final_timing.tcl
 # The flow's own drop analysis is left out, because the platform gives M8 and M9 no resistance and it stops on
 # the mesh there. Sign-off computes the drop with the kit's resistances.
 export PWR_NETS_VOLTAGES =

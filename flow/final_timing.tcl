@@ -1,0 +1,17 @@
+# NLF final timing on the sign-off extraction
+
+# Extract the final DEF with OpenROAD's extractor
+# The router's own extraction, which the stock report reads, came out 11% higher in capacitance than sign-off's and
+# read setup 8.7 ps worse on the same path (run r49). The SPEF serves every corner, as the rules have one model.
+set ::env(EXTRACT_DEF) $::env(RESULTS_DIR)/6_final.def
+set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/6_final_rcx.spef
+exec openroad -exit -no_init [file join [file dirname [info script]] extract.tcl] \
+    > $::env(LOG_DIR)/6_extract.log 2>@1
+puts "final_timing: [lindex [split [string trim [exec tail -3 $::env(LOG_DIR)/6_extract.log]] \n] 0]"
+
+# Read it for each corner and report again
+foreach scene [sta::scenes] { read_spef -corner [$scene name] $::env(EXTRACT_SPEF) }
+report_metrics 6 "finish"
+
+# Compare the port registers with the mean clock arrival
+source [file join [file dirname [info script]] report_port_clocks.tcl]
