@@ -60,6 +60,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/layer_rc.tcl
+
 # Final database and GDS
 # The final report is timed again on sign-off's extraction, which flow/extract.tcl makes with OpenROAD.
 export POST_FINAL_REPORT_TCL = $(flow_dir)/final_timing.tcl

@@ -1,5 +1,8 @@
 # NLF clock tree setup
 
+# Fit the wire estimates to the routed extraction
+source [file join [file dirname [info script]] layer_rc.tcl]
+
 # Price clock wires as M5, where the tree is routed, in place of the platform's average layer
 set_wire_rc -clock -layer M5
 
