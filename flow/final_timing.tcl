@@ -7,7 +7,7 @@ set ::env(EXTRACT_DEF) $::env(RESULTS_DIR)/6_final.def
 set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/6_final_rcx.spef
 exec openroad -exit -no_init [file join [file dirname [info script]] extract.tcl] \
     > $::env(LOG_DIR)/6_extract.log 2>@1
-puts "final_timing: [lindex [split [string trim [exec tail -3 $::env(LOG_DIR)/6_extract.log]] \n] 0]"
+puts "final_timing: [exec grep RCX-0045 $::env(LOG_DIR)/6_extract.log]"
 
 # Read it for each corner and report again
 foreach scene [sta::scenes] { read_spef -corner [$scene name] $::env(EXTRACT_SPEF) }
