@@ -9,7 +9,7 @@ SYNTH_RUN = NUM_CORES=$(NUM_CORES) SYNTH_DEFINES="$(SYNTH_DEFINES)" $(SYNTH) too
 # Place and route, run by the ORFS flow as its OpenROAD
 PNR := /usr/local/bin/laypnr
 PNR_RUN = $(PNR) -exit -no_init -threads $(NUM_CORES)
-FLOW_TOOLS = OPENROAD_EXE=$(PNR)
+FLOW_TOOLS = OPENROAD_EXE=$(PNR) PLATFORM_TCL=$(abspath tools/flow_setup.tcl)
 
 # Timer settings that the timing views are written under
 PNR_VIEWS_SETUP = tools/views_setup.tcl
