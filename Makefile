@@ -59,7 +59,7 @@ $(build)/synth/nlf.v: $(rtl_files) tools/synth.tcl $(func_sdc)
 		|| { tail -20 $(build)/synth/synth.log; exit 1; }
 	@grep -E 'FLOW-040|synth:' $(build)/synth/synth.log
 
-$(results)/1_synth.odb: $(build)/synth/nlf.v flow/config.mk $(flow_config)
+$(results)/1_synth.odb: $(build)/synth/nlf.v flow/config.mk $(flow_config) tools/flow_setup.tcl
 	mkdir -p $(results)
 	cp $(build)/synth/nlf.v $(results)/1_2_yosys.v
 	cp $(func_sdc) $(results)/1_2_yosys.sdc

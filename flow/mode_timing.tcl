@@ -1,12 +1,15 @@
 # NLF timing of one mode and corner on the final extraction
 
 source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(TIMING_SPEF)
+
+# Read the mode's constraints after the parasitics, as sign-off does
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(TIMING_SPEF)
 
 # Report the worst setup and hold slack with their ends
 set mode [file rootname [lindex [split [file tail $::env(TIMING_SDC)] _] end]]
