@@ -176,5 +176,6 @@ Open
   signal nets were not fitted apart.
 * The flow's repairs still time one merged mode, with the lockup latch's
   hold at edges 2.5 ps apart. ``make mode_timing`` times the modes apart.
-* ``make eco`` stops on the new layouts, whose digests differ from release
-  1.1's, as it should.
+* ``make eco``, and with it ``make signoff``, stops on the new layouts,
+  whose digests differ from release 1.1's, as it should. A release built on
+  this flow needs its own start for the ECO.
