@@ -32,9 +32,10 @@ the record was written (see `Open`_).
 Cause
 -----
 
-Both timers were first given the same parasitics. ``make mode_timing``,
-which times each mode at one corner a session in the flow's timer, read
-sign-off's ``parasitics/SS.spef`` of nlf 1.1 and gave sign-off's figures:
+Both timers were first given the same parasitics. ``make mode_timing`` at
+4389857, which times each mode at one corner a session in the flow's timer,
+read the SPEF of ``flow/extract.tcl`` for nlf 1.1, which equals sign-off's
+``parasitics/SS.spef`` but for its date, and gave sign-off's figures:
 
 ====================  =============  ==========  ==================
 Mode, corner, check   Flow's timer   Sign-off    Endpoint
