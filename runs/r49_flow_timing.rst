@@ -27,7 +27,8 @@ so it is the layout of run r39. Sign-off's timing was run on nlf 1.1 with
 (SIGNOFF PARTIAL, slack passed, ``setup_slack_ns=0.017848
 hold_slack_ns=0.008964``). Every later sign-off run of this record waited
 on the machine's sign-off lock behind other runs and had not started when
-the record was written (see `Open`_).
+the record was written (see `Open`_). The p8 1.1 figures of sign-off are
+therefore those of run r39.
 
 Cause
 -----
@@ -163,9 +164,11 @@ and 18 ps at the SRAM pins) is unchanged.
 Open
 ----
 
-* No sign-off ran on a fixed layout. ``build/signoff/gap-fix2`` (nlf fix),
-  ``build/signoff/gap-fix2-p8`` (p8 fix) and ``build/signoff/gap-base-p8``
-  were queued on the sign-off lock and had not started. The agreement after the fix rests on the extraction
+* No sign-off ran on a fixed layout. ``build/signoff/gap-fix2`` (nlf fix)
+  and ``build/signoff/gap-fix2-p8`` (p8 fix) were queued on the sign-off
+  lock and had not started. The runs on p8 1.1 and on the layout of 460a1d8
+  were taken out of the queue: the first layout was signed off in run r39,
+  and the second was superseded. The agreement after the fix rests on the extraction
   being sign-off's byte for byte on nlf 1.1 and on the flow's timer
   reproducing sign-off on it within 0.1 ps, not on a sign-off of nlf fix.
 * With ``SETUP_SLACK_MARGIN = 0`` and agreeing estimates the repairs stop
