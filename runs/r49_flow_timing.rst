@@ -71,9 +71,9 @@ placement estimate, platform values         1.176     0.905     -6.62 ps
 placement estimate, fitted values           -         -         +7.78 ps
 ==========================================  ========  ========  ==============
 
-*Joint switching.* laypnr times the inputs of a gate that share one net as
-switching together unless ``set_joint_inputs 0`` is given, which only the
-views' set-up did. On p8 1.1 with sign-off's extraction this read the path
+*Joint switching.* The router's timer times the inputs of a gate that
+share one net as switching together unless told otherwise, and only the
+views' timer set-up told it so (``tools/README.rst``). On p8 1.1 with sign-off's extraction this read the path
 into ``g_requant[0].u_requant_lane.acc_q[22]/D`` at +19.94 ps, and +27.87 ps
 with it off, against +28.0 ps signed off for this layout in run r39.
 
@@ -112,8 +112,8 @@ makes ``report_metrics`` again. On nlf 1.1 the SPEF equalled sign-off's
 platform's layer values by 1/1.164 in capacitance and 1/1.062 in
 resistance, and the signal wire values by 1/1.176 and 1/0.905. It is sourced
 before the tree's repair (``flow/cts_setup.tcl``) and before global routing
-(``PRE_GLOBAL_ROUTE_TCL``), so the placement's estimates are unchanged. ``tools/flow_setup.tcl``
-turns joint switching off in every stage. ``make mode_timing`` reports each
+(``PRE_GLOBAL_ROUTE_TCL``), so the placement's estimates are unchanged. The timer set-up in
+``tools/`` turns joint switching off in every stage. ``make mode_timing`` reports each
 mode at one corner a session. Every timing exception is as it was.
 
 Results
