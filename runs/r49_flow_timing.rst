@@ -112,9 +112,10 @@ makes ``report_metrics`` again. On nlf 1.1 the SPEF equalled sign-off's
 platform's layer values by 1/1.164 in capacitance and 1/1.062 in
 resistance, and the signal wire values by 1/1.176 and 1/0.905. It is sourced
 before the tree's repair (``flow/cts_setup.tcl``) and before global routing
-(``PRE_GLOBAL_ROUTE_TCL``), so the placement's estimates are unchanged. The timer set-up in
-``tools/`` turns joint switching off in every stage. ``make mode_timing`` reports each
-mode at one corner a session. Every timing exception is as it was.
+(``PRE_GLOBAL_ROUTE_TCL``), so the placement's estimates are unchanged.
+The timer set-up in ``tools/`` turns joint switching off in every stage.
+``make mode_timing`` reports each mode at one corner a session. Every
+timing exception is as it was.
 
 Results
 -------
@@ -157,9 +158,9 @@ the final extraction at +13.15 ps (+17.85 ps signed off on nlf 1.1).
 On p8 fix the two repairs ended at +12.5 ps and +23.9 ps, and the final
 extraction reads +30.31 ps. ``make hold_buffers`` counts 4,031 hold buffers
 on nlf fix against 3,858 on nlf 1.1, and 5,898 on p8 fix against 6,125 on
-p8 1.1. Both differences are within the spread between layouts that run
-r13 found, and the hold margin of the repairs (``HOLD_SLACK_MARGIN = 10``
-and 18 ps at the SRAM pins) is unchanged.
+p8 1.1. These counts were not separated from the spread between
+layouts. The hold margin of the repairs (``HOLD_SLACK_MARGIN = 10`` and
+18 ps at the SRAM pins) is unchanged.
 
 Open
 ----
@@ -167,17 +168,19 @@ Open
 * No sign-off ran on a fixed layout. ``build/signoff/gap-fix2`` (nlf fix)
   and ``build/signoff/gap-fix2-p8`` (p8 fix) were queued on the sign-off
   lock and had not started. The runs on p8 1.1 and on the layout of 460a1d8
-  were taken out of the queue: the first layout was signed off in run r39,
-  and the second was superseded. The agreement after the fix rests on the extraction
-  being sign-off's byte for byte on nlf 1.1 and on the flow's timer
-  reproducing sign-off on it within 0.1 ps, not on a sign-off of nlf fix.
+  were taken out of the queue: the first layout was signed off in run
+  r39, and the second was superseded. The agreement after the fix rests on
+  the extraction being sign-off's byte for byte on nlf 1.1 and on the
+  flow's timer reproducing sign-off on it within 0.1 ps, not on a sign-off
+  of a fixed layout.
 * With ``SETUP_SLACK_MARGIN = 0`` and agreeing estimates the repairs stop
   nearer zero: nlf fix ends at +13.15 ps against +17.85 ps. A setup margin
   for the repairs is a choice left to the next release.
 * The global-route estimate still reads 2.7 ps under the final extraction
-  on nlf fix, and the placement estimate 10 ps under sign-off's on nlf 1.1,
-  because every layer is scaled alike and clock nets (26% over) more than
-  signal nets were not fitted apart.
+  on nlf fix, and the placement estimate 10 ps under sign-off's on nlf 1.1.
+  Every layer is scaled alike, and clock nets, whose global-route estimate
+  is 26% over sign-off's capacitance against 16% for signal nets, were not
+  fitted apart.
 * The flow's repairs still time one merged mode, with the lockup latch's
   hold at edges 2.5 ps apart. ``make mode_timing`` times the modes apart.
 * ``make eco``, and with it ``make signoff``, stops on the new layouts,
