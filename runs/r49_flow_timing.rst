@@ -71,11 +71,12 @@ placement estimate, platform values         1.176     0.905     -6.62 ps
 placement estimate, fitted values           -         -         +7.78 ps
 ==========================================  ========  ========  ==============
 
-*Joint switching.* The router's timer times the inputs of a gate that
-share one net as switching together unless told otherwise, and only the
-views' timer set-up told it so (``tools/README.rst``). On p8 1.1 with sign-off's extraction this read the path
-into ``g_requant[0].u_requant_lane.acc_q[22]/D`` at +19.94 ps, and +27.87 ps
-with it off, against +28.0 ps signed off for this layout in run r39.
+*Joint switching.* The router's timer times the inputs of a gate that share
+one net as switching together unless told otherwise, and only the views'
+timer set-up told it so (``tools/README.rst``). On p8 1.1 with sign-off's
+extraction this read the path into
+``g_requant[0].u_requant_lane.acc_q[22]/D`` at +19.94 ps, and +27.87 ps with
+it off, against +28.0 ps signed off for this layout in run r39.
 
 *Port references and SRAM margin.* The port delays count from a reference
 pin that the SDC picks where it is read. A session that read the SDC before
