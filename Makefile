@@ -59,7 +59,7 @@ $(build)/synth/nlf.v: $(rtl_files) tools/synth.tcl $(func_sdc)
 		|| { tail -20 $(build)/synth/synth.log; exit 1; }
 	@grep -E 'FLOW-040|synth:' $(build)/synth/synth.log
 
-$(results)/1_synth.odb: $(build)/synth/nlf.v flow/config.mk $(flow_config)
+$(results)/1_synth.odb: $(build)/synth/nlf.v flow/config.mk $(flow_config) tools/flow_setup.tcl
 	mkdir -p $(results)
 	cp $(build)/synth/nlf.v $(results)/1_2_yosys.v
 	cp $(func_sdc) $(results)/1_2_yosys.sdc
@@ -94,7 +94,7 @@ $(build)/nlf_placed.png: $(build)/nlf_placed.def flow/picture.tcl
 # Clock tree and its timing repair
 cts: $(results)/4_cts.odb
 
-$(results)/4_cts.odb: $(results)/3_place.odb flow/cts_setup.tcl flow/shift_timing.tcl flow/cts.tcl \
+$(results)/4_cts.odb: $(results)/3_place.odb flow/cts_setup.tcl flow/layer_rc.tcl flow/shift_timing.tcl flow/cts.tcl \
 		flow/scan_restitch.tcl flow/scan_procs.tcl flow/report_port_clocks.tcl
 	$(flow) clean_cts
 	$(flow) do-cts
@@ -102,7 +102,7 @@ $(results)/4_cts.odb: $(results)/3_place.odb flow/cts_setup.tcl flow/shift_timin
 # Global routing, then detailed routing, Vt recovery and fill
 route: $(results)/5_route.odb
 
-$(results)/5_1_grt.odb: $(results)/4_cts.odb
+$(results)/5_1_grt.odb: $(results)/4_cts.odb flow/layer_rc.tcl
 	$(flow) clean_route
 	$(flow) do-5_1_grt
 
@@ -126,13 +126,23 @@ vt_recovery_bad:
 # Final database, GDS and netlist
 final: $(build)/nlf_final.def $(build)/nlf_final.gds $(build)/nlf_final.v
 
-$(results)/6_final.gds: $(results)/5_route.odb flow/report_port_clocks.tcl
+$(results)/6_final.gds: $(results)/5_route.odb flow/final_timing.tcl flow/extract.tcl flow/report_port_clocks.tcl
 	$(flow) clean_finish
 	$(flow) do-finish
 	$(flow) do-gds
 
 $(build)/nlf_final.%: $(results)/6_final.gds
 	cp $(results)/6_final.$* $@
+
+# Worst setup and hold of each mode and corner on the final extraction, one corner a session
+# TIMING_SPEF=$(results)/6_final.spef times the router's own extraction instead.
+TIMING_SPEF ?= $(results)/6_final_rcx.spef
+.PHONY: mode_timing
+mode_timing: $(results)/6_final.gds flow/mode_timing.tcl
+	for corner in slow fast; do for mode in func shift; do \
+		$(flow) run RUN_SCRIPT=$(abspath flow/mode_timing.tcl) RUN_LOG_NAME_STEM=6_timing_$${mode}_$${corner} \
+			CORNERS=$$corner TIMING_SDC=$(abspath constraints/nlf_$$mode.sdc) TIMING_SPEF=$(abspath $(TIMING_SPEF)) | grep '^mode_timing:' || exit 1; \
+	done; done
 
 # Floorplan and scan check on the placed design
 check_floorplan: $(build)/nlf_placed.def

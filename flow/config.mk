@@ -64,6 +64,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/layer_rc.tcl
+
 # Vt recovery on the routed database, ahead of fill
 # Cells are swapped to a slower Vt of the same footprint where every corner has slack to spare, so no net is routed
 # again. The targets hold every path end, in ps at both corners, and are set against the flow's own extraction,
@@ -78,7 +81,8 @@ export VT_HOLD_TARGET ?= 5
 export VT_RECOVERY_STEPS ?= 150 100 70 50 40 32 26 21 17
 
 # Final database and GDS
-export POST_FINAL_REPORT_TCL = $(flow_dir)/report_port_clocks.tcl
+# The final report is timed again on sign-off's extraction, which flow/extract.tcl makes with OpenROAD.
+export POST_FINAL_REPORT_TCL = $(flow_dir)/final_timing.tcl
 # The flow's own drop analysis is left out, because the platform gives M8 and M9 no resistance and it stops on
 # the mesh there. Sign-off computes the drop with the kit's resistances.
 export PWR_NETS_VOLTAGES =
