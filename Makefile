@@ -181,6 +181,16 @@ equiv:
 	$(EQUIV_RUN) --final $(FINAL_NETLIST) --synth $(build)/synth/nlf.v --hints $(build)/synth/hints \
 		--build $(checks)/equiv $(addprefix --define ,$(grade_defines)) $(rtl_files)
 
+# Input ports against the clock-gate enables of the synthesized netlist
+# No input but the clocks may reach a gate's enable through logic in the same cycle, and only scan_en its test pin.
+.PHONY: port_gate_check
+PORT_GATE_NETLIST ?= $(build)/synth/nlf.v
+
+port_gate_check:
+	mkdir -p $(checks)
+	python3 flow/port_gate_check.py --netlist $(PORT_GATE_NETLIST) --clock core_clk --clock cfg_clk --test-enable scan_en \
+		$(addprefix --lib ,$(call corner_libs,SS)) --report $(checks)/port_gate_check.rpt
+
 # Surviving mutants: open proofs and four-state runs by default, or SURVIVORS="--prove 13" and the like
 # The sign-off draws the mutants of each grade on its own, so each grade has its own survivors and lemmas.
 .PHONY: survivors
