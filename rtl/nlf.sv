@@ -226,7 +226,9 @@ module nlf #(
   );
 
   // halo loader
-  assign loader_clock_enable = in_valid | loader_busy;
+  // Open the gate on the registered in_ready rather than on in_valid, so that no input reaches a gate
+  // enable within the cycle. The loader then clocks while it waits for a beat with run set.
+  assign loader_clock_enable = loader_in_ready | loader_busy;
 
   nlf_clock_gate u_loader_gate (
     .clk(core_clk),

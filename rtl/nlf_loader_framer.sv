@@ -33,6 +33,7 @@ module nlf_loader_framer (
   logic          queued;
   logic          port_popped;
   logic          port_moves;
+  logic          spill_load;
   logic          spill_remains;
   logic          port_remains;
   logic          room_idle;
@@ -101,6 +102,8 @@ module nlf_loader_framer (
   end
 
   // Capture every accepted beat, dropped ones included, and mark pixel beat 255
+  // Synthesis keeps these registers ungated, with capture as a hold select, because a gate on capture
+  // would put in_valid on its enable.
   always_ff @(posedge clk) begin
     if (capture) begin
       port_data <= in_data;
@@ -144,8 +147,12 @@ module nlf_loader_framer (
     end
   end
 
+  // Copy the port entry into the spill register in every cycle that it stays queued and the spill is free.
+  // A copy without a capture is never read, and the enable leaves in_valid out.
+  assign spill_load = port_remains & ~spill_remains;
+
   always_ff @(posedge clk) begin
-    if (port_moves) begin
+    if (spill_load) begin
       spill_data <= port_data;
       spill_header <= port_header;
       spill_last <= port_last;
@@ -200,6 +207,13 @@ module nlf_loader_framer (
       framing_error <= 1'b0;
     end else begin
       framing_error <= port_new & framing_bad;
+    end
+  end
+
+  // Check that a capture never meets a full queue, which the spill copy relies on
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(capture && spill_remains && port_remains));
     end
   end
 

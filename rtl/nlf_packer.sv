@@ -215,7 +215,8 @@ module nlf_packer
   end
 
   // The data registers load whenever the port is open, without waiting for a stage
-  // entry, to keep out_ready one gate from their 160 enables. They only matter with out_valid.
+  // entry, to keep out_ready one gate from their 160 hold selects. They only matter with out_valid.
+  // Synthesis leaves them ungated, so that out_ready reaches no clock-gate enable.
   always_ff @(posedge clk) begin
     if (out_open) begin
       out_data <= stage_data[stage_head];
