@@ -4,6 +4,7 @@
 import argparse
 import collections
 import gzip
+import os
 import re
 import sys
 
@@ -135,6 +136,9 @@ parser.add_argument("--report", default="")
 arguments = parser.parse_args()
 
 # Read the cells, then the netlist
+for path in [arguments.netlist] + arguments.lib:
+    if not os.path.isfile(path):
+        fail(f"missing file {path}")
 cells = {}
 for path in arguments.lib:
     read_liberty(path, cells)
