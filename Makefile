@@ -375,6 +375,18 @@ hold_buffers:
 		|| { tail -20 $(build)/logs/asap7/nlf/base/6_hold_buffers.log; exit 1; }
 	@cat $(clock_out)/hold_buffers.rpt
 
+# Worst setup and hold slack from each stream input, after the clock tree (PORT_PATHS_STAGE=4_cts) or at the end
+.PHONY: port_paths
+PORT_PATHS_STAGE ?= 6_final
+
+port_paths:
+	mkdir -p $(clock_out)
+	rm -f $(clock_out)/port_paths_$(PORT_PATHS_STAGE).rpt
+	$(clock_run) RUN_SCRIPT=$(abspath flow/port_paths.tcl) RUN_LOG_NAME_STEM=6_port_paths PORT_PATHS_STAGE=$(PORT_PATHS_STAGE) \
+		PORT_PATHS_REPORT=$(clock_out)/port_paths_$(PORT_PATHS_STAGE).rpt > /dev/null \
+		|| { tail -20 $(build)/logs/asap7/nlf/base/6_port_paths.log; exit 1; }
+	@cat $(clock_out)/port_paths_$(PORT_PATHS_STAGE).rpt
+
 # Picture of the global route's demand over the tracks
 # It reads the global route and the placed DEF alone, so that the speed grade can be judged before any
 # detailed route. The macros are fixed from the floorplan on, so the placed DEF draws them as the final one.
