@@ -89,7 +89,7 @@ vectors() {
 
 # Show the leakage report and the frozen-start digest check failing on bad inputs
 bad_inputs() {
-  python3 tests/leakage/run_bad_inputs.py && python3 tests/layout_digest/run_bad_inputs.py
+  python3 tests/leakage/run_bad_inputs.py && python3 tests/layout_digest/run_bad_inputs.py && python3 tests/port_gate/run_bad_inputs.py
 }
 
 # Check that the router left an empty violation report
