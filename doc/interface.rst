@@ -36,8 +36,8 @@ scan_out        out   16     core_clk  north  chain outputs
 
 Every data port is registered at the edge of the block. The only logic
 between a port and its register is the reset qualification of ``in_ready``,
-``out_valid`` and ``csr_ack``, and the hold select that ``out_ready`` drives on
-the output registers.
+``out_valid`` and ``csr_ack``, and the hold selects that ``in_valid`` drives on
+the input registers and ``out_ready`` on the output registers.
 
 Streams
 -------

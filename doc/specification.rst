@@ -397,6 +397,21 @@ handshake and the gate enables are clocked. Idle standard-cell power must be
 at most 15% of full load, both from the workload's activity at the typical
 corner.
 
+No input port reaches a gate enable within the cycle, because such a path
+starts at the port's input delay and ends at a gate high in the clock tree.
+The loader's gate opens on the registered ``in_ready`` or the loader's busy
+flag, so the loader is clocked in every cycle in which a beat can be taken,
+and also while CTRL.run is set and the source has no beat to send. The
+framer's port registers (the beat, ``in_last`` and the beat's role) and the
+packer's output data registers are left ungated, and ``in_valid`` and
+``out_ready`` select hold or load at their inputs. The framer copies its port
+entry into the spill register on registered terms alone, in every cycle in
+which the entry stays queued and the spill is free, and a copy that no
+capture follows is never read. ``make port_gate_check`` reads the
+synthesized netlist and fails where an input other than the clocks reaches
+the enable pin (ENA) of a clock-gate cell through logic, or an input other
+than ``scan_en`` reaches its test pin (SE).
+
 Test
 ----
 
