@@ -135,4 +135,10 @@ DR33    low       An ECO could start from a layout other than the        The reb
 DR34    medium    Vt swaps made inside the incremental global route      The swaps come before the session, since      the ECO log: 2 nets routed again in each
                   session mark every net they touch (43,323) for a new   they keep every outline and pin shape         grade, router violations 0 (runs r41, r42)
                   detailed route
+DR35    high      ``in_valid`` reaches the loader's clock-gate enable    The loader's gate opens on the registered     ``make port_gate_check``: 64 enables reached on
+                  in one cycle, and the capture that it forms enables    ``in_ready`` or the loader's busy flag. The   the unchanged netlists of both grades, none
+                  44 inferred gates of the framer (``out_ready`` 20 of   framer's port registers and the packer's      after the fix, and seven bad netlists caught;
+                  the packer's). The path was -59.9 ps in release 1.1    output data are left ungated with a hold      the testbench, mutants and lanes pass; after the
+                  before the last repair round, which swapped 13,007     select, and the spill register loads on       tree no second setup round ran and the SLVT
+                  cells to faster Vt                                     registered terms                              share fell to 6.06% (run r48)
 ======  ========  =====================================================  ============================================  ================================================
