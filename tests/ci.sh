@@ -117,6 +117,7 @@ run_step() {
     bench_p8) step bench_p8 signoff run signoff/nlf_p8.toml --only design,bench --out build/signoff/ci-p8-bench ;;
     lanes) step lanes env NUM_CORES="$check_cores" bash tests/run_lanes.sh ;;
     place) step place make place NUM_CORES="$flow_cores" ;;
+    port_gate) step port_gate make port_gate_check ;;
     floorplan) step floorplan env PLACED_DEF=build/flow/nlf_placed.def openroad -no_init -exit flow/check_floorplan.tcl ;;
     early) step early signoff_run build/signoff/ci-early --early build/flow/nlf_placed.def ;;
     final) step final make final NUM_CORES="$flow_cores" ;;
@@ -142,9 +143,10 @@ function_lane() {
 flow_lane() {
   run_step place
   if ! ok place; then
-    for name in floorplan early final layout route_drc equiv; do blocked "$name" place; done
+    for name in port_gate floorplan early final layout route_drc equiv; do blocked "$name" place; done
     return
   fi
+  run_step port_gate &
   run_step floorplan &
   run_step early &
   run_step final
@@ -167,7 +169,7 @@ if [ $# -gt 0 ]; then
     run_step "$name" || echo failed > "$logs/$name.status"
   done
 else
-  names=(model vectors bad_inputs function lanes bench_p8 place floorplan early final route_drc layout equiv)
+  names=(model vectors bad_inputs function lanes bench_p8 place port_gate floorplan early final route_drc layout equiv)
   for name in "${names[@]}"; do rm -f "$logs/$name.status"; done
   function_lane &
   flow_lane &
