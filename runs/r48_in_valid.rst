@@ -48,7 +48,7 @@ The inferred gates reached are those of ``u_loader.u_framer.port_data``,
 ``tests/port_gate/run_bad_inputs.py`` runs the check on seven bad netlists
 (a port through a gate or straight to ENA, a data port at SE, ``scan_en`` at
 ENA, an unknown cell, an unparsed statement, no gate) and a missing one, and
-each fails.
+each fails. CI runs the check after the placement step.
 
 Repair after the tree
 ---------------------
@@ -148,6 +148,10 @@ What stays open
 * The speed grade was synthesized and checked (``port_gate_check`` PASS) but
   not built to GDS or signed off. ``nlf`` was not given a whole sign-off,
   and the release ECO was not run on the new layout.
+* ``make signoff`` and ``make eco`` start from the release 1.1 layout and
+  stop unless the rebuilt one equals the committed digests. The changed RTL
+  builds another layout, so a release from it needs a new start for the ECO
+  or a sign-off of the flow's own layout.
 * Hold buffers rose from 3,858 to 4,036, by 412 on scan paths, while those
   on port paths fell by 120. The run could not separate the RTL change from
   the spread between placements.
