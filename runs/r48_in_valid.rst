@@ -110,7 +110,10 @@ The locked testbench passes unchanged: ``signoff run signoff/nlf.toml --only
 lock,design,bench,coverage,mutants`` gave design, bench, coverage and mutants
 PASS (lock not applicable, no lock file), with 99.7% of lines and 99.5% of
 branches covered and mutants at 90% and 90%, survivors 13, 16, 25, 95 and
-111 as in release 1.2. The other checks, all on ``build/flow``:
+111 as in release 1.2. ``signoff run signoff/nlf_p8.toml --only
+design,bench`` gave design and bench PASS for the speed grade, with 49,050
+cycles a block and 49,430 from idle, and ``make bench GRADE=p8`` passed its
+9 runs. The other checks, all on ``build/flow``:
 
 =====================================  ==========================================
 Check                                  Result
