@@ -150,7 +150,10 @@ What stays open
   SPEF, the nearest to the limit of the stream inputs.
 * The speed grade was synthesized and checked (``port_gate_check`` PASS) but
   not built to GDS or signed off. ``nlf`` was not given a whole sign-off,
-  and the release ECO was not run on the new layout.
+  and the release ECO was not run on the new layout. Its ``--only
+  slack,electrical`` sign-off was queued for the machine's lock for 55
+  minutes without starting and was then stopped, so every slack here is the
+  flow's own.
 * ``make signoff`` and ``make eco`` start from the release 1.1 layout and
   stop unless the rebuilt one equals the committed digests. The changed RTL
   builds another layout, so a release from it needs a new start for the ECO
