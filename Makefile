@@ -214,6 +214,16 @@ equiv:
 	$(EQUIV_RUN) --final $(FINAL_NETLIST) --synth $(build)/synth/nlf.v --hints $(build)/synth/hints \
 		--build $(checks)/equiv $(addprefix --define ,$(grade_defines)) $(rtl_files)
 
+# Input ports against the clock-gate enables of the synthesized netlist
+# No input but the clocks may reach a gate's enable through logic in the same cycle, and only scan_en its test pin.
+.PHONY: port_gate_check
+PORT_GATE_NETLIST ?= $(build)/synth/nlf.v
+
+port_gate_check:
+	mkdir -p $(checks)
+	python3 flow/port_gate_check.py --netlist $(PORT_GATE_NETLIST) --clock core_clk --clock cfg_clk --test-enable scan_en \
+		$(addprefix --lib ,$(call corner_libs,SS)) --report $(checks)/port_gate_check.rpt
+
 # Surviving mutants: open proofs and four-state runs by default, or SURVIVORS="--prove 13" and the like
 # The sign-off draws the mutants of each grade on its own, so each grade has its own survivors and lemmas.
 .PHONY: survivors
@@ -410,6 +420,18 @@ hold_buffers:
 		HOLD_REPORT=$(clock_out)/hold_buffers.rpt > /dev/null \
 		|| { tail -20 $(build)/logs/asap7/nlf/base/6_hold_buffers.log; exit 1; }
 	@cat $(clock_out)/hold_buffers.rpt
+
+# Worst setup and hold slack from each stream input, after the clock tree (PORT_PATHS_STAGE=4_cts) or at the end
+.PHONY: port_paths
+PORT_PATHS_STAGE ?= 6_final
+
+port_paths:
+	mkdir -p $(clock_out)
+	rm -f $(clock_out)/port_paths_$(PORT_PATHS_STAGE).rpt
+	$(clock_run) RUN_SCRIPT=$(abspath flow/port_paths.tcl) RUN_LOG_NAME_STEM=6_port_paths PORT_PATHS_STAGE=$(PORT_PATHS_STAGE) \
+		PORT_PATHS_REPORT=$(clock_out)/port_paths_$(PORT_PATHS_STAGE).rpt > /dev/null \
+		|| { tail -20 $(build)/logs/asap7/nlf/base/6_port_paths.log; exit 1; }
+	@cat $(clock_out)/port_paths_$(PORT_PATHS_STAGE).rpt
 
 # Picture of the global route's demand over the tracks
 # It reads the global route and the placed DEF alone, so that the speed grade can be judged before any

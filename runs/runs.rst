@@ -60,4 +60,5 @@ r50    f415fab   sign-off     +11.4      0         +9.7  -         0    256.77 x
 r52    398abbd   final        +24.73     -         -     -         0    280.26 x 186.84     ``r52_strap_ports.rst`` (P = 8, drop 1.91%, 1.95%)
 r53    38ca696   final        -          -         -     -         -    both grades         ``r53_vt_flow.rst`` (Vt recovery in the flow)
 r49    e85b947   final        +13.2      0         +8.5  -         -    256.77 x 171.18     ``r49_flow_timing.rst`` (flow's final report, no sign-off)
+r48    5ff870a   final        +12.1      0         +7.5  0         0    256.77 x 171.18     ``r48_in_valid.rst``
 =====  ========  ===========  =========  ========  ====  ========  ===  ==================  ======================================

@@ -87,10 +87,10 @@ vectors() {
   python3 model/make_cases.py --output "$logs/cases" && diff -r "$logs/cases" tests/cases --exclude ci_bad --exclude leakage --exclude lef_compare
 }
 
-# Show the leakage report, the frozen-start digest check and the LEF check failing on bad inputs
+# Show the leakage report, the frozen-start digest check, the LEF check and the port gate check failing on bad inputs
 bad_inputs() {
   python3 tests/leakage/run_bad_inputs.py && python3 tests/layout_digest/run_bad_inputs.py \
-    && python3 tests/lef_compare/run_bad_inputs.py
+    && python3 tests/lef_compare/run_bad_inputs.py && python3 tests/port_gate/run_bad_inputs.py
 }
 
 # Check that the router left an empty violation report
@@ -118,6 +118,7 @@ run_step() {
     bench_p8) step bench_p8 signoff run signoff/nlf_p8.toml --only design,bench --out build/signoff/ci-p8-bench ;;
     lanes) step lanes env NUM_CORES="$check_cores" bash tests/run_lanes.sh ;;
     place) step place make place NUM_CORES="$flow_cores" ;;
+    port_gate) step port_gate make port_gate_check ;;
     floorplan) step floorplan env PLACED_DEF=build/flow/nlf_placed.def openroad -no_init -exit flow/check_floorplan.tcl ;;
     early) step early signoff_run build/signoff/ci-early --early build/flow/nlf_placed.def ;;
     final) step final make final NUM_CORES="$flow_cores" ;;
@@ -143,9 +144,10 @@ function_lane() {
 flow_lane() {
   run_step place
   if ! ok place; then
-    for name in floorplan early final layout route_drc equiv; do blocked "$name" place; done
+    for name in port_gate floorplan early final layout route_drc equiv; do blocked "$name" place; done
     return
   fi
+  run_step port_gate &
   run_step floorplan &
   run_step early &
   run_step final
@@ -168,7 +170,7 @@ if [ $# -gt 0 ]; then
     run_step "$name" || echo failed > "$logs/$name.status"
   done
 else
-  names=(model vectors bad_inputs function lanes bench_p8 place floorplan early final route_drc layout equiv)
+  names=(model vectors bad_inputs function lanes bench_p8 place port_gate floorplan early final route_drc layout equiv)
   for name in "${names[@]}"; do rm -f "$logs/$name.status"; done
   function_lane &
   flow_lane &
