@@ -519,6 +519,75 @@ M8 and M9 straps every 25 um and 14.4 um, so that every 16 um bump pad on the
 the MAC array and the tile macros. The macros' M4 supply pins are reached by
 M5 straps every 2.16 um over each macro.
 
+Spare cells
+-----------
+
+Spare cells are placed in both grades, so that a later functional fix can
+be made in the metal layers alone. They stand in clusters on a regular grid
+over the core, and every cluster holds one cell of each kind below, all in
+RVT, the design's base flavour:
+
+======  ==========  ====================  ================================
+Kind    Cell        Inputs                Use in a fix
+======  ==========  ====================  ================================
+inv     INVx2       A                     inverter
+buf     BUFx2       A                     buffer or delay
+nand2   NAND2x1     A, B                  two-input NAND
+nor2    NOR2x1      A, B                  two-input NOR
+xor2    XOR2x1      A, B                  two-input XOR, or XNOR with inv
+aoi22   AOI22x1     A1, A2, B1, B2        AND-OR-invert
+oai22   OAI22x1     A1, A2, B1, B2        OR-AND-invert
+sdfh    SDFHx1      CLK, D, SE, SI        register, the design's scan flop
+tiehi   TIEHIx1     -                     constant 1
+tielo   TIELOx1     -                     ties the cluster's inputs
+======  ==========  ====================  ================================
+
+The kit has no multiplexer cell, so none is included. The drive strengths are the smallest that the flow lets its repair
+steps use, since it bars the xp and x1p sizes. A cluster takes 4.54 um of
+row (1.22 um2), set out in two rows of at most 2.65 um.
+
+Every input of a spare cell, the flop's CLK, D, SE and SI included, is tied
+to the tie-low cell of its own cluster, and every output is left open. The
+spare flops therefore lie on no clock net, in no scan chain and on no timed
+path. The gates, the tie cells and the tie nets are set dont_touch, so that
+no repair step resizes, removes or uses them. The flops are not set
+dont_touch, because the clock tree builder stops on a dont_touch flop. Cells
+are named ``spare_<cluster>_<kind>`` and tie nets
+``spare_<cluster>_tielo_net``, where the cluster ``x<column>y<row>`` counts
+grid columns from the west and rows from the south, both from 0.
+
+Every register of the core must lie within 30 um of a full cluster. The
+distance is taken from the register's centre to the centre of the farthest
+cell of the cluster, so that a fix finds each kind within that reach.
+Registers are every flip-flop and latch that is not a spare.
+
+The grid has the fewest columns and rows whose pitch stays within 30 um in
+each direction, and a cluster stands at the centre of each grid cell. A
+register in open core is then at most half a diagonal of a grid cell from a
+grid point. The rest of the 30 um covers the cluster's own width and its
+moves in legalization:
+
+=========  ==================  =======  ================  ========  =============
+Grade      Core                Grid     Pitch             Clusters  Half diagonal
+=========  ==================  =======  ================  ========  =============
+nlf        256.77 x 171.18 um  9 x 6    28.53 x 28.53 um  54        20.17 um
+nlf_p8     280.26 x 186.84 um  10 x 7   28.03 x 26.69 um  70        19.35 um
+=========  ==================  =======  ================  ========  =============
+
+The columns are the core's width over 30 um rounded up (256.77 / 30 gives
+9), and the rows its height over 30 um rounded up (171.18 / 30 gives 6).
+
+Macros and their halos are obstacles. Where the cluster's two rows would not
+lie wholly on placement rows at its grid point, which happens over a macro
+and its halo, the cluster moves to the nearest place that does, searched in
+steps of one site and two rows up to one pitch away. Registers next to a
+macro lie on its open side, where such a cluster then stands.
+
+The clusters are added after the first global placement, once the scan
+chains are stitched, and the detailed placement legalizes them with the
+rest. The spare cells add 54 flops to ``nlf`` and 70 to ``nlf_p8``, outside
+the register counts of `Sizing`_.
+
 Clock tree
 ----------
 
