@@ -74,7 +74,8 @@ $(build)/nlf_floorplan.def: $(results)/2_floorplan.odb
 	ODB_FILE=$< DEF_FILE=$@ $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl
 
 # Placement
-$(results)/3_place.odb: $(results)/2_floorplan.odb flow/scan_stitch.tcl $(place_tcl)
+$(results)/3_place.odb: $(results)/2_floorplan.odb flow/post_global_place.tcl flow/scan_stitch.tcl flow/spares.tcl \
+		flow/config.mk $(place_tcl)
 	$(flow) clean_place
 	$(flow) do-place
 

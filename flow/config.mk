@@ -49,7 +49,14 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
-export POST_GLOBAL_PLACE_TCL = $(flow_dir)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(flow_dir)/post_global_place.tcl
+
+# Spare cells
+# One cluster of these RVT cells, with a tie-low cell for their inputs, stands on a grid whose pitch stays within
+# SPARE_PITCH um in each direction.
+export SPARE_CELLS = INVx2 BUFx2 NAND2x1 NOR2x1 XOR2x1 AOI22x1 OAI22x1 SDFHx1 TIEHIx1
+export SPARE_VT_SUFFIX = _ASAP7_75t_R
+export SPARE_PITCH = 30
 
 # Clock tree
 export PRE_CTS_TCL = $(flow_dir)/cts_setup.tcl
