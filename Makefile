@@ -210,6 +210,17 @@ vt_mix:
 	mkdir -p $(power)
 	python3 flow/vt_mix.py $(FINAL_DEF) $(addprefix --lef ,$(cell_lefs) $(macro_lefs)) --report $(power)/vt_mix.rpt
 
+# Spare cell clusters of the final layout, each register's distance to the nearest full cluster, and the report in
+# doc/. SPARE_REPORT can name another file, such as one in the build folder for another layout's DEF.
+.PHONY: spare_report
+spare_cells = $(shell sed -n 's/^export SPARE_CELLS = //p' flow/config.mk) TIELOx1
+spare_command := make spare_report$(if $(filter p8,$(GRADE)), GRADE=p8)
+SPARE_REPORT ?= doc/spares_$(level).rst
+
+spare_report:
+	python3 flow/spare_report.py $(FINAL_DEF) $(addprefix --lef ,$(cell_lefs) $(macro_lefs)) --cells "$(spare_cells)" \
+		--design $(level) --command "$(spare_command)" --out $(SPARE_REPORT)
+
 # Standard-cell leakage at TT and SS. With LEAKAGE_REFERENCE set to another routed DEF (such as release 1.1's),
 # the leakage at each corner must be at least LEAKAGE_REDUCTION percent below the reference's. The SRAM macros,
 # fillers, decaps and taps are left out.

@@ -12,11 +12,14 @@ def read_lef(path, masters):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"class": None, "area": None}
+                masters[name] = {"class": None, "area": None, "size": None, "pins": set()}
             elif name and words[0] == "CLASS" and masters[name]["class"] is None:
                 masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
             elif name and words[0] == "SIZE" and masters[name]["area"] is None:
                 masters[name]["area"] = float(words[1]) * float(words[3])
+                masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[0] == "PIN" and len(words) > 1:
+                masters[name]["pins"].add(words[1])
             elif name and words[0] == "END" and words[1:] == [name]:
                 name = None
 
@@ -47,3 +50,42 @@ def read_components(path):
     if len(components) != declared:
         raise ValueError(f"{path} declares {declared} components and lists {len(components)}")
     return components
+
+
+def read_placements(path):
+    """Return the DEF's units a micron and the name, master and location of each placed component"""
+    units = None
+    declared = None
+    placements = []
+    pending = ""
+    with open(path) as def_file:
+        for line in def_file:
+            if units is None:
+                match = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", line)
+                if match:
+                    units = int(match.group(1))
+                continue
+            if declared is None:
+                match = re.match(r"\s*COMPONENTS\s+(\d+)\s*;", line)
+                if match:
+                    declared = int(match.group(1))
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            pending += " " + line.strip()
+            if not pending.rstrip().endswith(";"):
+                continue
+            words = pending.split()
+            pending = ""
+            match = re.search(r"\+\s*(PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", " ".join(words))
+            if len(words) < 3 or words[0] != "-" or not match:
+                raise ValueError(f"unparsed or unplaced component in {path}: {' '.join(words)[:120]}")
+            x, y = int(match.group(2)) / units, int(match.group(3)) / units
+            placements.append((words[1].replace("\\", ""), words[2], x, y, match.group(4)))
+        else:
+            if units is None:
+                raise ValueError(f"no UNITS line in {path}")
+            raise ValueError(f"no COMPONENTS section in {path}" if declared is None else f"no END COMPONENTS in {path}")
+    if len(placements) != declared:
+        raise ValueError(f"{path} declares {declared} components and lists {len(placements)}")
+    return placements
