@@ -120,12 +120,15 @@ foreach place $places {
             $inst setLocation $cell_x $cell_y
             $inst setPlacementStatus PLACED
             incr cell_x $width($cell)
+            # Tie the flop's CLK too, whose pin is of the clock kind rather than a signal
             foreach iterm [$inst getITerms] {
-                if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
-                if {$cell eq "TIELOx1"} {
-                    $iterm connect $tie_net
-                } elseif {[$iterm isInputSignal]} {
-                    $iterm connect $tie_net
+                if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+                if {$cell eq "TIELOx1" || [[$iterm getMTerm] getIoType] eq "INPUT"} { $iterm connect $tie_net }
+            }
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] ni {POWER GROUND} \
+                        && [$iterm getNet] ne $tie_net} {
+                    error "spares: [$inst getName]/[[$iterm getMTerm] getName] is not tied"
                 }
             }
             if {[$master isSequential]} { lappend flops $inst } else { lappend gates $inst }
