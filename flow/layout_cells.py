@@ -5,6 +5,7 @@ import re
 
 def read_lef(path, masters):
     name = None
+    pin = None
     with open(path) as lef:
         for line in lef:
             words = line.split()
@@ -12,14 +13,21 @@ def read_lef(path, masters):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"class": None, "area": None, "size": None, "pins": set()}
+                masters[name] = {"class": None, "area": None, "size": None, "pins": {}}
             elif name and words[0] == "CLASS" and masters[name]["class"] is None:
                 masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
             elif name and words[0] == "SIZE" and masters[name]["area"] is None:
                 masters[name]["area"] = float(words[1]) * float(words[3])
                 masters[name]["size"] = (float(words[1]), float(words[3]))
             elif name and words[0] == "PIN" and len(words) > 1:
-                masters[name]["pins"].add(words[1])
+                pin = words[1]
+                masters[name]["pins"][pin] = {"direction": None, "use": "SIGNAL"}
+            elif name and pin and words[0] == "DIRECTION":
+                masters[name]["pins"][pin]["direction"] = words[1].rstrip(";")
+            elif name and pin and words[0] == "USE":
+                masters[name]["pins"][pin]["use"] = words[1].rstrip(";")
+            elif name and pin and words[0] == "END" and words[1:] == [pin]:
+                pin = None
             elif name and words[0] == "END" and words[1:] == [name]:
                 name = None
 
@@ -89,3 +97,38 @@ def read_placements(path):
     if len(placements) != declared:
         raise ValueError(f"{path} declares {declared} components and lists {len(placements)}")
     return placements
+
+
+def read_net_pins(path, wanted):
+    """Return the pins of each net of a DEF that holds a pin of an instance for which wanted(name) is true"""
+    nets = {}
+    pin_pattern = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+    in_nets = False
+    name = None
+    pins = []
+    collecting = False
+    with open(path) as def_file:
+        for line in def_file:
+            if not in_nets:
+                in_nets = re.match(r"\s*NETS\s+\d+\s*;", line) is not None
+                continue
+            if line.startswith("END NETS"):
+                break
+            stripped = line.strip()
+            if stripped.startswith("- "):
+                if name and any(wanted(instance) for instance, _ in pins):
+                    nets[name] = pins
+                name = stripped.split()[1].replace("\\", "")
+                pins = []
+                collecting = True
+                stripped = stripped.split(None, 2)[2] if len(stripped.split(None, 2)) > 2 else ""
+            elif name is None or not collecting:
+                continue
+            head = stripped.split("+", 1)[0]
+            pins += [(instance.replace("\\", ""), pin) for instance, pin in pin_pattern.findall(head)]
+            collecting = "+" not in stripped and not stripped.endswith(";")
+        else:
+            raise ValueError(f"no NETS section in {path}" if not in_nets else f"no END NETS in {path}")
+    if name and any(wanted(instance) for instance, _ in pins):
+        nets[name] = pins
+    return nets
