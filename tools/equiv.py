@@ -80,7 +80,7 @@ def plain_scan_flops(text):
     """Replace each scan flop by the plain flop that it is with scan_en low
 
     Every SE pin must reach scan_en through buffers and an even number of inverters, so that the constant
-    scan_en of the job selects D at each of them.
+    scan_en of the job selects D at each of them. Unused spare flops, whose QN drives nothing, have SE tied low.
     """
     drivers = {}
     for cell, _, pins, _ in instances(text):
@@ -103,19 +103,23 @@ def plain_scan_flops(text):
     pieces = []
     last = 0
     count = 0
+    spares = 0
     for cell, name, pins, match in instances(text):
         scan = re.match(r"SDFHx(\d)_ASAP7_75t_(\w+)$", cell)
         if not scan:
             continue
-        if not reaches_scan_en(pins.get("SE", "").strip()):
+        spare = re.match(r"\\?spare_x\d+y\d+_sdfh$", name) and not pins.get("QN", "").strip()
+        if not spare and not reaches_scan_en(pins.get("SE", "").strip()):
             fail(f"the SE pin of {name} does not follow scan_en")
+        spares += int(bool(spare))
         strength = min(int(scan.group(1)), 3)
         connections = ", ".join(f".{pin}({pins[pin].strip()})" for pin in ("CLK", "D", "QN") if pin in pins)
         pieces += [text[last:match.start()], f" DFFHQNx{strength}_ASAP7_75t_{scan.group(2)} {name} ({connections});"]
         last = match.end()
         count += 1
     pieces.append(text[last:])
-    print(f"equiv: {count} scan flops replaced by plain flops in the copy")
+    print(f"equiv: {count} scan flops replaced by plain flops in the copy, {spares} of them spare flops whose QN "
+          "drives nothing")
     return "".join(pieces)
 
 
