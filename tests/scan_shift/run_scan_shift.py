@@ -37,17 +37,22 @@ def read_chains(path):
 
 
 def read_netlist_cells(path):
-    """Return the instance names of the scan flops and of the lockup latches"""
-    instance = re.compile(r"^\s*(SDFH\w+|D[HL]L\w+)\s+(\\\S+|\S+)\s*\(", re.M)
+    """Return the instance names of the scan flops, of the lockup latches and of the unused spare flops"""
+    instance = re.compile(r"^\s*(SDFH\w+|D[HL]L\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
+    spare_name = re.compile(r"spare_x\d+y\d+_sdfh$")
     scan_flops = set()
     latches = []
+    spares = []
     for match in instance.finditer(path.read_text()):
         name = match.group(2).lstrip("\\")
-        if match.group(1).startswith("SDFH"):
+        pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)))
+        if spare_name.match(name) and not pins.get("QN", "").strip():
+            spares.append(name)
+        elif match.group(1).startswith("SDFH"):
             scan_flops.add(name)
         else:
             latches.append(name)
-    return scan_flops, latches
+    return scan_flops, latches, spares
 
 
 def write_lockup_checks(path, latches):
@@ -139,11 +144,12 @@ def main():
     # Check the chain file against the netlist
     chains = read_chains(args.chains)
     lengths = [len(chain) for chain in chains]
-    scan_flops, latches = read_netlist_cells(args.netlist)
+    scan_flops, latches, spares = read_netlist_cells(args.netlist)
     listed = {name for chain in chains for name in chain}
     missing = sorted(listed - scan_flops)
     unlisted = sorted(scan_flops - listed)
     print(f"scan_shift: {args.netlist}: {len(scan_flops)} scan flops, lockup latches {' '.join(latches) or 'none'}")
+    print(f"scan_shift: {len(spares)} spare flops whose QN drives nothing are left out of the chains")
     print(f"scan_shift: {args.chains}: chains of {min(lengths)} to {max(lengths)} flops, {sum(lengths)} in all")
     if missing:
         fail(f"{len(missing)} flops of the chain file are no scan flops of the netlist, such as {missing[0]}")
