@@ -309,6 +309,58 @@ order are written by the flow next to the final netlist. The chain lengths
 were counted in run r37, and the scan shift simulation of the final netlist
 passed through every chain in run r28.
 
+Spare cells
+-----------
+
+The layouts built for release 1.3 hold spare cells, so that a functional fix
+can be made in the metal layers alone, without a new placement. They stand in
+clusters on a grid over the core, 54 clusters in ``nlf`` (9 x 6, at a pitch
+of 28.53 um) and 70 in ``nlf_p8`` (10 x 7, at 28.03 x 26.69 um). A cluster
+whose grid point falls on a macro or its halo stands at the nearest place on
+the rows beside it. Every cluster holds one each of INVx2, BUFx2, NAND2x1,
+NOR2x1, XOR2x1, AOI22x1, OAI22x1, SDFHx1 and TIEHIx1, all RVT, and a TIELOx1
+that holds every input of the cluster low. The outputs are open. The spare
+flops are on no clock net and in no scan chain. The cells are named
+``spare_<cluster>_<kind>``, such as ``spare_x3y2_nand2``, and the
+specification's section on spare cells gives the composition, the grid and
+the 30 um reach that every register must meet.
+
+``make spare_report`` (``GRADE=p8`` for the speed grade) reads the final DEF
+and writes ``doc/spares_nlf.rst`` or ``doc/spares_nlf_p8.rst``, which list
+every cluster with its centre and the registers nearest to it, and every
+spare cell with its place. It fails if a cluster lacks a kind or if a
+register lies more than 30 um from a full cluster. The distance runs from the
+register's centre to the farthest cell of the cluster. On the layouts of run
+r51 the farthest register lies 21.15 um from a full cluster in ``nlf`` and
+27.73 um in ``nlf_p8``, where it stands at the north edge between the two
+weight macros, whose grid points moved off the macros to either side.
+
+To use spare cells in a metal-only fix, work on the final database as the
+ECO stage of the README does:
+
+#. Choose the cluster nearest the logic to be changed from the report.
+#. Take the dont_touch off each spare cell that you use
+   (``unset_dont_touch``), and disconnect from the cluster's tie net
+   (``spare_<cluster>_tielo_net``) only the inputs that the fix drives.
+   Unused inputs stay tied low.
+#. Connect the inputs and the output to the nets of the fix. The constant 1
+   of ``tiehi`` and the constant 0 of the tie net can be used as they are.
+#. For a spare flop, connect CLK to a leaf net of the clock tree that already
+   clocks registers of the same clock and enable near the cluster, and keep
+   SE and SI on the tie net. The scan shift check then finds a scan flop
+   outside every chain and fails, so either stitch the flop into the nearest
+   chain through its SI pin and the chain file, or record why it stays out.
+#. Destroy the wires of every net whose pins changed
+   (``odb::dbWire_destroy``), route them incrementally
+   (``global_route -start_incremental`` and ``-end_incremental``, then
+   ``detailed_route``), and write the GDS. No cell moves, so the layers
+   below M1 are unchanged.
+#. Time the result at every corner, run the equivalence check against the
+   changed RTL, and give the new netlist to the scan shift simulation.
+
+The spare cells add no load to any functional net. They were never used in
+a fix, so no step of this procedure has been run on the block.
+
 Performance
 -----------
 
