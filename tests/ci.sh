@@ -84,12 +84,13 @@ signoff_run() {
 # Regenerate the vectors and compare them with the committed ones
 vectors() {
   rm -rf "$logs/cases"
-  python3 model/make_cases.py --output "$logs/cases" && diff -r "$logs/cases" tests/cases --exclude ci_bad --exclude leakage
+  python3 model/make_cases.py --output "$logs/cases" && diff -r "$logs/cases" tests/cases --exclude ci_bad --exclude leakage --exclude spares
 }
 
-# Show the leakage report and the frozen-start digest check failing on bad inputs
+# Show the leakage report, the frozen-start digest check and the spare report failing on bad inputs
 bad_inputs() {
-  python3 tests/leakage/run_bad_inputs.py && python3 tests/layout_digest/run_bad_inputs.py
+  python3 tests/leakage/run_bad_inputs.py && python3 tests/layout_digest/run_bad_inputs.py \
+    && python3 tests/spares/run_bad_inputs.py
 }
 
 # Check that the router left an empty violation report
