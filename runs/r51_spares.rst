@@ -10,7 +10,8 @@ the composition and derives the grid. Both grades were built from RTL to GDS
 with ``make final NUM_CORES=2`` and ``make final GRADE=p8 NUM_CORES=2`` in
 ``build/flow`` and ``build/p8/flow``.
 
-The placement step's log::
+The flow files that built both layouts are those of commit 916709b. The
+placement step's log::
 
    nlf     spares: grid of 9 columns and 6 rows, pitch 28.53 x 28.53 um
            spares: 54 clusters, 26 of them moved off a macro or its halo
@@ -108,7 +109,14 @@ Project checks
 Sign-off
 --------
 
-SIGNOFF_PLACEHOLDER
+``flock /tmp/signoff.lock signoff run signoff/nlf.toml --only
+slack,electrical,placement,structure,design --out build/signoff/spares`` and
+the same with ``signoff/nlf_p8.toml`` into ``build/signoff/spares_p8`` were
+queued on the machine-wide lock behind other runs and had not started when
+this record was written. Sign-off has therefore not judged the spare cells:
+slack, electrical limits, legal placement, the netlist's structure (open
+outputs and tied inputs of the spares among its items) and the design check
+are unchecked on these layouts.
 
 What stays open
 ---------------
