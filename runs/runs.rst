@@ -56,5 +56,5 @@ r44    bf17bb6   release      +12.6      0         +8.7  0         0    280.26 x
 r45    bf17bb6   sign-off     +12.6      0         +8.7  0         0    280.26 x 186.84     ``r45_record_p8.rst`` (P = 8, SIGNOFF PASS, ECO)
 r46    a224b6f   release      +13.9      0         +9.0  0         0    256.77 x 171.18     ``r46_release_nlf.rst`` (SIGNOFF PASS, 1.2)
 r47    a224b6f   release      +12.6      0         +8.7  0         0    280.26 x 186.84     ``r47_release_p8.rst`` (P = 8, SIGNOFF PASS, 1.2)
-r51    916709b   final        +6.18      0         -     -         0    256.77 x 171.18     ``r51_spares.rst`` (spare cells, both grades, no sign-off)
+r51    916709b   sign-off     +11.2      0         +9.4  -         0    256.77 x 171.18     ``r51_spares.rst`` (spare cells, both grades, five checks PASS)
 =====  ========  ===========  =========  ========  ====  ========  ===  ==================  ======================================
