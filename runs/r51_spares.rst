@@ -77,7 +77,50 @@ A read of each final database showed 540 spare cells in ``nlf`` and 700 in
 dont_touch. Each cell has its planned master, so none was resized, and the
 final netlists tie the flops' CLK, D, SE and SI to their cluster's tie net.
 
-===============================  =======================  =======================  =======================  =======================
+================================  ================  ========  ===================  ===========
+Check                             nlf, release 1.1  nlf, r51  nlf_p8, release 1.1  nlf_p8, r51
+================================  ================  ========  ===================  ===========
+Spare clusters                    0                 54        0                    70
+Farthest register from a cluster  -                 21.15 um  -                    27.73 um
+Hold buffers, make hold_buffers   3,858             3,940     6,125                6,006
+Flow's final worst setup slack    -                 +6.18 ps  -                    +29.44 ps
+================================  ================  ========  ===================  ===========
+
+The release 1.1 hold buffer counts are those of the rebuilt 1.1 flow layouts.
+The flow's final setup slack is its own final report at the slow corner, not
+sign-off's.
+
+Project checks
+--------------
+
+* ``make check_floorplan`` (both grades): all checks passed. It counts the
+  spare flops with the scan flops (25,980 of 25,984 flops in ``nlf``).
+* ``make equiv NUM_CORES=4``: EQUIVALENT for both grades (50 s and 86 s).
+  The copy of the netlist turns the spare flops into plain flops with the
+  rest (``equiv: 25980 scan flops replaced by plain flops in the copy, 54 of
+  them spare flops whose QN drives nothing``).
+* ``make scan_shift NUM_CORES=2``: 34 passed, 0 failed, for both grades. The
+  check leaves out spare flops whose QN drives nothing. A copy of the
+  ``nlf`` netlist with ``spare_x0y0_sdfh`` driving a net fails it (``1 scan
+  flops of the netlist are in no chain, such as spare_x0y0_sdfh``).
+* ``make reset_check NUM_CORES=2``: 16 passed, 0 failed, for both grades. It
+  reads the synthesized netlist, which the spare cells do not change.
+
+Sign-off
+--------
+
+``signoff run signoff/nlf.toml --only
+slack,electrical,placement,structure,design --out build/signoff/spares``,
+and the same with ``signoff/nlf_p8.toml`` into ``build/signoff/spares_p8``,
+each under the machine-wide lock, gave PASS on all five checks of both
+grades (SIGNOFF PARTIAL, since the other checks were not run). Sign-off
+needed no entry for the spare cells: structure passed 7 of 7 items with only
+the listed lockup latch noted::
+
+   nlf     figures: ... setup_slack_ns=0.011191 hold_slack_ns=0.009369
+   nlf_p8  figures: ... setup_slack_ns=0.0328 hold_slack_ns=0.00585
+
+========================  =======================  =======================  =======================  =======================
 Slack (ps), SS / TT / FF  nlf, release 1.2         nlf, r51                 nlf_p8, release 1.2      nlf_p8, r51
 ========================  =======================  =======================  =======================  =======================
 Setup, functional mode    +13.9 / +118.5 / +173.6  +11.2 / +117.6 / +170.5  +12.6 / +109.4 / +156.5  +32.8 / +122.4 / +166.3
@@ -85,7 +128,7 @@ Hold                      +24.5 / +16.2 / +9.0     +26.1 / +15.4 / +9.4     +16.
 ========================  =======================  =======================  =======================  =======================
 
 Release 1.2 is the ECO of the 1.1 layout, whose Vt recovery spent setup
-slack; the r51 layouts are new placements without it, so the figures
+slack. The r51 layouts are new placements without it, so the figures
 compare layouts and not the spare cells alone.
 
 What stays open
