@@ -74,7 +74,8 @@ $(build)/nlf_floorplan.def: $(results)/2_floorplan.odb
 	ODB_FILE=$< DEF_FILE=$@ $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl
 
 # Placement
-$(results)/3_place.odb: $(results)/2_floorplan.odb flow/scan_stitch.tcl flow/scan_procs.tcl flow/port_buffers.tcl $(place_tcl)
+$(results)/3_place.odb: $(results)/2_floorplan.odb flow/post_global_place.tcl flow/scan_stitch.tcl flow/scan_procs.tcl \
+		flow/spares.tcl flow/port_buffers.tcl flow/config.mk $(place_tcl)
 	$(flow) clean_place
 	$(flow) do-place
 
@@ -251,6 +252,17 @@ typical_libs := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SE
 vt_mix:
 	mkdir -p $(power)
 	python3 flow/vt_mix.py $(FINAL_DEF) $(addprefix --lef ,$(cell_lefs) $(macro_lefs)) --report $(power)/vt_mix.rpt
+
+# Spare cell clusters of the final layout, each register's distance to the nearest full cluster, and the report in
+# doc/. SPARE_REPORT can name another file, such as one in the build folder for another layout's DEF.
+.PHONY: spare_report
+spare_cells = $(shell sed -n 's/^export SPARE_CELLS = //p' flow/config.mk) TIELOx1
+spare_command := make spare_report$(if $(filter p8,$(GRADE)), GRADE=p8)
+SPARE_REPORT ?= doc/spares_$(level).rst
+
+spare_report:
+	python3 flow/spare_report.py $(FINAL_DEF) $(addprefix --lef ,$(cell_lefs) $(macro_lefs)) --cells "$(spare_cells)" \
+		--design $(level) --command "$(spare_command)" --out $(SPARE_REPORT)
 
 # Standard-cell leakage at TT and SS. The leakage at each corner must not exceed LEAKAGE_CEILING, in uW, which holds
 # release 1.2's figures (runs r46 and r47). With LEAKAGE_REFERENCE set to another routed DEF (such as release

@@ -61,4 +61,5 @@ r52    398abbd   final        +24.73     -         -     -         0    280.26 x
 r53    38ca696   final        -          -         -     -         -    both grades         ``r53_vt_flow.rst`` (Vt recovery in the flow)
 r49    e85b947   final        +13.2      0         +8.5  -         -    256.77 x 171.18     ``r49_flow_timing.rst`` (flow's final report, no sign-off)
 r48    5ff870a   final        +12.1      0         +7.5  0         0    256.77 x 171.18     ``r48_in_valid.rst``
+r51    916709b   sign-off     +11.2      0         +9.4  -         0    256.77 x 171.18     ``r51_spares.rst`` (spare cells, both grades, five checks PASS)
 =====  ========  ===========  =========  ========  ====  ========  ===  ==================  ======================================
