@@ -475,22 +475,35 @@ groute_reserve: $(build)/nlf_placed.def
 	python3 flow/congestion_picture.py $< $(reserve_out)/route_segments.txt $(reserve_out)/congestion.png \
 		$(addprefix --lef ,$(macro_lefs)) --vertical-adjustment $(VERTICAL_RESERVE) --window $(tile_band)
 
-# Whole sign-off of the ECO's layout, then the project's own checks
-# The release 1.1 layout is built first and shown equal to the released one, then the ECO runs on it. Every check
-# runs, so that one report shows all that is open. The views are written first, because sign-off compares the
-# committed ones with them, and their power reports hold the Vt mix, leakage and idle ratio checks.
+# Whole sign-off of the layout, then the project's own checks
+# Every check runs, so that one report shows all that is open. The views are written first, because sign-off
+# compares the committed ones with them, and their power reports hold the Vt mix, leakage and idle ratio checks.
+# The spare report goes to the build folder, so that the committed one stays as it is.
 # Sign-off options, such as SIGNOFF_ARGS=--record
 SIGNOFF_ARGS ?=
-on_eco = FLOW_BUILD=$(eco_build) LEAKAGE_REFERENCE=$(build)/nlf_final.def
+project_checks := lef_compare views_rename_check views_sdc_compare views_readback port_gate_check port_buffer_check \
+	spare_report scan_shift reset_check equiv
+on_eco = FLOW_BUILD=$(eco_build)
 
 signoff: final
+	status=0; \
+	$(MAKE) --no-print-directory views_abstract views_timing views_sdc views_copies || status=1; \
+	signoff run signoff/$(level).toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory views_power || status=1; \
+	for check in $(project_checks); do \
+		$(MAKE) --no-print-directory $$check SPARE_REPORT=$(checks)/spares_$(level).rst || status=1; done; \
+	exit $$status
+
+# The same for the ECO's layout, under the ECO's configuration
+.PHONY: signoff_eco
+signoff_eco: final
 	$(MAKE) --no-print-directory eco
 	status=0; \
 	$(MAKE) --no-print-directory views_abstract views_timing views_sdc views_copies $(on_eco) || status=1; \
 	signoff run signoff/$(level)_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory views_power $(on_eco) || status=1; \
-	for check in views_rename_check views_sdc_compare views_readback scan_shift reset_check equiv; do \
-		$(MAKE) $$check $(on_eco) || status=1; done; \
+	for check in $(project_checks); do \
+		$(MAKE) --no-print-directory $$check $(on_eco) SPARE_REPORT=$(checks)/spares_$(level)_eco.rst || status=1; done; \
 	exit $$status
 
 # Tests
@@ -548,8 +561,8 @@ port_buffer_probe:
 	$(foreach free,0 1,PROBE_LIBS="$(call corner_libs,SS)" PROBE_ODB=$(results)/3_2_place_iop.odb PROBE_SDC=$(func_sdc) \
 		PROBE_BUFFER=BUFx3_ASAP7_75t_SL PROBE_FREE=$(free) $(PNR_RUN) flow/port_buffer_probe.tcl 2>&1 | grep 'port_buffer_probe:';)
 
-# ECO on the routed database of the release 1.1 layout
-# The start must equal the released layout, whose digests are committed. The ECO writes the database and SDC of the
+# ECO on the routed database of the released layout
+# The start must equal the released layout, whose digests are committed in flow/frozen_GRADE.sha256. The ECO writes the database and SDC of the
 # fill step into a flow folder of its own, and the flow's final report and GDS merge run there, so that every
 # target that reads a flow folder takes FLOW_BUILD=$(grade_out)/eco.
 .PHONY: eco eco_start
@@ -571,9 +584,6 @@ eco_fill := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 
 eco: $(eco_build)/nlf_final.def
 
 $(eco_results)/6_1_fill.odb $(eco_build)/nlf_final.def: override NUM_CORES = $(ECO_THREADS)
-
-# The ECO starts from the release 1.1 layout, which the flow builds without its own Vt recovery.
-eco eco_start signoff: export VT_RECOVERY = 0
 
 eco_start:
 	python3 flow/layout_digest.py $(build) --expect $(frozen_digests)

@@ -12,8 +12,6 @@ synth = "$flow/synth/nlf.v"
 def = "$flow/nlf_final.def"
 gds = "$flow/nlf_final.gds"
 
-# The hand-off views are written from the ECO's layout and compared under its own configuration.
-
 # Release 1.3 goals: the setup margin and hold of the release 1.2 ECO, and no more power at TT than it had
 [[goal]]
 figure = "setup_slack_func_SS_ns"
@@ -34,3 +32,32 @@ min = 0.0
 [[goal]]
 figure = "power_mw"
 max = 66.2658
+
+# Hand-off views, committed from this layout and written again by make views
+[[rebuilt]]
+committed = "views/nlf.lef"
+built = "build/views/nlf.lef"
+
+[[rebuilt]]
+committed = "views/nlf_SS.lib"
+built = "build/views/nlf_SS.lib"
+
+[[rebuilt]]
+committed = "views/nlf_TT.lib"
+built = "build/views/nlf_TT.lib"
+
+[[rebuilt]]
+committed = "views/nlf_FF.lib"
+built = "build/views/nlf_FF.lib"
+
+[[rebuilt]]
+committed = "views/nlf_shift_SS.lib"
+built = "build/views/nlf_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/nlf_shift_TT.lib"
+built = "build/views/nlf_shift_TT.lib"
+
+[[rebuilt]]
+committed = "views/nlf_shift_FF.lib"
+built = "build/views/nlf_shift_FF.lib"

@@ -3,7 +3,7 @@
 include = ["signoff/nlf.limits.toml", "signoff/nlf.sources.toml", "signoff/nlf.common.toml"]
 design = "design.json"
 
-# ECO flow folder, and the rebuilt release 1.1 flow folder that it starts from
+# ECO flow folder, and the released flow folder that it starts from
 [vars]
 flow = "build/eco"
 start = "build/flow"
@@ -13,7 +13,7 @@ synth = "$flow/synth/nlf.v"
 def = "$flow/nlf_final.def"
 gds = "$flow/nlf_final.gds"
 
-# The ECO keeps the release 1.1 layout but for Vt swaps and buffers on input ports
+# The ECO keeps the released layout but for Vt swaps and buffers on input ports
 # New and swapped cells change the base layers, so those are not kept.
 [frozen]
 start = "$start/nlf_final.def"
@@ -40,7 +40,7 @@ min = 0.0
 figure = "cells_added"
 max = 4
 
-# Hand-off views, committed from the ECO's layout and written again by make views FLOW_BUILD=build/eco
+# Hand-off views, written again from the ECO's layout by make views FLOW_BUILD=build/eco
 [[rebuilt]]
 committed = "views/nlf.lef"
 built = "build/views/nlf.lef"

@@ -13,8 +13,6 @@ synth = "$flow/synth/nlf.v"
 def = "$flow/nlf_$layout.def"
 gds = "$flow/nlf_final.gds"
 
-# The hand-off views are written from the ECO's layout and compared under its own configuration.
-
 # Release 1.3 goals: the setup margin and hold of the release 1.2 ECO, and no more power at TT than it had
 [[goal]]
 figure = "setup_slack_func_SS_ns"
@@ -35,3 +33,32 @@ min = 0.0
 [[goal]]
 figure = "power_mw"
 max = 82.8655
+
+# Hand-off views, committed from this layout and written again by make views
+[[rebuilt]]
+committed = "views/nlf_p8.lef"
+built = "build/p8/views/nlf_p8.lef"
+
+[[rebuilt]]
+committed = "views/nlf_p8_SS.lib"
+built = "build/p8/views/nlf_p8_SS.lib"
+
+[[rebuilt]]
+committed = "views/nlf_p8_TT.lib"
+built = "build/p8/views/nlf_p8_TT.lib"
+
+[[rebuilt]]
+committed = "views/nlf_p8_FF.lib"
+built = "build/p8/views/nlf_p8_FF.lib"
+
+[[rebuilt]]
+committed = "views/nlf_p8_shift_SS.lib"
+built = "build/p8/views/nlf_p8_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/nlf_p8_shift_TT.lib"
+built = "build/p8/views/nlf_p8_shift_TT.lib"
+
+[[rebuilt]]
+committed = "views/nlf_p8_shift_FF.lib"
+built = "build/p8/views/nlf_p8_shift_FF.lib"
