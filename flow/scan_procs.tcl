@@ -42,6 +42,9 @@ proc scan_flops {block} {
     set flops [dict create core_clk {} cfg_clk {}]
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
+
+        # Leave out the spare flops, whose pins stay tied until an ECO uses them
+        if {[string match spare_* [$inst getName]]} continue
         set clock [clock_source [[$inst findITerm CLK] getNet]]
         if {![dict exists $flops $clock]} {
             error "scan: [$inst getName] is clocked from '$clock', not from core_clk or cfg_clk"
