@@ -557,8 +557,11 @@ tiehi   TIEHIx1     -                     constant 1
 tielo   TIELOx1     -                     ties the cluster's inputs
 ======  ==========  ====================  ================================
 
-The kit has no multiplexer cell, so none is included. The drive strengths are the smallest that the flow lets its repair
-steps use, since it bars the xp and x1p sizes. A cluster takes 4.54 um of
+The kit has no multiplexer cell, so none is included. The two-input gates,
+AOI22 and OAI22 are the x1 size, the smallest that the flow lets its repair
+steps use, since it bars the xp and x1p sizes. The inverter is the x2 size,
+to drive the longer wire that a fix may need, and BUFx2 is the smallest
+buffer. A cluster takes 4.54 um of
 row (1.22 um2), set out in two rows of at most 2.65 um.
 
 Every input of a spare cell, the flop's CLK, D, SE and SI included, is tied
@@ -595,8 +598,13 @@ The columns are the core's width over 30 um rounded up (256.77 / 30 gives
 Macros and their halos are obstacles. Where the cluster's two rows would not
 lie wholly on placement rows at its grid point, which happens over a macro
 and its halo, the cluster moves to the nearest place that does, searched in
-steps of one site and two rows up to one pitch away. Registers next to a
-macro lie on its open side, where such a cluster then stands.
+steps of one site and two rows up to one pitch away. The half-diagonal
+bound does not hold for a moved cluster, so a register beside a macro can
+lie farther from its cluster than one in open core. The spare report
+(``make spare_report``) measures every register and fails above 30 um. In
+run r51 the farthest register was 21.15 um from a full cluster in ``nlf``
+and 27.73 um in ``nlf_p8``, in the pin channel between the two weight
+macros, where the nearest cluster was moved east off weight macro 1.
 
 The clusters are added after the first global placement, once the scan
 chains are stitched, and the detailed placement legalizes them with the
