@@ -111,7 +111,7 @@ $(results)/5_2_route.odb: $(results)/5_1_grt.odb
 	$(flow) do-5_2_route
 
 # Vt recovery and fill
-$(results)/5_route.odb: $(results)/5_2_route.odb flow/vt_recovery.tcl flow/vt_session.tcl flow/vt_swap.tcl
+$(results)/5_route.odb: $(results)/5_2_route.odb flow/vt_recovery.tcl flow/vt_session.tcl flow/vt_swap.tcl flow/extract.tcl
 	$(flow) do-5_3_fillcell do-5_route do-5_route.sdc
 	@grep -h '^vt_recovery:' $(build)/logs/asap7/nlf/base/5_3_fillcell.log || true
 

@@ -9,6 +9,15 @@ set ::env(VT_SWAPS) $::env(RESULTS_DIR)/5_3_vt_swaps.txt
 set ::env(VT_SPEF) $::env(RESULTS_DIR)/5_3_vt_route.spef
 set session_log $::env(LOG_DIR)/5_3_vt_recovery.log
 file delete -force $::env(VT_SWAPS)
+
+# Extract the routed wires as the final report does
+# The timer's own extraction leaves out the via resistance, and read the worst setup path 5.4 ps better than the
+# final report in the first layout with this step, so the swaps ate margin that sign-off then missed.
+set ::env(EXTRACT_DEF) $::env(RESULTS_DIR)/5_3_vt_route.def
+set ::env(EXTRACT_SPEF) $::env(VT_SPEF)
+write_def $::env(EXTRACT_DEF)
+exec openroad -exit -no_init [file join [file dirname [info script]] extract.tcl] > $::env(LOG_DIR)/5_3_vt_extract.log 2>@1
+puts "vt_recovery: [exec grep RCX-0045 $::env(LOG_DIR)/5_3_vt_extract.log]"
 puts "vt_recovery: timing session, log in $session_log"
 if {[catch {exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $session >& $session_log} message]} {
     error "vt_recovery: the timing session failed ($message), see $session_log"

@@ -8,19 +8,14 @@ foreach corner $::env(CORNERS) {
 read_db $::env(VT_START_ODB)
 set block [ord::get_db_block]
 
-# Time the functional mode as sign-off does, on the layout's own extraction
+# Time the functional mode as sign-off does, on the extraction of the final report
 # The flow's SDC holds the repair margins of the clock tree step and no case analysis, so the project SDC is read
 # instead. Its port delays count from the clock arrival, which it takes only once the tree is built.
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
 if {[info exists ::env(VT_TIMER_SETUP)] && $::env(VT_TIMER_SETUP) ne ""} { source $::env(VT_TIMER_SETUP) }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-
-# Annotate the timer from a written SPEF, because the extraction alone leaves the timer on estimated wires
-write_spef $::env(VT_SPEF)
-read_spef $::env(VT_SPEF)
+foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(VT_SPEF) }
 
 source [file join [file dirname [info script]] vt_swap.tcl]
 set vt::corners $::env(CORNERS)
