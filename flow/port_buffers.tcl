@@ -5,13 +5,14 @@
 # scan stitch has just built, gets its buffer here. The clock inputs are left to the clock tree's root buffers.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set margin [expr {$dbu / 2}]
+set ::port_core [$block getCoreArea]
+set ::port_margin [expr {$dbu / 2}]
 set added 0
 
 # Find the point just inside the core level with a pin, in database units
 proc pin_point {bterm} {
-    upvar #0 core core margin margin
+    set core $::port_core
+    set margin $::port_margin
     set box [$bterm getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin)}]
