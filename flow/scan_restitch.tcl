@@ -14,7 +14,7 @@ proc clock_parent {net} {
         set master [[$inst getMaster] getName]
         if {[string match ICG* $master]} {
             set input [[$inst findITerm CLK] getNet]
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
             set input [[$inst findITerm A] getNet]
         } else {
             error "scan_restitch: clock net [$net getName] is driven by [$inst getName] ($master)"
@@ -76,7 +76,7 @@ proc scan_successor {net} {
         if {[string match scan_lockup_* [$inst getName]] && $pin eq "D"} {
             return [scan_successor [[$inst findITerm Q] getNet]]
         }
-        if {[regexp {^(BUF|INV|HB)} $master] && [set output [[$inst findITerm Y] getNet]] ne "NULL"} {
+        if {[regexp {^(BUF|INV|HB|CKINV)} $master] && [set output [[$inst findITerm Y] getNet]] ne "NULL"} {
             set found [scan_successor $output]
             if {$found ne ""} { return $found }
         }
@@ -212,7 +212,7 @@ proc prune {net} {
         odb::dbNet_destroy $net
         return
     }
-    if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]] || [string match scan_in_buffer_* [$driver getName]]} return
+    if {![regexp {^(BUF|INV|HB|CKINV)} [[$driver getMaster] getName]] || [string match scan_in_buffer_* [$driver getName]]} return
     set input [[$driver findITerm A] getNet]
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
