@@ -68,7 +68,10 @@ export POST_CTS_TCL = $(flow_dir)/cts.tcl
 export FUNC_SDC_FILE = $(project_dir)/constraints/nlf_func.sdc
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export SETUP_SLACK_MARGIN = 0
+# The repairs keep 10 ps of setup in hand, also while they insert hold buffers. With the wire estimates fitted to
+# sign-off's extraction they had no hidden margin left, and hold buffers on the stream inputs took their setup
+# down to +8.4 ps at SS, below the 10 ps that the release asks for.
+export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
 # Global routing

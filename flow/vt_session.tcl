@@ -8,6 +8,11 @@ foreach corner $::env(CORNERS) {
 read_db $::env(VT_START_ODB)
 set block [ord::get_db_block]
 
+# Annotate the extracted wires before the constraints
+# The SDC takes each port's reference register from the clock arrival, which must come from these wires, as in
+# sign-off and the final report.
+foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(VT_SPEF) }
+
 # Time the functional mode as sign-off does, on the extraction of the final report
 # The flow's SDC holds the repair margins of the clock tree step and no case analysis, so the project SDC is read
 # instead. Its port delays count from the clock arrival, which it takes only once the tree is built.
@@ -15,7 +20,6 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
 if {[info exists ::env(VT_TIMER_SETUP)] && $::env(VT_TIMER_SETUP) ne ""} { source $::env(VT_TIMER_SETUP) }
-foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(VT_SPEF) }
 
 source [file join [file dirname [info script]] vt_swap.tcl]
 set vt::corners $::env(CORNERS)
