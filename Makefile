@@ -95,7 +95,7 @@ $(build)/nlf_placed.png: $(build)/nlf_placed.def flow/picture.tcl
 # Clock tree and its timing repair
 cts: $(results)/4_cts.odb
 
-$(results)/4_cts.odb: $(results)/3_place.odb flow/cts_setup.tcl flow/layer_rc.tcl flow/shift_timing.tcl flow/cts.tcl \
+$(results)/4_cts.odb: $(results)/3_place.odb flow/cts_setup.tcl flow/repair_setup.tcl flow/layer_rc.tcl flow/shift_timing.tcl flow/cts.tcl \
 		flow/scan_restitch.tcl flow/scan_procs.tcl flow/report_port_clocks.tcl
 	$(flow) clean_cts
 	$(flow) do-cts
@@ -103,7 +103,7 @@ $(results)/4_cts.odb: $(results)/3_place.odb flow/cts_setup.tcl flow/layer_rc.tc
 # Global routing, then detailed routing, Vt recovery and fill
 route: $(results)/5_route.odb
 
-$(results)/5_1_grt.odb: $(results)/4_cts.odb flow/layer_rc.tcl
+$(results)/5_1_grt.odb: $(results)/4_cts.odb flow/repair_setup.tcl flow/layer_rc.tcl
 	$(flow) clean_route
 	$(flow) do-5_1_grt
 

@@ -73,9 +73,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # down to +8.4 ps at SS, below the 10 ps that the release asks for.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
+export REPAIR_DONT_USE = *_ASAP7_75t_SL
 
 # Global routing
-export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/layer_rc.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/repair_setup.tcl
 
 # Vt recovery on the routed database, ahead of fill
 # Cells are swapped to a slower Vt of the same footprint where every corner has slack to spare, so no net is routed

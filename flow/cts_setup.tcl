@@ -1,7 +1,7 @@
 # NLF clock tree setup
 
-# Fit the wire estimates to the routed extraction
-source [file join [file dirname [info script]] layer_rc.tcl]
+# Fit the wire estimates and set the cells of the repairs
+source [file join [file dirname [info script]] repair_setup.tcl]
 
 # Price clock wires as M5, where the tree is routed, in place of the platform's average layer
 set_wire_rc -clock -layer M5
