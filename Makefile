@@ -45,7 +45,7 @@ flow := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
 	WORK_HOME=$(build) NUM_CORES=$(NUM_CORES) SYNTH_NETLIST_FILES=$(build)/synth/nlf.v $(FLOW_TOOLS)
 picture = LAYOUT_DEF=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl
 
-.PHONY: synth floorplan place check_floorplan picture congestion_picture signoff bench lanes test clean
+.PHONY: synth floorplan place check_floorplan picture congestion_picture signoff bench lanes idle_run test clean
 
 synth: $(results)/1_synth.odb
 floorplan: $(build)/nlf_floorplan.def
@@ -441,6 +441,9 @@ bench:
 
 lanes:
 	bash tests/run_lanes.sh
+
+idle_run:
+	IDLE_RUN_BUILD=$(grade_out)/tests/idle_run IDLE_RUN_DEFINES="$(grade_defines)" bash tests/idle_run/run_idle_run.sh
 
 test:
 	bash tests/ci.sh

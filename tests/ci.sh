@@ -116,6 +116,7 @@ run_step() {
     function) step function signoff_run build/signoff/ci-function --only lock,design,bench,coverage,mutants ;;
     bench_p8) step bench_p8 signoff run signoff/nlf_p8.toml --only design,bench --out build/signoff/ci-p8-bench ;;
     lanes) step lanes env NUM_CORES="$check_cores" bash tests/run_lanes.sh ;;
+    idle_run) step idle_run make idle_run ;;
     place) step place make place NUM_CORES="$flow_cores" ;;
     port_gate) step port_gate make port_gate_check ;;
     floorplan) step floorplan env PLACED_DEF=build/flow/nlf_placed.def openroad -no_init -exit flow/check_floorplan.tcl ;;
@@ -136,6 +137,7 @@ function_lane() {
   run_step lanes &
   run_step function
   wait
+  run_step idle_run
   run_step bench_p8
 }
 
@@ -169,7 +171,7 @@ if [ $# -gt 0 ]; then
     run_step "$name" || echo failed > "$logs/$name.status"
   done
 else
-  names=(model vectors bad_inputs function lanes bench_p8 place port_gate floorplan early final route_drc layout equiv)
+  names=(model vectors bad_inputs function lanes idle_run bench_p8 place port_gate floorplan early final route_drc layout equiv)
   for name in "${names[@]}"; do rm -f "$logs/$name.status"; done
   function_lane &
   flow_lane &
