@@ -71,6 +71,9 @@ module nlf #(
   // loader
   logic        loader_in_ready;
   logic        loader_busy;
+  logic        valid_seen;
+  logic [3:0]  quiet_cycles;
+  logic        loader_sleep;
   logic [1:0]  tile_done;
   logic [1:0]  tile_set;
   logic        tile_enable;
@@ -227,8 +230,28 @@ module nlf #(
 
   // halo loader
   // Open the gate on the registered in_ready rather than on in_valid, so that no input reaches a gate
-  // enable within the cycle. The loader then clocks while it waits for a beat with run set.
+  // enable within the cycle.
   assign loader_clock_enable = loader_in_ready | loader_busy;
+
+  // Put the loader to sleep after 15 quiet cycles
+  // These registers run on the free clock. in_valid is only the D input of valid_seen, and the wake-up
+  // comes from valid_seen, so that no input reaches a gate enable. The sleep lowers in_ready, which then
+  // shuts the gate, and a beat offered in the sleep cycle is still taken.
+  always_ff @(posedge core_clk) begin
+    if (loader_rst) begin
+      valid_seen <= 1'b0;
+      quiet_cycles <= 4'd0;
+    end else begin
+      valid_seen <= in_valid;
+      if (valid_seen || loader_busy) begin
+        quiet_cycles <= 4'd0;
+      end else if (quiet_cycles != 4'd15) begin
+        quiet_cycles <= quiet_cycles + 4'd1;
+      end
+    end
+  end
+
+  assign loader_sleep = (quiet_cycles == 4'd15) & ~valid_seen;
 
   nlf_clock_gate u_loader_gate (
     .clk(core_clk),
@@ -250,6 +273,7 @@ module nlf #(
     .in_data(in_data),
     .in_last(in_last),
     .in_ready(loader_in_ready),
+    .sleep(loader_sleep),
     .busy(loader_busy),
     .tile_done(tile_done),
     .tile_set(tile_set),

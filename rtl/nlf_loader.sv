@@ -14,6 +14,7 @@ module nlf_loader (
   input  logic [159:0]  in_data,
   input  logic          in_last,
   output logic          in_ready,
+  input  logic          sleep,
   output logic          busy,
 
   // tile buffers
@@ -186,6 +187,7 @@ module nlf_loader (
     .in_last(in_last),
     .in_ready(in_ready),
     .header_allowed(header_allowed),
+    .sleep(sleep),
     .header_pushed(push_pulse),
     .head_valid(head_valid),
     .head_header(head_header),

@@ -10,8 +10,9 @@ module nlf_loader_framer (
   input  logic          in_last,
   output logic          in_ready,
 
-  // header admission
+  // header admission and sleep
   input  logic          header_allowed,
+  input  logic          sleep,
   input  logic          header_pushed,
 
   // beat queue towards the loader
@@ -177,7 +178,7 @@ module nlf_loader_framer (
   assign room_idle = ~(spill_remains & port_remains);
   assign room_capture = ~(spill_remains | port_remains) | (next_kind == KIND_DROP & room_idle);
   assign header_clear = header_allowed & ~header_inflight;
-  assign ready_idle = room_idle & (next_kind != KIND_HEADER | header_clear);
+  assign ready_idle = room_idle & (next_kind != KIND_HEADER | header_clear) & ~sleep;
 
   // A beat taken now may carry in_last, which is seen only next cycle. Stay ready
   // only if a header could be taken too, so that a header is never let in
