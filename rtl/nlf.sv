@@ -73,6 +73,7 @@ module nlf #(
   logic        loader_busy;
   logic        valid_seen;
   logic [3:0]  quiet_cycles;
+  logic        loader_asleep;
   logic        loader_sleep;
   logic [1:0]  tile_done;
   logic [1:0]  tile_set;
@@ -233,25 +234,32 @@ module nlf #(
   // enable within the cycle.
   assign loader_clock_enable = loader_in_ready | loader_busy;
 
-  // Put the loader to sleep after 15 quiet cycles
+  // Put the loader to sleep after 16 quiet cycles
   // These registers run on the free clock. in_valid is only the D input of valid_seen, and the wake-up
   // comes from valid_seen, so that no input reaches a gate enable. The sleep lowers in_ready, which then
-  // shuts the gate, and a beat offered in the sleep cycle is still taken.
+  // shuts the gate, and a beat offered in the sleep cycle is still taken. Only valid_seen ends the sleep,
+  // because the busy cycle in which in_ready falls would otherwise wake the loader again.
   always_ff @(posedge core_clk) begin
     if (loader_rst) begin
       valid_seen <= 1'b0;
       quiet_cycles <= 4'd0;
+      loader_asleep <= 1'b0;
     end else begin
       valid_seen <= in_valid;
-      if (valid_seen || loader_busy) begin
+      if (valid_seen) begin
+        quiet_cycles <= 4'd0;
+        loader_asleep <= 1'b0;
+      end else if (loader_busy) begin
         quiet_cycles <= 4'd0;
       end else if (quiet_cycles != 4'd15) begin
         quiet_cycles <= quiet_cycles + 4'd1;
+      end else begin
+        loader_asleep <= 1'b1;
       end
     end
   end
 
-  assign loader_sleep = (quiet_cycles == 4'd15) & ~valid_seen;
+  assign loader_sleep = loader_asleep & ~valid_seen;
 
   nlf_clock_gate u_loader_gate (
     .clk(core_clk),

@@ -7,8 +7,8 @@ module idle_run_tb;
   localparam int PERIOD_PS = 709;
   localparam int WINDOW_CYCLES = 5000;
   localparam int SETTLE_CYCLES = 200;
-  localparam int DELAY_SPAN = 40;
   localparam int WAKE_LIMIT = 3;
+  localparam int SLEEP_LIMIT = 100;
 
   logic core_clk = 0;
   logic cfg_clk = 0;
@@ -115,14 +115,12 @@ module idle_run_tb;
   bit offer_before = 0;
   bit ready_before = 0;
   longint ready_fall_cycle = -1;
+  longint last_transfer_cycle = -1;
   longint rise_cycle = -1;
-  bit rise_ready_low = 0;
-  int rise_offset = -1;
-  int offset_hits [4];
-  int longest_wake = 0;
-  int wakes = 0;
+  longint boundary_rise_cycle = -1;
+  int first_wait = -1;
+  int boundary_wait = -1;
   int transfers = 0;
-  int last_wait = -1;
 
   always @(posedge core_clk) begin
     core_cycle <= core_cycle + 1;
@@ -136,24 +134,18 @@ module idle_run_tb;
     if (core_rst_n === 1'b1) begin
       if (ready_before && in_ready !== 1'b1)
         ready_fall_cycle = core_cycle;
-
-      // Classify each rise of in_valid by the first cycle in which the port showed in_ready low
-      if (in_valid === 1'b1 && !offer_before) begin
+      if (in_valid === 1'b1 && !offer_before)
         rise_cycle = core_cycle;
-        rise_ready_low = in_ready !== 1'b1;
-        rise_offset = rise_ready_low ? int'(core_cycle - ready_fall_cycle) : -1;
-      end
 
+      // Note the wait of the first beat and of the second block's header
       if (in_valid === 1'b1 && in_ready === 1'b1) begin
-        last_wait = int'(core_cycle - rise_cycle);
-        if (rise_ready_low) begin
-          if (rise_offset >= 0 && rise_offset < 4 && transfers % BLOCK_BEATS >= 2)
-            offset_hits[rise_offset]++;
-          wakes++;
-          if (last_wait > longest_wake)
-            longest_wake = last_wait;
+        if (transfers == 0)
+          first_wait = int'(core_cycle - rise_cycle);
+        if (transfers == BLOCK_BEATS) begin
+          boundary_rise_cycle = rise_cycle;
+          boundary_wait = int'(core_cycle - rise_cycle);
         end
-        rise_ready_low = 0;
+        last_transfer_cycle = core_cycle;
         transfers++;
       end
     end
@@ -190,48 +182,90 @@ module idle_run_tb;
                              what, enable_cycles, WINDOW_CYCLES));
   endtask
 
-  // Let beat `index` go and wait until it is taken
-  task automatic release_beat(int index);
-    int waited;
-    source.stop_at = index + 1;
-    waited = 0;
-    while (source.accepted <= index) begin
-      @(negedge core_clk);
-      waited++;
-      if (waited > 200000) begin
-        report_error($sformatf("input beat %0d not taken after %0d cycles", index, waited));
-        finish_run();
-      end
-    end
-  endtask
+  string dir = "tests/cases/smoke/p0";
+  logic [31:0] sizes [4];
+  logic [47:0] setup [MAX_SETUP];
 
-  initial begin
-    string dir;
-    logic [31:0] sizes [4];
-    logic [47:0] setup [MAX_SETUP];
-    logic [31:0] value;
+  // Reset the core, load the case and write its setup
+  task automatic restart();
     bit ok;
-    int enabled_before;
-    int enabled_after;
-    int first_wait;
-    int drain;
-
-    dir = "tests/cases/smoke/p0";
-    void'($value$plusargs("case=%s", dir));
-    $display("idle_run: case %s, core_clk %0d ps", dir, PERIOD_PS);
-
-    // load the case
-    $readmemh({dir, "/sizes.hex"}, sizes);
-    if ($isunknown(sizes[0]) || $isunknown(sizes[1]) || $isunknown(sizes[2])) begin
-      report_error($sformatf("%s/sizes.hex not found or malformed", dir));
-      finish_run();
-    end
-    $readmemh({dir, "/setup.hex"}, setup);
+    source.abandon();
+    sink.abandon();
+    @(posedge core_clk);
+    #(300ps);
+    core_rst_n = 0;
+    wait_core(20);
+    #(300ps);
+    core_rst_n = 1;
     source.load({dir, "/in.hex"}, int'(sizes[1]), ok);
     if (ok)
       sink.load({dir, "/out.hex"}, int'(sizes[2]), ok);
     if (!ok)
       finish_run();
+    for (int i = 0; i < int'(sizes[0]); i++)
+      csr.write(setup[i][47:32], setup[i][31:0]);
+    ready_fall_cycle = -1;
+    last_transfer_cycle = -1;
+    boundary_rise_cycle = -1;
+    first_wait = -1;
+    boundary_wait = -1;
+    transfers = 0;
+  endtask
+
+  // Set run and let the first block in, holding the second block's header
+  task automatic first_block();
+    int waited;
+    source.stop_at = BLOCK_BEATS;
+    source.running = 1;
+    csr.write(REG_CTRL, 32'd1);
+    waited = 0;
+    while (source.accepted < BLOCK_BEATS) begin
+      @(negedge core_clk);
+      if (++waited > 200000) begin
+        report_error($sformatf("input beat %0d of the first block not taken", source.accepted));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Let the whole case pass and check it against the model
+  task automatic stream(string what);
+    int waited;
+    source.stop_at = -1;
+    waited = 0;
+    while (!(sink.done() && source.done())) begin
+      @(posedge core_clk);
+      if (++waited > 400000) begin
+        report_error($sformatf("%s: input beat %0d of %0d, output beat %0d of %0d after %0d cycles",
+                               what, source.next, source.count, sink.next, sink.count, waited));
+        finish_run();
+      end
+    end
+    wait_core(2);
+    if (source.accepted != source.count || transfers != source.count || sink.next != sink.count)
+      report_error($sformatf("%s: %0d transfers, %0d beats counted by the source, %0d in the case; %0d of %0d output beats",
+                             what, transfers, source.accepted, source.count, sink.next, sink.count));
+  endtask
+
+  initial begin
+    logic [31:0] value;
+    int enabled_before;
+    int enabled_after;
+    int sleep_delay;
+    int quiet_wait;
+    longint target;
+    int offsets [$] = '{-2, -1, 0, 1, 2};
+
+    void'($value$plusargs("case=%s", dir));
+    $display("idle_run: case %s, core_clk %0d ps", dir, PERIOD_PS);
+
+    // load the case
+    $readmemh({dir, "/sizes.hex"}, sizes);
+    if ($isunknown(sizes[0]) || $isunknown(sizes[1]) || $isunknown(sizes[2]) || sizes[2] < 2 * BLOCK_BEATS) begin
+      report_error($sformatf("%s/sizes.hex not found or malformed, or fewer than two blocks", dir));
+      finish_run();
+    end
+    $readmemh({dir, "/setup.hex"}, setup);
     source.label = "idle_run";
     sink.label = "idle_run";
     source.gap_percent = 0;
@@ -250,57 +284,59 @@ module idle_run_tb;
     csr.checks_on = 1;
     csr.read(REG_ID, value);
     $display("idle_run: ID 0x%08h", value);
-    for (int i = 0; i < int'(sizes[0]); i++)
-      csr.write(setup[i][47:32], setup[i][31:0]);
 
-    // Set run with the source holding its first beat
+    // Hold the first beat with run set, then let the case pass
+    restart();
     source.stop_at = 0;
     source.running = 1;
     csr.write(REG_CTRL, 32'd1);
     quiet_window("before the stream", enabled_before);
-
-    // Offer the first beat after the quiet window and note its wait
-    release_beat(0);
-    first_wait = last_wait;
-    $display("idle_run: first beat after the quiet window taken %0d cycles after in_valid rose", first_wait);
-    if (first_wait > WAKE_LIMIT)
-      report_error($sformatf("the first beat after a sleep waited %0d cycles, limit %0d", first_wait, WAKE_LIMIT));
-
-    // Sweep the pause before each beat across the sleep point
-    for (int i = 1; i < source.count; i++) begin
-      repeat (i % DELAY_SPAN) @(negedge core_clk);
-      release_beat(i);
-    end
-    drain = 0;
-    while (!sink.done()) begin
-      @(posedge core_clk);
-      drain++;
-      if (drain > 400000) begin
-        report_error($sformatf("output beat %0d of %0d not seen", sink.next, sink.count));
-        finish_run();
-      end
-    end
-    $display("idle_run: %0d input beats taken, %0d transfers seen, %0d of %0d output beats matched the model",
-             source.accepted, transfers, sink.next, sink.count);
-    if (source.accepted != source.count || transfers != source.count)
-      report_error($sformatf("%0d transfers for %0d input beats", transfers, source.count));
-
+    stream("after the quiet window");
+    quiet_wait = first_wait;
+    $display("idle_run: after the quiet window the first beat was taken %0d cycles after in_valid rose", quiet_wait);
+    if (quiet_wait > WAKE_LIMIT)
+      report_error($sformatf("the first beat after a sleep waited %0d cycles, limit %0d", quiet_wait, WAKE_LIMIT));
     quiet_window("after the stream", enabled_after);
 
-    // Report how the beats met the sleep
-    $display("idle_run: %0d beats waited behind a low in_ready, the longest %0d cycles", wakes, longest_wake);
-    for (int k = 0; k < 4; k++)
-      $display("idle_run: in_valid rose %0d cycles after in_ready fell, mid-block: %0d beats", k, offset_hits[k]);
-    if (offset_hits[0] == 0)
-      report_error("no beat rose in the cycle in which in_ready fell for the sleep");
-    if (offset_hits[1] == 0)
-      report_error("no beat rose one cycle after in_ready fell for the sleep");
-    if (longest_wake > WAKE_LIMIT)
-      report_error($sformatf("a beat waited %0d cycles behind a low in_ready, limit %0d", longest_wake, WAKE_LIMIT));
+    // Measure the sleep point after the first block: the first cycle with in_ready low for good
+    restart();
+    first_block();
+    wait_core(SETTLE_CYCLES);
+    sleep_delay = int'(ready_fall_cycle - last_transfer_cycle);
+    $display("idle_run: last beat of the first block taken in cycle %0d, in_ready low from cycle %0d, %0d cycles",
+             last_transfer_cycle, ready_fall_cycle, sleep_delay);
+    if (in_ready !== 1'b0 || ready_fall_cycle <= last_transfer_cycle || sleep_delay > SLEEP_LIMIT) begin
+      report_error($sformatf("in_ready %b %0d cycles after the first block, last fall %0d cycles after its last beat",
+                             in_ready, SETTLE_CYCLES, sleep_delay));
+      sleep_delay = -1;
+    end
+    stream("after the sleep point was measured");
+
+    // Raise in_valid for the second header around the sleep point: offset 0 is the first cycle with in_ready low
+    if (sleep_delay >= 0) begin
+      foreach (offsets[k]) begin
+        restart();
+        first_block();
+        target = last_transfer_cycle + sleep_delay + offsets[k];
+        if (core_cycle >= target - 1)
+          report_error($sformatf("offset %0d: cycle %0d already past the aim %0d", offsets[k], core_cycle, target));
+        while (core_cycle < target - 1)
+          @(negedge core_clk);
+        source.stop_at = -1;
+        stream($sformatf("offset %0d", offsets[k]));
+        $display("idle_run: offset %0d: header rose in cycle %0d (aim %0d), taken %0d cycles later, %0d of %0d beats passed once, %0d output beats matched",
+                 offsets[k], boundary_rise_cycle, target, boundary_wait, transfers, source.count, sink.next);
+        if (boundary_rise_cycle != target)
+          report_error($sformatf("offset %0d: in_valid rose in cycle %0d, not %0d", offsets[k], boundary_rise_cycle, target));
+        if (boundary_wait > WAKE_LIMIT)
+          report_error($sformatf("offset %0d: the header waited %0d cycles, limit %0d", offsets[k], boundary_wait, WAKE_LIMIT));
+      end
+    end
 
     $display("FIGURE idle_enabled_before %0d", enabled_before);
     $display("FIGURE idle_enabled_after %0d", enabled_after);
-    $display("FIGURE first_wait_cycles %0d", first_wait);
+    $display("FIGURE sleep_cycles %0d", sleep_delay);
+    $display("FIGURE first_wait_cycles %0d", quiet_wait);
     finish_run();
   end
 
