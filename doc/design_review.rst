@@ -141,4 +141,9 @@ DR35    high      ``in_valid`` reaches the loader's clock-gate enable    The loa
                   the packer's). The path was -59.9 ps in release 1.1    output data are left ungated with a hold      the testbench, mutants and lanes pass; after the
                   before the last repair round, which swapped 13,007     select, and the spill register loads on       tree no second setup round ran and the SLVT
                   cells to faster Vt                                     registered terms                              share fell to 6.06% (run r48)
+DR36    high      With CTRL.run set and the source quiet, ``in_ready``   After 16 quiet cycles the loader sleeps:      ``make idle_run``: gate enabled in 5000 of 5000
+                  stays high, so the loader's gate stays open and its    ``in_ready`` falls and the gate shuts. A      quiet cycles before the fix, 0 after; the second
+                  subtree clocks every cycle. Idle power with run set    register of ``in_valid`` on the free clock    header offered from two cycles before to two
+                  was 18.66% of full load, over the 15% limit            ends the sleep, and the first beat then       after the sleep point passes once and matches
+                                                                         waits 2 cycles                                the model (run r48)
 ======  ========  =====================================================  ============================================  ================================================

@@ -51,6 +51,13 @@ given in the specification.
 
 * ``in_ready`` is low while CTRL.run is clear and no block is partly
   accepted, and whenever the loader has no room.
+* The source must raise ``in_valid`` without waiting for ``in_ready``, and
+  hold the beat until it is taken. After 16 cycles without an offered beat
+  and with nothing left to do, the loader sleeps and ``in_ready`` falls,
+  even with CTRL.run set. It falls only after a cycle in which ``in_valid``
+  was low, so it never falls under a beat that is waiting. A beat offered
+  to the sleeping loader is taken 2 cycles after ``in_valid`` rises, and
+  the beats that follow it stream at full rate.
 * Output blocks leave in the order in which their headers were accepted, one
   header beat and 256 pixel beats each, with ``out_last`` on the pixel beat
   256.
@@ -146,7 +153,7 @@ core_rst_n alone during a stream                       blocks in flight are lost
                                                        out_valid fall at once and stay low;
                                                        registers reset, SRAMs kept, halo tags
                                                        cleared; in_ready stays low until CTRL.run
-                                                       is set again
+                                                       is set again and a beat is offered
 core_rst_n alone during a register handshake           an access already performed is
                                                        acknowledged once; a request raised
                                                        during the reset is performed after it

@@ -392,16 +392,26 @@ Every unit sits behind one instantiated clock gate at the top of its clock
 subtree, and synthesis infers enable gates below it. The domain's distributed
 reset is ORed into every instantiated gate's enable, so that gated units see
 their synchronous reset. In idle (clocks running, no block pending, port
-quiet) only the sequencer's state, the synchronizers, the register port's
-handshake and the gate enables are clocked. Idle standard-cell power must be
+quiet, with CTRL.run set or clear) only the sequencer's state, the
+synchronizers, the register port's handshake, the loader's sleep registers
+and the gate enables are clocked. Idle standard-cell power must be
 at most 15% of full load, both from the workload's activity at the typical
 corner.
 
 No input port reaches a gate enable within the cycle, because such a path
 starts at the port's input delay and ends at a gate high in the clock tree.
 The loader's gate opens on the registered ``in_ready`` or the loader's busy
-flag, so the loader is clocked in every cycle in which a beat can be taken,
-and also while CTRL.run is set and the source has no beat to send. The
+flag, so the loader is clocked in every cycle in which a beat can be taken.
+To keep it from clocking while CTRL.run is set and the source has nothing
+to send, the loader sleeps after 16 cycles in which no beat was offered and
+its busy flag was low. The sleep lowers the framer's ready term, so
+``in_ready`` falls and the gate shuts one cycle later. A register on the
+free-running ``core_clk`` takes ``in_valid`` as its D input alone, and its
+output ends the sleep, so the gate opens and ``in_ready`` rises with no
+input on an enable path. The first beat after a sleep is therefore taken 2
+cycles after ``in_valid`` rises. Throughput and the block latency, which is
+counted from the first accepted beat, are unchanged. A beat offered in the
+cycle in which the sleep starts is taken as usual. The
 framer's port registers (the beat, ``in_last`` and the beat's role) and the
 packer's output data registers are left ungated, and ``in_valid`` and
 ``out_ready`` select hold or load at their inputs. The framer copies its port
