@@ -7,7 +7,7 @@ module idle_run_tb;
   localparam int PERIOD_PS = 709;
   localparam int WINDOW_CYCLES = 5000;
   localparam int SETTLE_CYCLES = 200;
-  localparam int WAKE_LIMIT = 3;
+  localparam int WAKE_CYCLES = 2;
   localparam int SLEEP_LIMIT = 100;
 
   logic core_clk = 0;
@@ -251,6 +251,7 @@ module idle_run_tb;
     logic [31:0] value;
     int enabled_before;
     int enabled_after;
+    int enabled_held;
     int sleep_delay;
     int quiet_wait;
     longint target;
@@ -294,20 +295,20 @@ module idle_run_tb;
     stream("after the quiet window");
     quiet_wait = first_wait;
     $display("idle_run: after the quiet window the first beat was taken %0d cycles after in_valid rose", quiet_wait);
-    if (quiet_wait > WAKE_LIMIT)
-      report_error($sformatf("the first beat after a sleep waited %0d cycles, limit %0d", quiet_wait, WAKE_LIMIT));
+    if (quiet_wait != WAKE_CYCLES)
+      report_error($sformatf("the first beat after a sleep waited %0d cycles, not %0d", quiet_wait, WAKE_CYCLES));
     quiet_window("after the stream", enabled_after);
 
     // Measure the sleep point after the first block: the first cycle with in_ready low for good
     restart();
     first_block();
-    wait_core(SETTLE_CYCLES);
+    quiet_window("after the first block, next header held", enabled_held);
     sleep_delay = int'(ready_fall_cycle - last_transfer_cycle);
     $display("idle_run: last beat of the first block taken in cycle %0d, in_ready low from cycle %0d, %0d cycles",
              last_transfer_cycle, ready_fall_cycle, sleep_delay);
     if (in_ready !== 1'b0 || ready_fall_cycle <= last_transfer_cycle || sleep_delay > SLEEP_LIMIT) begin
       report_error($sformatf("in_ready %b %0d cycles after the first block, last fall %0d cycles after its last beat",
-                             in_ready, SETTLE_CYCLES, sleep_delay));
+                             in_ready, SETTLE_CYCLES + WINDOW_CYCLES, sleep_delay));
       sleep_delay = -1;
     end
     stream("after the sleep point was measured");
@@ -328,13 +329,16 @@ module idle_run_tb;
                  offsets[k], boundary_rise_cycle, target, boundary_wait, transfers, source.count, sink.next);
         if (boundary_rise_cycle != target)
           report_error($sformatf("offset %0d: in_valid rose in cycle %0d, not %0d", offsets[k], boundary_rise_cycle, target));
-        if (boundary_wait > WAKE_LIMIT)
-          report_error($sformatf("offset %0d: the header waited %0d cycles, limit %0d", offsets[k], boundary_wait, WAKE_LIMIT));
+        // Check the wait: none before the sleep point, the wake-up delay from it on
+        if (boundary_wait != (offsets[k] < 0 ? 0 : WAKE_CYCLES))
+          report_error($sformatf("offset %0d: the header waited %0d cycles, not %0d", offsets[k], boundary_wait,
+                                 offsets[k] < 0 ? 0 : WAKE_CYCLES));
       end
     end
 
     $display("FIGURE idle_enabled_before %0d", enabled_before);
     $display("FIGURE idle_enabled_after %0d", enabled_after);
+    $display("FIGURE idle_enabled_held %0d", enabled_held);
     $display("FIGURE sleep_cycles %0d", sleep_delay);
     $display("FIGURE first_wait_cycles %0d", quiet_wait);
     finish_run();
