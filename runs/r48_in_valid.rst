@@ -164,3 +164,137 @@ What stays open
 * The setup slack before the tree is estimated by synthesis at -7 ps
   (``nlf``) and -9 ps (``nlf_p8``) against +1 and -3 ps for the unchanged
   RTL, on output port paths, which the layout then closed for ``nlf``.
+
+Loader sleep with CTRL.run set
+------------------------------
+
+With the gate opened on the registered ``in_ready``, the loader clocked in
+every cycle while CTRL.run was set and the source had nothing to send. The
+design review measured that state at 5.394 mW, 18.66% of full load, against
+the specification's 15% (DR36). ``make idle_ratio`` had passed because its
+idle window comes after the finish phase, which clears CTRL.run.
+
+The loader now sleeps after 16 cycles without an offered beat and with its
+busy flag low. The sleep lowers the framer's ready term, so ``in_ready``
+falls and the gate shuts a cycle later. A register on the free-running
+``core_clk`` takes ``in_valid`` as its only D input, and its output ends the
+sleep, so the first beat after a sleep is taken 2 cycles after ``in_valid``
+rises. The first version ended the sleep on the busy flag as well, and the
+busy cycle in which ``in_ready`` fell woke the loader again every 17 cycles.
+The sleep now ends on ``valid_seen`` alone.
+
+``make idle_run`` (``tests/idle_run``) uses the testbench's source, sink and
+register master on the RTL. It counts the cycles in which the loader's gate
+is enabled over three quiet windows of 5,000 cycles with run set, and offers
+the second block's header from 2 cycles before to 2 cycles after the first
+cycle in which ``in_ready`` is low for the sleep. Every case must pass its
+514 beats once and match the model, with a wait of 0 cycles before the sleep
+point and exactly 2 from it on. The same test was run on three RTL versions:
+
+==============================  ===========================  ==================  ==================
+Figure                          Before (fb31d8f)             First version       Fixed (cfe1d29)
+                                                             (af548e3)
+==============================  ===========================  ==================  ==================
+Gate enabled, quiet, run set    5,000 of 5,000 in each       0, 0 and 5,000 of   0 in each window
+                                window                       5,000
+Sleep point after a block       none, ``in_ready`` stays     none, it wakes      32 cycles after
+                                high                         every 17 cycles     the last beat
+Header at offsets -2 to +2      not reached                  not reached         waits 0, 0, 2, 2, 2
+Verdict                         IDLE RUN FAIL                IDLE RUN FAIL       IDLE RUN PASS
+==============================  ===========================  ==================  ==================
+
+``make idle_run GRADE=p8`` passes with the same figures, the sleep point
+also 32 cycles after the last beat.
+
+Gate-level idle power at TT on the final SPEF of ``build/flow``, made with
+``make final NUM_CORES=4`` from commit 73df882. ``make idle_ratio`` keeps
+its idle window after the finish phase, and
+``tests/idle_run/run_set_ratio.py`` writes a copy of the testbench with the
+window moved ahead of it, so that CTRL.run is set throughout. The
+register's activity confirms that run was set in one window and clear in
+the other.
+
+=====================================  ==================  ==================  ==================
+Idle ratio                             Run clear           Run set             Run set, before
+                                                                               (design review)
+=====================================  ==================  ==================  ==================
+Full load, standard cells              28.517 mW           28.517 mW           28.906 mW
+Idle, standard cells                   3.054 mW            3.054 mW            5.394 mW
+Idle share                             10.71%, PASS        10.71%, PASS        18.66%
+=====================================  ==================  ==================  ==================
+
+The run-clear share rose from 10.26% to 10.71% with the new layout. The
+run did not separate the six sleep registers from the spread between
+placements.
+
+The other checks on the fixed RTL:
+
+=========================================  ==========================================
+Check                                      Result
+=========================================  ==========================================
+``signoff run ... --only lock,design,      design, bench, coverage, mutants PASS, lock
+bench,coverage,mutants`` (rtl2-function)   not applicable; lines 99.7%, branches
+                                           99.5%; mutants 86.7% (limit 85) and 85.0%
+                                           (limit 70), 26 of 30 and 17 of 20 caught
+``make bench``                             9 passed, 78,489 cycles a block, 78,839
+                                           from idle
+``make lanes NUM_CORES=2``                 P = 4 and P = 10 pass
+``make port_gate_check``                   PASS, 0 enables reached, 3127 gates
+``make port_gate_check GRADE=p8``          PASS, 0 enables reached, 3993 gates
+``make equiv NUM_CORES=4``                 EQUIVALENT, exit 0, 22 s
+``make scan_shift``                        34 passed, 0 failed
+``make vt_mix``                            SLVT 6.38%, RVT 77.37%, PASS
+``make hold_buffers``                      4,215 (port paths 753, scan paths 2,849)
+Flow's final report                        setup +0.60 ps (``in_valid`` to
+                                           ``port_data[78]``), hold -1.18 ps at the
+                                           fast corner (``store_wdata[62]`` into a
+                                           row store SRAM), router violations 0
+=========================================  ==========================================
+
+The mutant check drew one mutant in the new logic that the testbench misses:
+``loader_sleep`` without ``~valid_seen`` (survivor 7), which only delays the
+first beat after a sleep by one cycle. ``make idle_run`` fails on it
+(``the first beat after a sleep waited 3 cycles, not 2``), but the sign-off
+runs the testbench alone, so it stays a survivor there. The mutant scores
+fell from 90% and 90% to 86.7% and 85.0%, since the mutants were drawn anew
+on the changed RTL.
+
+The timing sign-off of this layout ran (``flock /tmp/signoff.lock signoff
+run signoff/nlf.toml --only slack,electrical --out
+build/signoff/rtl2-timing``) and gave slack and electrical PASS:
+
+======  ==================================================  ==================================================
+Corner  Setup, functional mode                              Hold, functional mode
+======  ==================================================  ==================================================
+SS      +7.2 ps, ``in_valid`` to ``port_data[78]``          +19.1 ps, a scan path into a MAC lane
+TT      +131.0 ps, ``out_ready`` to ``out_data[37]``        +12.4 ps, the same scan path
+FF      +168.4 ps, ``out_ready`` to ``out_data[37]``        +6.9 ps, ``store_wdata[62]`` into a row store SRAM
+======  ==================================================  ==================================================
+
+The SRAM paths are estimates, since the macros' timing views are typical
+only.
+
+What stays open after the sleep
+-------------------------------
+
+* Setup at SS is +7.2 ps, below release 1.2's +13.9 ps, on the ``in_valid``
+  hold selects of the framer's port registers. The sleep leaves that path's
+  logic as it was, so this is the spread between placements, which the run
+  did not separate. The flow's own report reads +0.6 ps there.
+* A source must not wait for ``in_ready`` before it raises ``in_valid``,
+  because the sleeping loader keeps ``in_ready`` low until a beat is
+  offered. After a core reset and CTRL.run, ``in_ready`` rises only once the
+  first beat is offered. The interface notes state the rule, and a source
+  that breaks it would stall. No bench of such a source was run.
+* The loader stays busy, and so awake, through the pauses inside a block.
+  The earlier sweep of pauses of up to 39 cycles between pixel beats showed
+  no sleep, so the sleep saves power between blocks and before the first
+  one only.
+* Survivor 7 of the sign-off's mutant check stays, because the testbench
+  does not time the first beat after a sleep. ``make idle_run`` catches it.
+* The speed grade was synthesized and checked (``port_gate_check``,
+  ``make idle_run GRADE=p8``) but not built to GDS, and no grade was given
+  a whole sign-off. ``make equiv`` and the sign-off's ``gatesim`` did not
+  run on ``nlf_p8``.
+* The run-set idle ratio has no before figure from this run. The 18.66%
+  is the design review's measurement of the r48 layout.
