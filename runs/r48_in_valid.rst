@@ -286,10 +286,12 @@ What stays open after the sleep
   offered. After a core reset and CTRL.run, ``in_ready`` rises only once the
   first beat is offered. The interface notes state the rule, and a source
   that breaks it would stall. No bench of such a source was run.
-* The loader stays busy, and so awake, through the pauses inside a block.
-  The earlier sweep of pauses of up to 39 cycles between pixel beats showed
-  no sleep, so the sleep saves power between blocks and before the first
-  one only.
+* The loader appears to stay busy, and so awake, through the pauses inside
+  a block. A sweep of pauses of up to 39 cycles before each beat of the
+  smoke case, run on the first version (af548e3), whose sleep starts on the
+  same condition, found ``in_ready`` low before the first beat only. The
+  sleep then saves power before the first block and between blocks, and
+  the fixed RTL was not swept this way.
 * Survivor 7 of the sign-off's mutant check stays, because the testbench
   does not time the first beat after a sleep. ``make idle_run`` catches it.
 * The speed grade was synthesized and checked (``port_gate_check``,
