@@ -39,6 +39,8 @@ module reset_check_tb;
   int   checks_passed = 0;
   int   checks_failed = 0;
   int   lanes = 0;
+  int   wake_cycles = 0;
+  logic woke;
 
   nlf dut (
     .core_clk(core_clk),
@@ -236,8 +238,22 @@ module reset_check_tb;
     access(1'b0, 16'h0000, 32'd0, read_data);
     report("ID value", read_data !== {24'h4E4C01, 8'(lanes)}, $sformatf("0x%08h", read_data));
     access(1'b1, 16'h0001, 32'd1, read_data);
-    repeat (20) @(posedge core_clk);
-    report("in_ready after CTRL.run", in_ready !== 1'b1, $sformatf("in_ready %b", in_ready));
+    repeat (40) @(posedge core_clk);
+    report("in_ready asleep after CTRL.run, no beat offered", in_ready !== 1'b0, $sformatf("in_ready %b", in_ready));
+
+    // Offer one header beat and check that the loader wakes for it 2 cycles later
+    @(negedge core_clk);
+    in_valid = 1'b1;
+    wake_cycles = 0;
+    do begin
+      @(negedge core_clk);
+      wake_cycles++;
+    end while (in_ready !== 1'b1 && wake_cycles < 20);
+    woke = in_ready;
+    @(negedge core_clk);
+    in_valid = 1'b0;
+    report("in_ready after in_valid with CTRL.run set", wake_cycles != 2 || woke !== 1'b1,
+           $sformatf("in_ready %b after %0d cycles", woke, wake_cycles));
     repeat (40) @(posedge cfg_clk);
     close_phase("register accesses");
 
