@@ -250,7 +250,10 @@ order:
    A set has 90 words.
 4. Write THRESH0 to THRESH2 and the bias, multiplier and shift registers of
    every set.
-5. Set CTRL.run. ``in_ready`` stays low until you do.
+5. Set CTRL.run. ``in_ready`` stays low until you do, and then until the
+   source offers its first beat, which is taken 2 cycles after ``in_valid``
+   rises. The source must not wait for ``in_ready`` before it raises
+   ``in_valid``, because the loader sleeps while no beat is offered.
 
 Thresholds, parameters and weights can be written only while STATUS.idle
 is 1, which needs CTRL.run clear and no block in flight. A write at any other

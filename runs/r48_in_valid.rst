@@ -243,6 +243,9 @@ bench,coverage,mutants`` (rtl2-function)   not applicable; lines 99.7%, branches
 ``make port_gate_check GRADE=p8``          PASS, 0 enables reached, 3993 gates
 ``make equiv NUM_CORES=4``                 EQUIVALENT, exit 0, 22 s
 ``make scan_shift``                        34 passed, 0 failed
+``make reset_check``                       14 passed, 2 failed, then 18 passed
+                                           after its ``in_ready`` check was
+                                           brought in line with the sleep
 ``make vt_mix``                            SLVT 6.38%, RVT 77.37%, PASS
 ``make hold_buffers``                      4,215 (port paths 753, scan paths 2,849)
 Flow's final report                        setup +0.60 ps (``in_valid`` to
