@@ -232,9 +232,10 @@ The other checks on the fixed RTL:
 =========================================  ==========================================
 Check                                      Result
 =========================================  ==========================================
-``signoff run ... --only lock,design,      design, bench, coverage, mutants PASS, lock
-bench,coverage,mutants`` (rtl2-function)   not applicable; lines 99.7%, branches
-                                           99.5%; mutants 86.7% (limit 85) and 85.0%
+Sign-off of the function checks           design, bench, coverage and mutants PASS,
+(``build/signoff/rtl2-function``)          lock not applicable, with 99.7% of lines
+                                           and 99.5% of branches covered, and
+                                           mutants at 86.7% (limit 85) and 85.0%
                                            (limit 70), 26 of 30 and 17 of 20 caught
 ``make bench``                             9 passed, 78,489 cycles a block, 78,839
                                            from idle
