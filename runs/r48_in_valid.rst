@@ -232,7 +232,7 @@ The other checks on the fixed RTL:
 =========================================  ==========================================
 Check                                      Result
 =========================================  ==========================================
-Sign-off of the function checks           design, bench, coverage and mutants PASS,
+Sign-off of the function checks            design, bench, coverage and mutants PASS,
 (``build/signoff/rtl2-function``)          lock not applicable, with 99.7% of lines
                                            and 99.5% of branches covered, and
                                            mutants at 86.7% (limit 85) and 85.0%
