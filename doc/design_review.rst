@@ -146,4 +146,12 @@ DR36    high      With CTRL.run set and the source quiet, ``in_ready``   After 1
                   subtree clocks every cycle. Idle power with run set    register of ``in_valid`` on the free clock    header offered from two cycles before to two
                   was 18.66% of full load, over the 15% limit            ends the sleep, and the first beat then       after the sleep point passes once and matches
                                                                          waits 2 cycles                                the model (run r48)
+DR37    medium    The spare flops' clock pins are tied low, so the       Every spare input, CLK included, stays on     sign-off ``clocks``, ``constrained``,
+                  timer lists 54 (``nlf``) and 70 (``nlf_p8``)           the cluster's tie-low net, and the flops      ``structure`` and ``equiv`` on both grades'
+                  unclocked register pins, which a clock or constraint   stay off the tree; the spare report fails a   layouts with spares; ``make spare_report`` (runs
+                  check could reject                                     cluster whose flop is on any other net        r51, r54)
+DR38    low       A cluster moved off a macro can stand farther from     The specification no longer rests the 30 um   ``make spare_report`` in CI, every register
+                  the registers in the macro's pin channel than the      bound on the grid; the spare report measures  measured: 27.73 um worst in ``nlf_p8`` (run r51)
+                  grid's half diagonal allows: 27.73 um in ``nlf_p8``    every register and fails above 30 um
+                  between the weight macros
 ======  ========  =====================================================  ============================================  ================================================
