@@ -87,7 +87,10 @@ VT_RECOVERY ?= 1
 ifeq ($(VT_RECOVERY),1)
 export PRE_FILLCELL_TCL = $(flow_dir)/vt_recovery.tcl
 endif
-export VT_SETUP_TARGET ?= 12
+# The recovery's own timing read the worst port paths up to 3.6 ps better than the final report, which takes each
+# corner in a session of its own as sign-off does (nlf_p8, out_data[27], run r54), so its setup target keeps that
+# in hand above the 10 ps that the release asks for.
+export VT_SETUP_TARGET ?= 16
 export VT_HOLD_TARGET ?= 5
 export VT_RECOVERY_STEPS ?= 150 100 70 50 40 32 26 21 17
 
