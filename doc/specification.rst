@@ -614,7 +614,8 @@ lie farther from its cluster than one in open core. The spare report
 (``make spare_report``) measures every register and fails above 30 um. In
 run r51 the farthest register was 21.15 um from a full cluster in ``nlf``
 and 27.73 um in ``nlf_p8``, in the pin channel between the two weight
-macros, where the nearest cluster was moved east off weight macro 1.
+macros, where the nearest cluster was moved east off weight macro 1. In
+run r54 the farthest were 21.09 um and 26.79 um.
 
 The clusters are added after the first global placement, once the scan
 chains are stitched, and the detailed placement legalizes them with the
