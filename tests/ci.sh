@@ -113,6 +113,11 @@ route_drc() {
   echo "route_drc: $report is empty"
 }
 
+# Check the port buffers and the spare cells of the final DEF, with the spare report kept in the build folder
+layout_checks() {
+  make port_buffer_check && make spare_report SPARE_REPORT=build/ci/spares_nlf.rst
+}
+
 run_step() {
   case $1 in
     model) step model python3 -m pytest -q tests/test_model.py ;;
@@ -128,6 +133,7 @@ run_step() {
     final) step final make final NUM_CORES="$flow_cores" ;;
     layout) step layout signoff_run build/signoff/ci-layout --only slack,routing,macros,grid ;;
     route_drc) step route_drc route_drc ;;
+    layout_checks) step layout_checks layout_checks ;;
     equiv) step equiv make equiv NUM_CORES="$check_cores" ;;
     bad_inputs) step bad_inputs bad_inputs ;;
     *) echo "ci: unknown step $1"; return 1 ;;
@@ -149,7 +155,7 @@ function_lane() {
 flow_lane() {
   run_step place
   if ! ok place; then
-    for name in port_gate floorplan early final layout route_drc equiv; do blocked "$name" place; done
+    for name in port_gate floorplan early final layout_checks layout route_drc equiv; do blocked "$name" place; done
     return
   fi
   run_step port_gate &
@@ -158,10 +164,11 @@ flow_lane() {
   run_step final
   wait
   if ! ok final; then
-    for name in layout route_drc equiv; do blocked "$name" final; done
+    for name in layout_checks layout route_drc equiv; do blocked "$name" final; done
     return
   fi
   run_step route_drc
+  run_step layout_checks
   run_step layout &
   run_step equiv
   wait
@@ -175,7 +182,7 @@ if [ $# -gt 0 ]; then
     run_step "$name" || echo failed > "$logs/$name.status"
   done
 else
-  names=(model vectors bad_inputs function lanes idle_run bench_p8 place port_gate floorplan early final route_drc layout equiv)
+  names=(model vectors bad_inputs function lanes idle_run bench_p8 place port_gate floorplan early final route_drc layout_checks layout equiv)
   for name in "${names[@]}"; do rm -f "$logs/$name.status"; done
   function_lane &
   flow_lane &
