@@ -1,5 +1,5 @@
 r54: first layouts of release 1.3, both grades
-=============================================
+==============================================
 
 The changes of runs r48 to r53 were put together and both grades were built
 from RTL to GDS with ``make final`` (7 threads), then checked with the
@@ -55,6 +55,8 @@ Cell leakage TT / SS                   86.5 / 715.0 uW   47.9 / 494.9 uW   135.8
 Flow against sign-off, setup SS        +9.1 / +17.8 ps   +14.3 / +15.9 ps  +24.1 / +28.0     +15.7 / +16.0 ps
 Flow against sign-off, hold FF         +2.2 / +9.0 ps    +9.8 / +9.8 ps    +8.4 / +8.7       +9.1 / +9.1 ps
 Farthest register from a spare         -                 21.09 um          -                 26.79 um
+Power at TT, sign-off                  66.266 mW         66.283 mW         82.866 mW         81.756 mW
+Static drop, VDD / VSS                 1.59 / 1.65%      not run           2.04 / 2.35%      1.81 / 1.70%
 =====================================  ================  ================  ================  ================
 
 The 1.2 columns are the release runs r46 and r47, with the hold buffers of
@@ -94,8 +96,28 @@ the one with a recovery target of 12 ps, sign-off's ``clocks``,
 ``placement``, ``slack`` and ``electrical`` all passed with the spare flops
 in place (``build/signoff/nlf-r54``).
 
-What was not run
-----------------
+The speed grade's drop is sign-off's ``ir`` check on ``build/p8/v16``
+(``--only ir``). Its peaks now lie at core_clk tree buffers in the middle of
+the MAC area, no longer at the east row ends (``doc/nlf_p8_drop.png``,
+``make drop_picture``).
 
-No whole sign-off ran on either grade, and neither was released. The
-drop of ``nlf`` was not measured on the new layout.
+Views
+-----
+
+``make views_abstract views_timing views_sdc views_copies`` wrote both
+grades' views from these layouts. Both abstracts equal release 1.2's byte
+for byte (``make lef_compare``: obstructions on 15 layers, changed on 0).
+``make views_rename_check`` passed 10 of 10, ``make views_sdc_compare``
+found 0 port differences in 446 ports in each mode and corner, and ``make
+views_readback`` passed for both grades.
+
+What is open
+------------
+
+* ``nlf``'s power at TT is 66.283 mW against its goal of 66.266 mW, the
+  release 1.2 figure: 0.017 mW over, while the cell leakage fell by 38.6
+  uW. The cause was not found; candidates are the 172 port registers of the
+  framer, which run ungated while the loader's clock runs, and the longer
+  scan hops. It stands in ``signoff/pending``.
+* No whole sign-off ran on either grade, and neither was released. The
+  drop of ``nlf`` was not measured on the new layout.

@@ -56,10 +56,12 @@ r44    bf17bb6   release      +12.6      0         +8.7  0         0    280.26 x
 r45    bf17bb6   sign-off     +12.6      0         +8.7  0         0    280.26 x 186.84     ``r45_record_p8.rst`` (P = 8, SIGNOFF PASS, ECO)
 r46    a224b6f   release      +13.9      0         +9.0  0         0    256.77 x 171.18     ``r46_release_nlf.rst`` (SIGNOFF PASS, 1.2)
 r47    a224b6f   release      +12.6      0         +8.7  0         0    280.26 x 186.84     ``r47_release_p8.rst`` (P = 8, SIGNOFF PASS, 1.2)
+r48    5ff870a   final        +12.1      0         +7.5  0         0    256.77 x 171.18     ``r48_in_valid.rst``
+r49    e85b947   final        +13.2      0         +8.5  -         -    256.77 x 171.18     ``r49_flow_timing.rst`` (flow's final report, no sign-off)
 r50    f415fab   sign-off     +11.4      0         +9.7  -         0    256.77 x 171.18     ``r50_scan_order.rst`` (slack only, scan order)
+r51    916709b   sign-off     +11.2      0         +9.4  -         0    256.77 x 171.18     ``r51_spares.rst`` (spare cells, both grades, five checks PASS)
 r52    398abbd   final        +24.73     -         -     -         0    280.26 x 186.84     ``r52_strap_ports.rst`` (P = 8, drop 1.91%, 1.95%)
 r53    38ca696   final        -          -         -     -         -    both grades         ``r53_vt_flow.rst`` (Vt recovery in the flow)
-r49    e85b947   final        +13.2      0         +8.5  -         -    256.77 x 171.18     ``r49_flow_timing.rst`` (flow's final report, no sign-off)
-r48    5ff870a   final        +12.1      0         +7.5  0         0    256.77 x 171.18     ``r48_in_valid.rst``
-r51    916709b   sign-off     +11.2      0         +9.4  -         0    256.77 x 171.18     ``r51_spares.rst`` (spare cells, both grades, five checks PASS)
+r54    9b97566   sign-off     +15.9      0         +9.8  0         0    256.77 x 171.18     ``r54_layout_13.rst`` (1.3 layout, slack, power)
+r54    9b97566   sign-off     +16.0      0         +9.1  0         0    280.26 x 186.84     ``r54_layout_13.rst`` (P = 8, 1.3 layout, drop 1.81%)
 =====  ========  ===========  =========  ========  ====  ========  ===  ==================  ======================================
