@@ -50,7 +50,7 @@ Setup SS, func, sign-off               +13.9 ps          +15.9 ps          +12.6
 Setup TT / FF, func, sign-off          +118.5 / +173.6   +112.6 / +167.3   +109.4 / +156.5   +111.6 / +159.6
 Hold SS / TT / FF, sign-off            +24.5/+16.2/+9.0  +26.7/+16.7/+9.8  +16.6/+13.2/+8.7  +25.0/+17.3/+9.1
 SLVT after routing, before recovery    11.20%            1.33%             11.46%            1.39%
-SLVT / LVT / RVT, final                2.87/7.15/89.98%  0.73/10.57/88.70% 3.21/7.04/89.75%  0.83/11.31/87.86%
+SLVT / LVT / RVT, final                2.87/7.15/90.0%   0.73/10.57/88.7%  3.21/7.04/89.8%   0.83/11.31/87.9%
 Cell leakage TT / SS                   86.5 / 715.0 uW   47.9 / 494.9 uW   135.8 / 1080.2    67.8 / 684.5 uW
 Flow against sign-off, setup SS        +9.1 / +17.8 ps   +14.3 / +15.9 ps  +24.1 / +28.0     +15.7 / +16.0 ps
 Flow against sign-off, hold FF         +2.2 / +9.0 ps    +9.8 / +9.8 ps    +8.4 / +8.7       +9.1 / +9.1 ps
