@@ -25,6 +25,36 @@ The outline, pins and grid of ``nlf`` are those of release 1.0.1, whose notes
 stand at commit 500b0bf (tag ``v1.0.1``). Run r14 read the earlier layout of
 run r12 for the figures marked r14.
 
+Release 1.3 layouts
+-------------------
+
+The layouts of release 1.3, which is in progress and not yet signed off,
+keep the outline, the pins, their order and the port list of release 1.2:
+their abstracts equal the released ones byte for byte (``make lef_compare``,
+run r54). The rest of these notes still describes release 1.2 where it
+gives no 1.3 figure. For the top, these points change:
+
+* Every data input, ``scan_en`` included, drives one buffer beside its pin,
+  and the net from the pin is left as placed (``make port_buffer_check``).
+* The block holds spare cells (`Spare cells`_).
+* ``in_ready`` is low after CTRL.run until a beat is offered: raise
+  ``in_valid`` without waiting for ``in_ready``, and the first beat after a
+  quiet spell is taken two cycles later (`Reset and bring-up`_).
+
+Hold at the input pins, from ``make views_readback`` on the layouts of run
+r54, in the flat layout under the hand-off SDC (the views agree):
+
+======  ==========================  ===============  ============================  ==================
+Corner  ``nlf``, worst data input   ``nlf`` scan_en  ``nlf_p8``, worst data input  ``nlf_p8`` scan_en
+======  ==========================  ===============  ============================  ==================
+SS      +40.7 ps (``csr_addr[1]``)  +291.0 ps        +41.0 ps (``csr_wdata[27]``)  +311.2 ps
+TT      +19.3 ps (``csr_addr[1]``)  +219.5 ps        +19.3 ps (``csr_wdata[27]``)  +233.3 ps
+FF      +10.7 ps (``csr_addr[1]``)  +179.1 ps        +10.1 ps (``csr_wdata[27]``)  +190.2 ps
+======  ==========================  ===============  ============================  ==================
+
+The functional and shift modes give the same input hold. Your top must
+keep each input's hold at the block's pins within these margins.
+
 ECO layouts
 -----------
 
