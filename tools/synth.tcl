@@ -41,9 +41,9 @@ set_design_rules -same_polarity
 set_memory_limit 16384
 
 # Infer clock gates below the instantiated unit gates, for sets of 8 bits or more to limit the gated branches of the tree
-# The input port and output data registers keep their enables as multiplexers, because in_valid and out_ready
-# drive those enables in the same cycle and must not reach a gate.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -except {u_loader.u_framer.port_* u_packer.out_data}
+# The input port, output data and register-port registers keep their enables as multiplexers, because in_valid,
+# out_ready and csr_req drive those enables in the same cycle and must not reach a gate.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -except {u_loader.u_framer.port_* u_packer.out_data u_csr_port.core_*}
 
 # Read the design, with the speed grade's defines
 set defines [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : {}}]
