@@ -516,6 +516,14 @@ lanes:
 idle_run:
 	IDLE_RUN_BUILD=$(grade_out)/tests/idle_run IDLE_RUN_DEFINES="$(grade_defines)" bash tests/idle_run/run_idle_run.sh
 
+# Register-port reset that cuts an open request, at P = 5, 8 and 10, and the same test on its bad input
+.PHONY: csr_reset_cut csr_reset_cut_bad
+csr_reset_cut:
+	SIM_RUN="$(SIM_RUN)" CSR_RESET_CUT_BUILD=build/tests/csr_reset_cut bash tests/csr_reset_cut/run_csr_reset_cut.sh
+
+csr_reset_cut_bad:
+	SIM_RUN="$(SIM_RUN)" CSR_RESET_CUT_BUILD=build/tests/csr_reset_cut bash tests/csr_reset_cut/run_bad_input.sh
+
 test:
 	bash tests/ci.sh
 

@@ -154,4 +154,9 @@ DR38    low       A cluster moved off a macro can stand farther from     The spe
                   the registers in the macro's pin channel than the      bound on the grid; the spare report measures  measured: 27.73 um worst in ``nlf_p8`` (run r51)
                   grid's half diagonal allows: 27.73 um in ``nlf_p8``    every register and fails above 30 um
                   between the weight macros
+DR39    high      A request that ``cfg_rst_n`` cuts is passed at the     The port registers of address, write enable   ``make csr_reset_cut``: the case driven cycle
+                  first edge after the reset with the pins as they       and data load only at the edge that first     by cycle at P = 5, 8 and 10, the reset's fall at
+                  are then, after the master, reset with the port, has   samples a request, while the protocol still   10 points of the period and 3 to 5 cycles long:
+                  let them go: THRESH1 read ``v ^ 0xA5`` where ``v``     holds the pins; the multiplexer enable keeps  60 of 60 trials wrote THRESH1 before the fix, 0
+                  was written, a write that no request named             ``csr_req`` off every clock-gate enable       after (``make csr_reset_cut_bad``, run r55)
 ======  ========  =====================================================  ============================================  ================================================

@@ -23,6 +23,7 @@ module nlf_csr_port (
 );
 
   logic req_port;
+  logic load;
   logic ack_sync;
   logic ack_held;
   logic ack_rise;
@@ -37,12 +38,19 @@ module nlf_csr_port (
     end
   end
 
-  // Address, write enable and data are held by the protocol while a request is open,
-  // so they are plain port registers without reset.
+  // Address, write enable and data load only at the edge that first samples a request,
+  // while the protocol still holds the pins. A register-port reset frees the pins before
+  // it reaches the request, so an access passed at that edge carries the request's own
+  // address and data. Plain port registers without reset; the enable is a multiplexer,
+  // because csr_req reaches it in the same cycle.
+  assign load = csr_req & ~req_port;
+
   always_ff @(posedge clk) begin
-    core_we <= csr_we;
-    core_addr <= csr_addr;
-    core_wdata <= csr_wdata;
+    if (load) begin
+      core_we <= csr_we;
+      core_addr <= csr_addr;
+      core_wdata <= csr_wdata;
+    end
   end
 
   // bring the acknowledge back

@@ -93,7 +93,7 @@ vectors() {
 bad_inputs() {
   python3 tests/leakage/run_bad_inputs.py && python3 tests/layout_digest/run_bad_inputs.py \
     && python3 tests/lef_compare/run_bad_inputs.py && python3 tests/port_gate/run_bad_inputs.py \
-    && python3 tests/spares/run_bad_inputs.py
+    && python3 tests/spares/run_bad_inputs.py && make csr_reset_cut_bad
 }
 
 # Check that the router left an empty violation report
@@ -126,6 +126,7 @@ run_step() {
     bench_p8) step bench_p8 signoff run signoff/nlf_p8.toml --only design,bench --out build/signoff/ci-p8-bench ;;
     lanes) step lanes env NUM_CORES="$check_cores" bash tests/run_lanes.sh ;;
     idle_run) step idle_run make idle_run ;;
+    csr_reset_cut) step csr_reset_cut make csr_reset_cut ;;
     place) step place make place NUM_CORES="$flow_cores" ;;
     port_gate) step port_gate make port_gate_check ;;
     floorplan) step floorplan env PLACED_DEF=build/flow/nlf_placed.def openroad -no_init -exit flow/check_floorplan.tcl ;;
@@ -148,6 +149,7 @@ function_lane() {
   run_step function
   wait
   run_step idle_run
+  run_step csr_reset_cut
   run_step bench_p8
 }
 
@@ -182,7 +184,7 @@ if [ $# -gt 0 ]; then
     run_step "$name" || echo failed > "$logs/$name.status"
   done
 else
-  names=(model vectors bad_inputs function lanes idle_run bench_p8 place port_gate floorplan early final route_drc layout_checks layout equiv)
+  names=(model vectors bad_inputs function lanes idle_run csr_reset_cut bench_p8 place port_gate floorplan early final route_drc layout_checks layout equiv)
   for name in "${names[@]}"; do rm -f "$logs/$name.status"; done
   function_lane &
   flow_lane &

@@ -514,7 +514,7 @@ def test_set_selects_its_own_weights():
 # Committed vectors
 
 def test_committed_cases_match_model():
-    cases = sorted(path for path in (REPOSITORY / "tests" / "cases").iterdir() if path.is_dir() and path.name not in ("ci_bad", "leakage", "lef_compare", "spares"))
+    cases = sorted(path for path in (REPOSITORY / "tests" / "cases").iterdir() if path.is_dir() and path.name not in ("ci_bad", "leakage", "lef_compare", "spares", "csr_reset_cut"))
     assert len(cases) == 8
     for case in cases:
         for phase, _, expected, produced in nlf.replay_case(case, 8):
