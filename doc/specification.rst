@@ -145,8 +145,11 @@ Enable 0
 
 A block with enable 0 leaves unchanged: its output pixels equal its input
 pixels. It still updates both halo stores, keeps its place in the output
-order, and is not computed, so it takes about 2 x 4096 / P cycles after its
-tile is built.
+order, and is not computed. Its copy groups take 2 cycles each, so it takes
+about 2 x 4096 / P cycles after its tile is built (1,640 at P = 5 and 1,024
+at P = 8). A copy group is issued only when the packer has output credits
+for its pixels, and at P = 9 and 10 the 64 credits run out before they
+return. A block then takes about 1,110 cycles at P = 9 and 1,050 at P = 10.
 
 Architecture
 ------------
@@ -688,8 +691,9 @@ reason given:
   after issue, in step with its residual, rather than before issue. A copy
   group reads them at issue, and is issued only when no layer-3 group was
   issued in the last 18 cycles, so that the two never meet on the tile port.
-* A copy group takes 2 cycles, so an enable-0 block takes about 2 x 4096 / P
-  cycles of issue (1,640 at P = 5) after its tile is built.
+* A copy group takes 2 cycles, or longer where it waits for output credits
+  (P = 9 and 10), so an enable-0 block takes the time given in `Enable 0`_
+  after its tile is built.
 * Consecutive layer-1 groups stay at least P cycles apart at P = 10 (DR7).
   At P = 10 the ring-1 port is then full of layer-1 writes and the sustained
   rate misses the limit by about 1.4%; P = 4 to 9 meet it.
