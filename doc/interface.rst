@@ -50,14 +50,24 @@ the beat is taken. The block format, framing rules and the tile borders are
 given in the specification.
 
 * ``in_ready`` is low while CTRL.run is clear and no block is partly
-  accepted, and whenever the loader has no room.
+  accepted, while the loader sleeps, and in the loader's pauses below.
 * The source must raise ``in_valid`` without waiting for ``in_ready``, and
   hold the beat until it is taken. After 16 cycles without an offered beat
   and with nothing left to do, the loader sleeps and ``in_ready`` falls,
-  even with CTRL.run set. It falls only after a cycle in which ``in_valid``
-  was low, so it never falls under a beat that is waiting. A beat offered
-  to the sleeping loader is taken 2 cycles after ``in_valid`` rises, and
-  the beats that follow it stream at full rate.
+  even with CTRL.run set. With no beat offered, it sleeps 29 to 31 cycles
+  after beat 257 of a block. A short block is padded first, so the loader
+  sleeps up to 343 cycles after the block's last beat (a block that ends on
+  its header, with the block above in the halo row store). A dropped beat
+  delays the sleep to at least 18 cycles after it. ``in_ready`` falls only
+  after a cycle in which ``in_valid`` was low, so it never falls under a
+  beat that is waiting.
+* A beat offered to the sleeping loader is taken 2 cycles after
+  ``in_valid`` rises. The loader takes at most one beat a cycle. It pauses
+  after a header, while it reads or writes the halo row store and while it
+  writes the tile's border rows. While the other tile buffer still holds a
+  block, it takes one beat every other cycle. A block of 257 beats offered
+  back to back is taken in 285 to 564 cycles, from its header to its last
+  beat, or in 270 to 528 cycles at column 30 or more.
 * Output blocks leave in the order in which their headers were accepted, one
   header beat and 256 pixel beats each, with ``out_last`` on the pixel beat
   256.
