@@ -87,7 +87,12 @@ A transfer is a four-phase handshake on ``cfg_clk``:
 
 Address, write enable and data must stay stable while ``csr_req`` or
 ``csr_ack`` is high. ``csr_rdata`` holds the last read's data until the next
-read completes.
+read completes or ``cfg_rst_n`` clears it to 0.
+
+The master is reset with the port and must hold ``csr_req`` low while
+``cfg_rst_n`` is low. ``csr_addr``, ``csr_we`` and ``csr_wdata`` are then
+free. An access raised before the reset is performed as raised, or not at
+all.
 
 Registers
 ---------
@@ -165,11 +170,13 @@ core_rst_n alone during a stream                       blocks in flight are lost
                                                        cleared; in_ready stays low until CTRL.run
                                                        is set again and a beat is offered
 core_rst_n alone during a register handshake           an access already performed is
-                                                       acknowledged once; a request raised
-                                                       during the reset is performed after it
+                                                       acknowledged once, and any other is
+                                                       performed after the reset; a read
+                                                       returns the data that it read
 cfg_rst_n alone during a stream                        no effect on the streams
-cfg_rst_n alone during a register handshake            csr_ack falls at once; an access passed to
-                                                       the core completes there unacknowledged
+cfg_rst_n alone during a register handshake            csr_ack falls at once; the access is
+                                                       performed as raised, unacknowledged, or
+                                                       not at all
 Access in the first cycle after a reset ends           performed normally
 Short block (in_last before beat 257)                  padded with its last pixel beat (zero if
                                                        none), framing_error set
