@@ -111,11 +111,14 @@ Address        Name             Access  Fields                                 R
 0x0005         THRESH1          RW*     7:0 T1                                 0
 0x0006         THRESH2          RW*     7:0 T2                                 0
 0x0008         WEIGHT_ADDR      RW*     8:0 address (8:7 set, 6:0 index)       0
-0x0009         WEIGHT_LO        RW*     write: stage bits 31:0 of the word;    0
-                                        read: bits 31:0 of the stored word
+0x0009         WEIGHT_LO        RW*     write: stage bits 31:0 of the word,    0
+                                        which stay until the next WEIGHT_LO
+                                        write or a core reset; read: bits
+                                        31:0 of the stored word
 0x000A         WEIGHT_HI        RW*     write: bits 63:32, writes the word     0
-                                        and adds 1 to WEIGHT_ADDR; read:
-                                        bits 63:32 of the stored word
+                                        and adds 1 to WEIGHT_ADDR, modulo
+                                        512; read: bits 63:32 of the stored
+                                        word
 0x0100+0x40s   L1_BIAS[s][o]    RW*     23:0 bias, at offset o (0 to 7)        0
 0x0108+0x40s   L1_SCALE[s][o]   RW*     15:0 M, 20:16 S                        0
 0x0110+0x40s   L2_BIAS[s][o]    RW*     23:0 bias                              0
