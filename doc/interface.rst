@@ -139,11 +139,19 @@ STATUS.busy_error is set. Other reads of RW* registers are always performed.
 STATUS
 ~~~~~~
 
-* idle is 1 while CTRL.run is 0 and no block is in flight.
+* idle is 1 while CTRL.run is 0 and no block is in flight. A block is in
+  flight from the acceptance of its header until the cycle after its last
+  output beat is taken. While the loader drops the extra beats of a long
+  block, idle is 0 for 1 cycle after each dropped beat is taken, and for 1
+  cycle each time the loader wakes for such a beat or sleeps after it.
 * busy is 1 from the cycle after a header is accepted until that block's last
   output beat is taken, for any block.
-* framing_error is set by a short or long block, column_error by a block with
-  column 30 or more, busy_error by a refused access. Each stays set until
+* framing_error is set by a short or long block, 2 cycles after the beat
+  that shows the error is taken (in_last before beat 257, or beat 257
+  without in_last). column_error is set by a block with column 30 or more,
+  6 cycles after its header is taken, or later while the loader still
+  builds the tile of the block before, and always before that block's last
+  output beat. busy_error is set by a refused access. Each stays set until
   written with 1.
 
 BLOCK_COUNT adds 1 when a block's last output beat is taken, and wraps.
