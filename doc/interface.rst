@@ -50,14 +50,24 @@ the beat is taken. The block format, framing rules and the tile borders are
 given in the specification.
 
 * ``in_ready`` is low while CTRL.run is clear and no block is partly
-  accepted, and whenever the loader has no room.
+  accepted, while the loader sleeps, and in the loader's pauses below.
 * The source must raise ``in_valid`` without waiting for ``in_ready``, and
   hold the beat until it is taken. After 16 cycles without an offered beat
   and with nothing left to do, the loader sleeps and ``in_ready`` falls,
-  even with CTRL.run set. It falls only after a cycle in which ``in_valid``
-  was low, so it never falls under a beat that is waiting. A beat offered
-  to the sleeping loader is taken 2 cycles after ``in_valid`` rises, and
-  the beats that follow it stream at full rate.
+  even with CTRL.run set. With no beat offered, it sleeps 29 to 31 cycles
+  after beat 257 of a block. A short block is padded first, so the loader
+  sleeps up to 343 cycles after the block's last beat (a block that ends on
+  its header, with the block above in the halo row store). A dropped beat
+  delays the sleep to at least 18 cycles after it. ``in_ready`` falls only
+  after a cycle in which ``in_valid`` was low, so it never falls under a
+  beat that is waiting.
+* A beat offered to the sleeping loader is taken 2 cycles after
+  ``in_valid`` rises. The loader takes at most one beat a cycle. It pauses
+  after a header, while it reads or writes the halo row store and while it
+  writes the tile's border rows. While the other tile buffer still holds a
+  block, it takes one beat every other cycle. A block of 257 beats offered
+  back to back is taken in 285 to 564 cycles, from its header to its last
+  beat, or in 270 to 528 cycles at column 30 or more.
 * Output blocks leave in the order in which their headers were accepted, one
   header beat and 256 pixel beats each, with ``out_last`` on the pixel beat
   256.
@@ -77,7 +87,12 @@ A transfer is a four-phase handshake on ``cfg_clk``:
 
 Address, write enable and data must stay stable while ``csr_req`` or
 ``csr_ack`` is high. ``csr_rdata`` holds the last read's data until the next
-read completes.
+read completes or ``cfg_rst_n`` clears it to 0.
+
+The master is reset with the port and must hold ``csr_req`` low while
+``cfg_rst_n`` is low. ``csr_addr``, ``csr_we`` and ``csr_wdata`` are then
+free. An access raised before the reset is performed as raised, or not at
+all.
 
 Registers
 ---------
@@ -96,11 +111,14 @@ Address        Name             Access  Fields                                 R
 0x0005         THRESH1          RW*     7:0 T1                                 0
 0x0006         THRESH2          RW*     7:0 T2                                 0
 0x0008         WEIGHT_ADDR      RW*     8:0 address (8:7 set, 6:0 index)       0
-0x0009         WEIGHT_LO        RW*     write: stage bits 31:0 of the word;    0
-                                        read: bits 31:0 of the stored word
+0x0009         WEIGHT_LO        RW*     write: stage bits 31:0 of the word,    0
+                                        which stay until the next WEIGHT_LO
+                                        write or a core reset; read: bits
+                                        31:0 of the stored word
 0x000A         WEIGHT_HI        RW*     write: bits 63:32, writes the word     0
-                                        and adds 1 to WEIGHT_ADDR; read:
-                                        bits 63:32 of the stored word
+                                        and adds 1 to WEIGHT_ADDR, modulo
+                                        512; read: bits 63:32 of the stored
+                                        word
 0x0100+0x40s   L1_BIAS[s][o]    RW*     23:0 bias, at offset o (0 to 7)        0
 0x0108+0x40s   L1_SCALE[s][o]   RW*     15:0 M, 20:16 S                        0
 0x0110+0x40s   L2_BIAS[s][o]    RW*     23:0 bias                              0
@@ -121,11 +139,19 @@ STATUS.busy_error is set. Other reads of RW* registers are always performed.
 STATUS
 ~~~~~~
 
-* idle is 1 while CTRL.run is 0 and no block is in flight.
+* idle is 1 while CTRL.run is 0 and no block is in flight. A block is in
+  flight from the acceptance of its header until the cycle after its last
+  output beat is taken. While the loader drops the extra beats of a long
+  block, idle is 0 for 1 cycle after each dropped beat is taken, and for 1
+  cycle each time the loader wakes for such a beat or sleeps after it.
 * busy is 1 from the cycle after a header is accepted until that block's last
   output beat is taken, for any block.
-* framing_error is set by a short or long block, column_error by a block with
-  column 30 or more, busy_error by a refused access. Each stays set until
+* framing_error is set by a short or long block, 2 cycles after the beat
+  that shows the error is taken (in_last before beat 257, or beat 257
+  without in_last). column_error is set by a block with column 30 or more,
+  6 cycles after its header is taken, or later while the loader still
+  builds the tile of the block before, and always before that block's last
+  output beat. busy_error is set by a refused access. Each stays set until
   written with 1.
 
 BLOCK_COUNT adds 1 when a block's last output beat is taken, and wraps.
@@ -155,11 +181,13 @@ core_rst_n alone during a stream                       blocks in flight are lost
                                                        cleared; in_ready stays low until CTRL.run
                                                        is set again and a beat is offered
 core_rst_n alone during a register handshake           an access already performed is
-                                                       acknowledged once; a request raised
-                                                       during the reset is performed after it
+                                                       acknowledged once, and any other is
+                                                       performed after the reset; a read
+                                                       returns the data that it read
 cfg_rst_n alone during a stream                        no effect on the streams
-cfg_rst_n alone during a register handshake            csr_ack falls at once; an access passed to
-                                                       the core completes there unacknowledged
+cfg_rst_n alone during a register handshake            csr_ack falls at once; the access is
+                                                       performed as raised, unacknowledged, or
+                                                       not at all
 Access in the first cycle after a reset ends           performed normally
 Short block (in_last before beat 257)                  padded with its last pixel beat (zero if
                                                        none), framing_error set
