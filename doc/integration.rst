@@ -289,6 +289,9 @@ Thresholds, parameters and weights can be written only while STATUS.idle
 is 1, which needs CTRL.run clear and no block in flight. A write at any other
 time is dropped and sets STATUS.busy_error. To reload weights, clear CTRL.run
 and wait for STATUS.idle. The loader finishes the block it has begun first.
+While it drops the extra beats of a long block, STATUS.idle falls for
+single cycles, and a write in such a cycle is refused, so read
+STATUS.busy_error after the writes.
 
 Each reset can also be used alone:
 
