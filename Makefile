@@ -524,6 +524,11 @@ csr_reset_cut:
 csr_reset_cut_bad:
 	SIM_RUN="$(SIM_RUN)" CSR_RESET_CUT_BUILD=build/tests/csr_reset_cut bash tests/csr_reset_cut/run_bad_input.sh
 
+# Measurement runs for the figures of the interface document, a log for each case and lane count (run r56)
+.PHONY: interface_figures
+interface_figures:
+	SIM_RUN="$(SIM_RUN)" INTERFACE_FIGURES_BUILD=build/tests/interface_figures bash tests/interface_figures/run_interface_figures.sh
+
 test:
 	bash tests/ci.sh
 

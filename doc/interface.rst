@@ -67,7 +67,7 @@ given in the specification.
   writes the tile's border rows. While the other tile buffer still holds a
   block, it takes one beat every other cycle. A block of 257 beats offered
   back to back is taken in 285 to 564 cycles, from its header to its last
-  beat, or in 270 to 528 cycles at column 30 or more.
+  beat, or in 270 to 528 cycles at column 30 or more (run r56).
 * Output blocks leave in the order in which their headers were accepted, one
   header beat and 256 pixel beats each, with ``out_last`` on the pixel beat
   256.

@@ -149,7 +149,8 @@ order, and is not computed. Its copy groups take 2 cycles each, so it takes
 about 2 x 4096 / P cycles after its tile is built (1,640 at P = 5 and 1,024
 at P = 8). A copy group is issued only when the packer has output credits
 for its pixels, and at P = 9 and 10 the 64 credits run out before they
-return. A block then takes about 1,110 cycles at P = 9 and 1,050 at P = 10.
+return. A block then takes about 1,110 cycles at P = 9 and 1,050 at P = 10
+(run r56).
 
 Architecture
 ------------
@@ -453,6 +454,12 @@ whole sign-off (run r26). The same RTL is that of ``nlf`` from then on. Its
 netlist at P = 5 is changed by these registers, so ``nlf`` at this RTL is
 signed off apart from release 1.0.1 (run r27). The same rule holds for later
 changes.
+
+Two later reports changed ``rtl/`` for both grades. The loader's clock gate
+opens on registered terms and the loader sleeps while no beat is offered
+(DR35 and DR36, run r48). The register port's address, write-enable and data
+registers load only when a request is first sampled (DR39, run r55). The RTL
+is frozen at commit 9b6f120, from which both grades are laid out in run r55.
 
 Sizing
 ------

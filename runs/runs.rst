@@ -64,4 +64,5 @@ r52    398abbd   final        +24.73     -         -     -         0    280.26 x
 r53    38ca696   final        -          -         -     -         -    both grades         ``r53_vt_flow.rst`` (Vt recovery in the flow)
 r54    9b97566   sign-off     +15.9      0         +9.8  0         0    256.77 x 171.18     ``r54_layout_13.rst`` (1.3 layout, slack, power)
 r54    9b97566   sign-off     +16.0      0         +9.1  0         0    280.26 x 186.84     ``r54_layout_13.rst`` (P = 8, 1.3 layout, drop 1.81%)
+r56    9b6f120   bench        -          -         -     -         -    -                   ``r56_interface_figures.rst`` (RTL, P = 4 to 10)
 =====  ========  ===========  =========  ========  ====  ========  ===  ==================  ======================================
