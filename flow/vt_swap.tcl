@@ -163,6 +163,32 @@ proc vt::path_neighbours {end} {
     return [lsort -unique $cells]
 }
 
+# Take back or redo the swaps of names between two prefix lengths
+proc vt::move_prefix {names swapped twins from to} {
+    if {$to > $from} {
+        foreach name [lrange $names $from [expr {$to - 1}]] { replace_cell [get_cells $name] [dict get $swapped $name] }
+    } else {
+        foreach name [lrange $names $to [expr {$from - 1}]] { replace_cell [get_cells $name] [dict get $twins $name] }
+    }
+    return $to
+}
+
+# Find a swap that no failing path shows, such as one that moves a clock arrival: the shortest prefix of the swaps
+# whose take-back clears every miss, found by halving. Every swap is in place again on return.
+proc vt::hidden_swap {swapped twins} {
+    set names [dict keys $swapped]
+    set low 0
+    set high [llength $names]
+    set undone 0
+    while {$high - $low > 1} {
+        set middle [expr {($low + $high) / 2}]
+        set undone [move_prefix $names $swapped $twins $undone $middle]
+        if {[llength [misses]]} { set low $middle } else { set high $middle }
+    }
+    move_prefix $names $swapped $twins $undone 0
+    return [lindex $names [expr {$high - 1}]]
+}
+
 # Swap cells one Vt step slower where their slack at every corner exceeds each threshold, then take back the swaps
 # on every path that falls below its target. Clock network cells and cells held by dont_touch are left out. Returns
 # the names of the swapped cells.
@@ -191,6 +217,7 @@ proc vt::recover {thresholds} {
     set frozen [dict create]
     foreach threshold $thresholds {
         set swapped [dict create]
+        set twins [dict create]
         foreach inst $candidates {
             set name [$inst getName]
             if {[dict exists $frozen $name]} continue
@@ -198,6 +225,7 @@ proc vt::recover {thresholds} {
             set twin [slower $master]
             if {$twin eq "" || [cell_slack $inst] < $threshold} continue
             dict set swapped $name [$master getName]
+            dict set twins $name $twin
             if {![dict exists $start_master $name]} { dict set start_master $name [$master getName] }
             replace_cell [get_cells $name] $twin
         }
@@ -215,6 +243,13 @@ proc vt::recover {thresholds} {
                 foreach end $misses {
                     foreach name [path_neighbours $end] { if {[dict exists $swapped $name]} { lappend undo $name } }
                 }
+            }
+            if {![llength $undo] && [dict size $swapped] && $round <= 20} {
+                set end [lindex $misses 0]
+                set hidden [hidden_swap $swapped $twins]
+                say "Vt step at $threshold ps: [llength $misses] path ends miss with no swap on or beside them,\
+                    first [get_full_name [get_property $end endpoint]]; taking back $hidden"
+                set undo [list $hidden]
             }
             if {![llength $undo]} { set undo [dict keys $swapped] }
             if {![llength $undo]} { error "$prefix: [llength $misses] path ends miss with no swap left to take back" }
