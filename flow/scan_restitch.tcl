@@ -260,6 +260,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 global_connect
 
+# Keep each lockup latch beside the core_clk flop that it follows
+# The tree is built, so the latch joins that flop's leaf clock net as it stands. Placed halfway to the cfg_clk
+# flop, it drew a 67 um branch on a gated leaf net, whose slew broke the clock slew limit at TT (run r57).
+foreach inst [$block getInsts] {
+    if {![string match scan_lockup_* [$inst getName]]} continue
+    set launch ""
+    foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set launch [$iterm getInst] }
+    }
+    if {$launch eq ""} { error "scan_restitch: [$inst getName] has no driver on its D" }
+    lassign [$launch getLocation] x y
+    place_cell $inst $x $y
+}
+
 # Check the stitch against the order, and write the order for the shift simulation
 if {[trace_chains $block $chain_count $total] ne $chains} { error "scan_restitch: the stitched chains differ from the order" }
 set order_file [write_chain_order $chains]
