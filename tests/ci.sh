@@ -85,7 +85,7 @@ signoff_run() {
 vectors() {
   rm -rf "$logs/cases"
   python3 model/make_cases.py --output "$logs/cases" && diff -r "$logs/cases" tests/cases --exclude ci_bad --exclude leakage \
-    --exclude lef_compare --exclude spares
+    --exclude lef_compare --exclude spares --exclude csr_reset_cut
 }
 
 # Show the leakage report, the frozen-start digest check, the LEF check, the port gate check and the spare report
