@@ -349,7 +349,7 @@ passed through every chain in run r28.
 Spare cells
 -----------
 
-The layouts built for release 1.3 hold spare cells, so that a functional fix
+The 1.3 layouts hold spare cells, so that a functional fix
 can be made in the metal layers alone, without a new placement. They stand in
 clusters on a grid over the core, 54 clusters in ``nlf`` (9 x 6, at a pitch
 of 28.53 um) and 70 in ``nlf_p8`` (10 x 7, at 28.03 x 26.69 um). A cluster
@@ -368,8 +368,8 @@ every cluster with its centre and the registers nearest to it, and every
 spare cell with its place. It fails if a cluster lacks a kind or if a
 register lies more than 30 um from a full cluster. The distance runs from the
 register's centre to the farthest cell of the cluster. On the layouts of run
-r51 the farthest register lies 21.15 um from a full cluster in ``nlf`` and
-27.73 um in ``nlf_p8``, where it stands at the north edge between the two
+r58 the farthest register lies 20.93 um from a full cluster in ``nlf`` and
+28.16 um in ``nlf_p8``, where it stands at the north edge between the two
 weight macros, whose grid points moved off the macros to either side.
 
 To use spare cells in a metal-only fix, work on the final database as the

@@ -64,5 +64,9 @@ r52    398abbd   final        +24.73     -         -     -         0    280.26 x
 r53    38ca696   final        -          -         -     -         -    both grades         ``r53_vt_flow.rst`` (Vt recovery in the flow)
 r54    9b97566   sign-off     +15.9      0         +9.8  0         0    256.77 x 171.18     ``r54_layout_13.rst`` (1.3 layout, slack, power)
 r54    9b97566   sign-off     +16.0      0         +9.1  0         0    280.26 x 186.84     ``r54_layout_13.rst`` (P = 8, 1.3 layout, drop 1.81%)
+r55    1d52775   sign-off     +15.9      0         +9.3  0         0    256.77 x 171.18     ``r55_csr_port.rst`` (DR39 laid out, slack and power)
+r55    afd2d8f   sign-off     +12.5      0         +9.6  0         0    280.26 x 186.84     ``r55_csr_port.rst`` (P = 8, power over its goal)
 r56    9b6f120   bench        -          -         -     -         -    -                   ``r56_interface_figures.rst`` (RTL, P = 4 to 10)
+r57    1d52775   sign-off     +15.9      0         +9.3  0         0    256.77 x 171.18     ``r57_signoff_nlf.rst`` (FAIL: clocks, lockup latch)
+r58    7d93710   sign-off     +16.0      0         +9.5  0         0    256.77 x 171.18     ``r58_signoff_nlf.rst`` (SIGNOFF PASS, lockup latch beside its flop)
 =====  ========  ===========  =========  ========  ====  ========  ===  ==================  ======================================

@@ -6,21 +6,21 @@ nlf,bench_lanes,5
 nlf,bench_latency_cycles,78839
 nlf,bench_load_end_ns,214827
 nlf,bench_load_start_ns,159179
-nlf,cell_area_um2,17191.5
+nlf,cell_area_um2,17110.2
 nlf,core_area_um2,43953.9
 nlf,die_area_um2,44882.9
 nlf,excepted_endpoints,186
 nlf,exceptions,14
-nlf,hold_slack_ns,0.008964
+nlf,hold_slack_ns,0.009523
 nlf,lane_cycles_per_block,392445
 nlf,latency_over_compute_cycles,439
 nlf,max_delays_ns,11.9926
 nlf,period_ns,0.709
-nlf,power_mw,67.0524
-nlf,setup_slack_ns,0.017848
-nlf,synth_cells,78360
-nlf,timed_endpoints,112166
-nlf,wire_length_um,676275
+nlf,power_mw,65.8877
+nlf,setup_slack_ns,0.016033
+nlf,synth_cells,79954
+nlf,timed_endpoints,112106
+nlf,wire_length_um,703630
 nlf_eco,bench_block_cycles,78489
 nlf_eco,bench_idle_end_ns,274378
 nlf_eco,bench_idle_start_ns,270834
