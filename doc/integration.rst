@@ -28,11 +28,12 @@ run r12 for the figures marked r14.
 Release 1.3 layouts
 -------------------
 
-The layouts of release 1.3, which is in progress and not yet signed off,
-keep the outline, the pins, their order and the port list of release 1.2:
-their abstracts equal the released ones byte for byte (``make lef_compare``,
-run r54). The rest of these notes still describes release 1.2 where it
-gives no 1.3 figure. For the top, these points change:
+The 1.3 layouts of both grades carry the register port's fix of DR39 and
+are signed off (runs r58 and r59), but not released. They keep the outline,
+the pins, their order and the port list of release 1.2: their abstracts
+equal the released ones byte for byte (``make lef_compare``). The rest of
+these notes still describes release 1.2 where it gives no 1.3 figure. For
+the top, these points change:
 
 * Every data input, ``scan_en`` included, drives one buffer beside its pin,
   and the net from the pin is left as placed (``make port_buffer_check``).
@@ -40,20 +41,51 @@ gives no 1.3 figure. For the top, these points change:
 * ``in_ready`` is low after CTRL.run until a beat is offered: raise
   ``in_valid`` without waiting for ``in_ready``, and the first beat after a
   quiet spell is taken two cycles later (`Reset and bring-up`_).
+* The master of the register port must hold ``csr_req`` low while
+  ``cfg_rst_n`` is low. An access raised before the reset is performed as
+  raised, or not at all.
+* The clock trees are new. Balance your tree against these arrivals, from
+  ``make integration`` on the layouts of runs r58 and r59, taken as in
+  `Clocks`_:
 
-Hold at the input pins, from ``make views_readback`` on the layouts of run
-r54, in the flat layout under the hand-off SDC (the views agree):
+==========  =========  ======  =====  =====  =====  =====
+Grade       Clock      Corner  Min    Mean   Max    Skew
+==========  =========  ======  =====  =====  =====  =====
+``nlf``     core_clk   SS      288.8  301.8  317.1  28.3
+``nlf``     core_clk   TT      213.2  224.3  237.6  24.5
+``nlf``     core_clk   FF      170.8  181.9  192.8  22.0
+``nlf``     cfg_clk    SS      295.7  297.3  298.8  3.1
+``nlf``     cfg_clk    TT      216.8  218.8  220.4  3.6
+``nlf``     cfg_clk    FF      171.9  174.2  176.0  4.1
+``nlf_p8``  core_clk   SS      319.1  332.6  348.3  29.2
+``nlf_p8``  core_clk   TT      240.0  249.2  262.0  22.1
+``nlf_p8``  core_clk   FF      195.2  203.4  215.2  20.0
+``nlf_p8``  cfg_clk    SS      334.2  336.0  337.0  2.9
+``nlf_p8``  cfg_clk    TT      246.0  247.7  248.8  2.8
+``nlf_p8``  cfg_clk    FF      195.5  197.3  198.5  3.1
+==========  =========  ======  =====  =====  =====  =====
 
-======  ==========================  ===============  ============================  ==================
-Corner  ``nlf``, worst data input   ``nlf`` scan_en  ``nlf_p8``, worst data input  ``nlf_p8`` scan_en
-======  ==========================  ===============  ============================  ==================
-SS      +40.7 ps (``csr_addr[1]``)  +291.0 ps        +41.0 ps (``csr_wdata[27]``)  +311.2 ps
-TT      +19.3 ps (``csr_addr[1]``)  +219.5 ps        +19.3 ps (``csr_wdata[27]``)  +233.3 ps
-FF      +10.7 ps (``csr_addr[1]``)  +179.1 ps        +10.1 ps (``csr_wdata[27]``)  +190.2 ps
-======  ==========================  ===============  ============================  ==================
+Times are in ps, over the registers (25,847 and 32,870 on core_clk, 89 on
+cfg_clk).
 
-The functional and shift modes give the same input hold. Your top must
-keep each input's hold at the block's pins within these margins.
+Hold at the input pins, from ``make views_readback`` on the layouts of runs
+r58 and r59: the data inputs in the flat layout under the hand-off SDC, and
+``scan_en`` in the shift mode with ``scan_en`` free, under the hand-off SDC
+(the views agree within 0.9 ps):
+
+======  ==============  ================  ================  ==================
+Corner  ``nlf`` data    ``nlf`` scan_en   ``nlf_p8`` data   ``nlf_p8`` scan_en
+======  ==============  ================  ================  ==================
+SS      +40.2 ps        -4.9 ps           +42.8 ps          +34.7 ps
+TT      +18.9 ps        -8.0 ps           +20.1 ps          +17.7 ps
+FF      +9.7 ps         -11.4 ps          +10.9 ps          +4.5 ps
+======  ==============  ================  ================  ==================
+
+The functional and shift modes give the same data input hold. Your top must
+keep each input's hold at the block's pins within these margins. The
+hand-off SDC's minimum input delay is 0, so a negative figure is the hold
+that your top must add: in ``nlf``, ``scan_en`` must change at least 11.4 ps
+after the ``core_clk`` edge at the pin at FF.
 
 ECO layouts
 -----------

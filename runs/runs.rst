@@ -69,4 +69,5 @@ r55    afd2d8f   sign-off     +12.5      0         +9.6  0         0    280.26 x
 r56    9b6f120   bench        -          -         -     -         -    -                   ``r56_interface_figures.rst`` (RTL, P = 4 to 10)
 r57    1d52775   sign-off     +15.9      0         +9.3  0         0    256.77 x 171.18     ``r57_signoff_nlf.rst`` (FAIL: clocks, lockup latch)
 r58    7d93710   sign-off     +16.0      0         +9.5  0         0    256.77 x 171.18     ``r58_signoff_nlf.rst`` (SIGNOFF PASS, lockup latch beside its flop)
+r59    21056a0   sign-off     +16.0      0         +9.8  0         0    280.26 x 186.84     ``r59_signoff_p8.rst`` (P = 8, SIGNOFF PASS, drop 1.94%)
 =====  ========  ===========  =========  ========  ====  ========  ===  ==================  ======================================

@@ -50,22 +50,22 @@ nlf_p8,bench_lanes,8
 nlf_p8,bench_latency_cycles,49430
 nlf_p8,bench_load_end_ns,152231
 nlf_p8,bench_load_start_ns,117456
-nlf_p8,cell_area_um2,22916.6
+nlf_p8,cell_area_um2,22616.2
 nlf_p8,core_area_um2,52363.8
 nlf_p8,die_area_um2,53377.4
 nlf_p8,excepted_endpoints,186
 nlf_p8,exceptions,14
 nlf_p8,frames_per_second_1080p,56.3651
-nlf_p8,hold_slack_ns,0.008961
+nlf_p8,hold_slack_ns,0.0098
 nlf_p8,lane_cycles_per_block,392400
 nlf_p8,latency_over_compute_cycles,430
 nlf_p8,max_delays_ns,11.9926
 nlf_p8,period_ns,0.709
-nlf_p8,power_mw,83.9674
-nlf_p8,setup_slack_ns,0.028043
-nlf_p8,synth_cells,106172
-nlf_p8,timed_endpoints,141730
-nlf_p8,wire_length_um,952847
+nlf_p8,power_mw,82.8129
+nlf_p8,setup_slack_ns,0.015961
+nlf_p8,synth_cells,107035
+nlf_p8,timed_endpoints,141662
+nlf_p8,wire_length_um,956651
 nlf_p8_eco,bench_block_cycles,49050
 nlf_p8_eco,bench_idle_end_ns,190908
 nlf_p8_eco,bench_idle_start_ns,187364
